@@ -1,0 +1,781 @@
+Autonoe-PRE specification
+=========================
+
+Autonoe-PRE estimates the channel pulse response of one carrier from live
+traffic. It captures bursts of the equalizer's input samples together with the
+equalizer's sliced 16QAM decisions, correlates the samples with the conjugate
+decisions over 64 tap delays (-16 to +47) for the four polarization pairs, and
+adds the results over 1 to 4,096 bursts. Firmware reads the estimate over APB,
+uses it to track PMD, filtering and PDL, and seeds the equalizer from it. The
+block is one flat ASAP7 macro clocked at 1.0625 GHz, with about 50,000 placed
+cells and eight SRAMs. The DSP carries two instances, one for each carrier.
+
+What is seen at the ports and in the registers is specified in the
+Autonoe-PRE interface. This page describes the structure behind it, with its
+floorplan and clocking, and derives the main sizes and margins. The SRAMs are
+fakeram models with typical-only timing and no real layout, and every figure
+that rests on them is marked as an estimate.
+
+Data flow
+---------
+
+A burst passes through the block in four steps.
+
+#. The capture unit raises ``eq_request`` while one of its two buffer pairs is
+   free. The equalizer answers with a one-cycle ``eq_grant`` and sends the
+   burst's sample and decision streams, which are written into the free
+   sample buffer and decision buffer.
+#. When both streams are complete, the sequencer hands the buffer pair to the
+   correlation array. The array runs one pass for each group of four taps and
+   reads one sample word and one decision word each cycle.
+#. After each pass the bank writer subtracts the burst's bias term from every
+   pass result and adds the difference into the active set of the four tap
+   banks, with saturation.
+#. After the last bank write of an accumulation the sequencer swaps the active
+   and frozen sets and sets ``STATUS.FROZEN_FULL``, which can raise ``irq``.
+   You read the frozen set over APB and then clear the flag.
+
+Capture of the next burst overlaps correlation of the current one, and the
+bank writer works on one pass while the array runs the next.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Contents
+   * - Capture
+     - ``capture``
+     - Request and grant, the 323 stream input registers (256 sample bits,
+       64 decision bits, two valid bits and the grant), the 8-lane decision
+       rotator with its one-beat carry register, buffer writes, and the sample
+       and decision sums of each buffer pair
+   * - Sequencer
+     - ``sequencer``
+     - Buffer ownership, pass and address schedule, burst count, set swap,
+       hold mode and run control
+   * - Correlation array
+     - ``correlator``
+     - Operand stage, 128 complex products (8 symbol positions, 4 taps,
+       4 pairs), 32 reduction trees over the 8 positions and 32 pass
+       accumulators of 20 bits (4 taps, 4 pairs, real and imaginary part)
+   * - Bias
+     - ``bias_unit``
+     - One multiplier shared by the 16 real products of a burst (4 pairs,
+       2 parts, 2 terms), the shift with round-half-up, and the bias terms
+       held with their burst's results
+   * - Bank writer
+     - ``bank_writer``
+     - Four lanes, one for each bank, with bias subtraction, read-modify-write
+       of the bank and the sticky overflow flags
+   * - Saturating adder
+     - ``saturating_adder``
+     - 32-bit signed add with clamp and overflow output, one in each lane
+   * - Register file
+     - ``registers``
+     - Configuration, status, interrupt and tap read port, all on ``clk``
+   * - APB bridge
+     - ``apb_bridge``
+     - APB slave on ``apb_pclk``, four-phase handshake to the register file,
+       interrupt and core-in-reset synchronizers
+   * - Wrappers
+     - ``sram_64x256``, ``sram_128x64``, ``clock_gate``, ``synchronizer``
+     - The only modules that name kit cells or macros
+
+The top level is ``autonoe_pre``.
+
+Arithmetic
+----------
+
+All quantities are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Quantity
+     - Bits
+     - Derivation
+   * - Sample component
+     - 8
+     - Input format, -128 to 127
+   * - Decision level
+     - 2 (code)
+     - -3, -1, +1 or +3
+   * - Real product
+     - 10
+     - -128 x -3 = 384 and 127 x -3 = -381 lie within -512 to 511
+   * - Part of a complex product
+     - 11
+     - Two real products, at most 768 in magnitude
+   * - Sum over the 8 positions
+     - 14
+     - 8 x 768 = 6,144
+   * - Pass accumulator
+     - 20
+     - 64 words x 6,144 = 393,216, below 2\ :sup:`19` = 524,288
+   * - Sample sum, for each polarization and component
+     - 17
+     - 512 x -128 = -65,536
+   * - Decision sum, for each polarization and dimension
+     - 12
+     - 512 x 3 = 1,536
+   * - Bias product before the shift
+     - 29
+     - 2 x 65,536 x 1,536 = 201,326,592, below 2\ :sup:`28`
+   * - Bias term after the shift
+     - 20
+     - 201,326,592 / 512 = 393,216
+   * - Pass result less its bias term
+     - 21
+     - 393,216 + 393,216 = 786,432
+   * - Tap accumulator
+     - 32
+     - Saturating at -2\ :sup:`31` and 2\ :sup:`31` - 1
+
+The sums cover burst symbols 0 to 511 only. Pair (a, b) uses the sample sum of
+polarization a and the decision sum of polarization b. The shift with
+round-half-up is ``(v + 256) >>> 9`` on each signed part.
+
+Legal traffic cannot saturate a tap accumulator within 4,096 bursts. Take one
+dimension (I or Q) of the real part of pair (a, b) at tap k. Write ``c(n)``
+for the decision level of polarization b at burst symbol n - k, ``C`` for the
+sum of ``c(n)`` over the burst and ``D`` for the decision sum. That dimension
+adds ``sum(s(n) * (c(n) - D/512))`` to the result. With every ``s(n)`` between
+-128 and 127 this is at most ``128 * sum(abs(c(n) - D/512))``, which is at most
+``128 * (sum(abs(c(n) - C/512)) + abs(C - D))``. Levels between -3 and +3 lie
+on average at most 3 from their mean, so the first sum is at most
+512 x 3 = 1,536. C and D differ in at most 47 symbols (the largest tap) of at
+most 6 each, 282 in all. One dimension then adds at most
+128 x (1,536 + 282) = 232,704, and one part of a burst's result is at most
+2 x 232,704 + 1 = 465,409, the 1 allowing for the rounding of the bias. The
+imaginary part has the same bound. 4,096 bursts reach at most
+1.91 x 10\ :sup:`9`, 11% below 2\ :sup:`31` - 1 = 2.147 x 10\ :sup:`9`.
+
+The clamp and the sticky overflow flags are still built. No legal stimulus
+reaches them, so they are verified by a formal proof in ``tests/formal/``. It
+shows for every pair of 32-bit operands that ``saturating_adder`` returns the
+exact sum clamped to the 32-bit range and sets its overflow output exactly when
+the clamp acts. Every coverage exclusion on the clamp branches and on the set
+path of the sticky flags gives the derivation above as its reason.
+
+Decision alignment
+------------------
+
+The decision stream of a burst starts with the first valid decision beat after
+``eq_grant``. Stream symbol p (8 symbols a beat, lane 0 first) is the decision
+for burst symbol p - 48 - D, where D is ``CONFIG.DELAY`` (0 to 1,023). The
+capture unit drops the first D symbols, which are D div 8 whole beats (the
+offset) and D mod 8 lanes (the rotation). It builds each buffer word from two
+consecutive beats with the carry register and writes the next 576 symbols,
+burst symbols -48 to 527, into words 0 to 71 of the decision buffer. A decision
+stream is therefore ceil((D + 576) / 8) beats long, at most
+ceil(1,599 / 8) = 200 beats. The sample stream is 64 beats, burst symbols 0 to
+511 in words 0 to 63 of the sample buffer. Both fit well inside the 512 cycles
+that the equalizer is given for a burst.
+
+Pass schedule
+-------------
+
+For sample symbol n and tap k the array uses decision buffer symbol
+n - k + 48. Pass p (0 to 15) covers taps -16 + 4p to -13 + 4p, and each pass
+reads the 64 sample words once, one a cycle. The decisions that sample word w
+needs in pass p span 11 symbols and lie in decision words w + q and w + q + 1,
+with q = 7 - floor(p / 2). Over a burst q runs from 7 down to 0, so the passes
+use decision words 0 to 71.
+
+Passes alternate direction. Even passes read the sample words from 0 up to 63,
+odd passes from 63 down to 0, so each pass starts at the word where the last
+one ended. The decision window is a register of four decision words, filled one
+read ahead. At each change of pass it already holds the words that the new pass
+needs first, and a pass needs at most 63 new decision reads in its 64 cycles.
+Only the first pass of a burst needs priming reads, and these are made from the
+next burst's decision buffer during the last pass of the current burst.
+
+A burst takes 16 passes of 64 cycles, 1,024 cycles, plus 16 cycles at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of a burst
+     - Cycles
+   * - Pipeline fill to the pass accumulator (stages 0 to 6)
+     - 7
+   * - Copy to the result registers
+     - 1
+   * - Last write-back (4 taps, read then write)
+     - 8
+   * - Total
+     - 16
+
+The last bank write of a burst therefore comes 1,040 cycles after its first
+buffer read. A tap read that meets this write-back delays it by one cycle (see
+Pipeline). The passes of the next burst start right after the last pass of the
+current one, so with the equalizer granting at once the block accepts a burst
+every 1,024 cycles (0.96 us, about 1.04 million bursts a second). The
+specification's limit is a mean of 1,040 cycles between grants in sustained
+traffic.
+
+Pipeline
+--------
+
+The path from buffer read to pass accumulator is seven stages long, the most
+that the 16 end cycles of a burst allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - Address and enable registered into the SRAMs
+   * - 1
+     - Read data registered beside the SRAM pins
+   * - 2
+     - Operands: x and 3x of every sample lane, and the decision window
+       shifted and decoded into select and negate controls
+   * - 3
+     - Products selected and conditionally negated, first compression
+   * - 4
+     - Compression over the 8 positions
+   * - 5
+     - Final add to 14 bits
+   * - 6
+     - Pass accumulator, a 20-bit add with its clear
+   * - After the pass
+     - Copy into the result registers
+
+The pass accumulator is the only one-cycle loop. Every other stage is a plain
+register stage.
+
+At the end of each pass the accumulators are copied into result registers.
+The result registers carry the set bit, the first-burst flag and the bias
+terms of their burst, because the last write-back of a burst overlaps the
+first pass of the next, and by then the sequencer and the bias unit have moved
+on to the next buffer pair. The bias unit computes the terms from the sums of
+the buffer pair being correlated, so capture of the next burst cannot disturb
+them.
+
+The bank writer needs two cycles a tap (read, then write) on each single-port
+bank, 8 cycles a pass. It runs in parallel with the next pass and leaves 56
+idle cycles a pass on every bank for tap reads. A tap read that arrives during
+a write-back is placed after the current tap's write, so it waits at most two
+cycles and delays the rest of that write-back by one cycle. APB accesses reach
+the core at least two ``apb_pclk`` periods (21 ``clk`` cycles) apart, so at
+most one read meets a write-back.
+
+Memories
+--------
+
+All eight SRAMs are single-port fakeram macros of the ASAP7 platform.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_sample_buffer_0``, ``u_sample_buffer_1``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - 64 words of 8 symbols, both polarizations, I and Q
+   * - ``u_decision_buffer_0``, ``u_decision_buffer_1``
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - Words 0 to 71 of 128, each 8 decisions of both polarizations
+   * - ``u_tap_bank_0`` to ``u_tap_bank_3``
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - Word s x 64 + t holds tap t of set s as {im[31:0], re[31:0]}
+
+Buffers with the same index form a buffer pair. Bank b holds pair b, with 0 for
+X samples against X decisions, 1 for X against Y, 2 for Y against X and 3 for Y
+against Y. Tap t is tap k = t - 16. A set swap toggles the set bit (address bit
+6) of every bank. The first burst of an accumulation writes its results without
+reading, so no clearing pass is needed. The sticky overflow flags are eight
+flops, one for each bank and set.
+
+The macro areas sum to 2 x 1,556.1 + 6 x 361.2 = 5,279 um\ :sup:`2` (estimate,
+from the LEF abstracts).
+
+Accumulation and hold mode
+--------------------------
+
+An accumulation is ``CONFIG.COUNT + 1`` bursts. After its last bank write the
+sets swap, ``STATUS.FROZEN_FULL`` is set and ``STATUS.SWAP_COUNT`` increments.
+
+With ``CONFIG.HOLD`` set, which is its reset value, a swap that falls due while
+``STATUS.FROZEN_FULL`` is set waits until you clear the flag. The sequencer
+starts the first pass of a new accumulation only if the previous accumulation
+has swapped or the flag is clear, and it checks this before the pass starts.
+Without this check the first pass of the next accumulation, which can start at
+cycle 1,024 of the last burst and writes taps -16 to -13 without reading, could
+overwrite a finished set while its swap is held. Captured bursts wait in the
+two buffer pairs, and ``eq_request`` stays low once both are full, so no burst
+is lost and the count stays exact. A flag clear and a due swap in the same cycle clear the flag first
+and then swap.
+
+With ``CONFIG.HOLD`` clear the sets swap freely, and you compare
+``STATUS.SWAP_COUNT`` before and after your reads. At a count of 1 a set then
+stays frozen for about 1,024 cycles (0.96 us), while reading it takes 512 APB
+reads of at least 60 ns (about 31 us), so hold mode is the normal setting.
+
+Run control
+-----------
+
+``CONTROL.RUN`` is clear after a core reset, so the block requests no burst
+until firmware has set the configuration and started it. Setting ``RUN``
+while ``STATUS.BUSY`` is clear starts a new accumulation in the active set.
+``CONFIG`` can be written only while ``STATUS.BUSY`` is clear. A write while
+it is set ends with ``apb_pslverr`` and changes nothing, so the delay and count
+never change during an accumulation. Clearing ``RUN`` lowers ``eq_request``. A
+burst that was already granted is captured to its end, and then every buffered
+burst and the partial accumulation are discarded. Passes already started
+finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL`` and
+``STATUS.SWAP_COUNT`` are kept. The register rules are given in the
+Autonoe-PRE interface, section Registers.
+
+Resets
+------
+
+Both resets are synchronous, active low and registered at their pins. Each
+domain can be reset alone at any time. The port-level rules, including the
+outcome of every APB access near a core reset, are given in the Autonoe-PRE
+interface, section Resets.
+
+A core reset alone returns every core register to its reset value. ``RUN``
+clears, the configuration returns to its reset value, and buffered bursts and
+the partial accumulation are lost. The tap banks keep their content, which is
+then not defined as an estimate. ``eq_request`` stays low during the reset and
+for 512 cycles after it, the longest time that the equalizer may take to
+finish a burst granted before the reset. Beats in that time are dropped, so the
+rest of an old burst is never captured as the start of a new one.
+
+The register file's request detector leaves reset in the state "request
+already seen", so a request raised before or during the reset is never
+executed. The core-in-reset flag stays set for 48 ``clk`` cycles after the
+reset ends. That is 48 x 0.941 = 45.2 ns, more than four ``apb_pclk`` periods,
+so the bridge always samples it, however short the reset, and its aborted
+request is low again before the core listens. While the bridge sees the
+synchronized flag it raises no request and ends the waiting access with
+``apb_pslverr`` itself. An access that starts up to eight ``apb_pclk`` cycles
+after the reset can still get the error, since 45.2 ns of flag, up to 20 ns
+through the two-flop synchronizer and 10 ns for the access's registered inputs
+add up to 75.2 ns, less than 80 ns.
+
+An APB reset alone resets the bridge and the interrupt synchronizer. The core
+keeps its configuration and status and goes on with its bursts. The four-phase
+handshake lets either side be reset alone without a false acknowledge.
+
+Clocks, modes and crossings
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 0.941 ns (1.0625 GHz)
+     - 5.0 ns
+     - Everything but the bridge
+   * - ``apb_pclk``
+     - 10.0 ns (100 MHz), asynchronous to ``clk``
+     - 5.0 ns
+     - APB bridge, interrupt and core-in-reset synchronizers
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in both
+modes. Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1,
+each with its own constraints.
+
+Only the signals below cross between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Bridge request
+     - ``apb_pclk``
+     - ``clk``
+     - Two-flop synchronizer, four-phase handshake
+   * - Register file acknowledge
+     - ``clk``
+     - ``apb_pclk``
+     - Two-flop synchronizer, four-phase handshake
+   * - Address, write data, read data
+     - Either
+     - Either
+     - Held stable from before the request until after the acknowledge
+   * - Interrupt level
+     - ``clk``
+     - ``apb_pclk``
+     - Two-flop synchronizer, whose last flop drives ``irq``
+   * - Core-in-reset flag
+     - ``clk``
+     - ``apb_pclk``
+     - Two-flop synchronizer
+
+Each reset is synchronous to its own clock and stays in its own domain.
+
+Scan and clock gating
+---------------------
+
+Every flop is an LVT scan flop (SDFH) without an asynchronous reset. There are
+16 chains. Chain 15 holds the ``apb_pclk`` flops, and chains 0 to 14 share the
+``clk`` flops evenly. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. No
+chain ends on the first stage of a synchronizer, because that stage may be
+metastable and must drive nothing but the second stage.
+
+The SDFH flops have only an inverted output, so a chain inverts the data once
+for every flop it passes. The platform's stock cell exclusions bar the scan
+flops (SDF*) and clock gates (ICG*), and the SDFH Liberty has no test-cell
+description. The flow therefore sets its own exclusion list, swaps plain flops
+for SDFH flops by script and records the inversion of every chain.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
+enable tied to ``scan_en`` so that every gated clock runs during shift. They
+gate the capture registers, every pipeline stage of the array, the pass
+accumulators, the bank writer and the register file.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, wider than tall, and is frozen at RTL
+freeze. Its core is sized so that the cells of the scan-inserted netlist and
+the eight macros fill 46% of it. With about 7,500 um\ :sup:`2` of cells and
+5,279 um\ :sup:`2` of macros the core area is
+12,779 / 0.46 = 27,780 um\ :sup:`2`. A height H with width 1.5 H gives
+H = sqrt(27,780 / 1.5) = 136 um, so the core is about 204 x 136 um (estimate
+until the first synthesis).
+
+A square keep-out for the die's thermal sensor and process monitor sits in the
+northeast corner of the outline. Its side is a quarter of the outline height,
+about 34 um. It holds no rows, cells or macros, and a routing blockage covers
+M1 to M3 inside it. It takes about 1,160 um\ :sup:`2`, which raises the density
+of the remaining core from 46% to about 48%.
+
+Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West column, south and north
+     - ``u_sample_buffer_0`` (south) and ``u_sample_buffer_1`` (north), pins
+       facing east, read buses near the middle
+   * - West column, middle band
+     - Capture input registers and rotator, beside the stream pins
+   * - Second column, middle
+     - ``u_decision_buffer_0`` (south) and ``u_decision_buffer_1`` (north),
+       abutted, pins facing east, backs to the capture band
+   * - Center
+     - Correlation array, its 8 symbol lanes in rows fed from the west, tap
+       and pair reductions toward the east
+   * - East of the array
+     - Pass accumulators, result registers, bias unit and bank writer
+   * - East column, below the keep-out
+     - ``u_tap_bank_0`` to ``u_tap_bank_3``, pins facing west, 4 um channels
+       between them
+   * - South, east of center
+     - APB bridge and register file, beside the APB pins
+
+The fakeram abstracts have their pins on the west edge in R0, with the read
+bus at the south end. The orientations below follow from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Pin edge
+   * - ``u_sample_buffer_0``, ``u_decision_buffer_0``
+     - R180
+     - East, read bus at the north end
+   * - ``u_sample_buffer_1``, ``u_decision_buffer_1``
+     - MY
+     - East, read bus at the south end
+   * - ``u_tap_bank_0`` to ``u_tap_bank_3``
+     - R0
+     - West
+
+The sample buffers leave a gap of 136 - 2 x 46.8 = 42.4 um between them. The
+abutted decision buffers need 2 x 21.6 = 43.2 um, 0.4 um more at each end
+(estimate). Every macro's pin edge faces an open channel except there, where
+the backs of the decision buffers face the innermost read pins of both sample
+buffers. At the 48 nm pin pitch of the abstract these are about eight pins of
+each buffer, 16 in all, and the channel between the west column and the
+decision column is made wide enough for them to escape north and south. The
+tap bank column is 4 x 21.6 + 3 x 4 = 98.4 um tall and fits in the roughly
+102 um below the keep-out (estimate).
+
+The stream, handshake, clock and reset pins (326 in all) are on the west edge.
+Placed beside the 42.4 um capture band they are about 0.13 um apart, or 2.7
+tracks of M4 each. The APB, interrupt and scan pins (117 in all) are on the
+south edge. The flow places the macros by a script that finds them by name,
+and the placement regions follow the module hierarchy.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2, a mesh on M8 and M9, and via stacks
+from the mesh down to the rails. Each SRAM gets M5 straps over its M4 supply
+pins, joined up to the mesh. Apart from these short straps M3 to M7 carry no
+power, and signals use M1 to M7. The block's supply pins, ``VDD`` and ``VSS``,
+are its M9 straps.
+
+The static drop must stay within 3% of the supply on each rail, with 3.0 mW
+for each 64x256 SRAM and 1.5 mW for each 128x64 SRAM at full load, 15 mW in
+all (estimate). The logic's power comes from the sign-off power check on the
+workload's activity. The block sits inside the DSP's grid, and the drops of
+the two levels add. The 3% is this block's share, and the chip level budgets
+its own drop on top of it.
+
+Timing
+------
+
+The core period is 941 ps at SS, 0.63 V, 100 C, with 5% OCV on cells and nets,
+28 ps of setup uncertainty and the scan flops in place. Hold is checked at the
+SS and FF corners with 8 ps of uncertainty. Flops and clock buffers are LVT.
+SLVT cells are at most 35% of all cells, so the trees use RVT and LVT where
+they can.
+
+An LVT scan flop (SDFHx1) at SS takes about 70 ps from clock to output and
+26 ps of setup. The 5% derate on about 300 ps of clock insertion that launch
+and capture do not share costs up to 30 ps. Taking off the setup uncertainty,
+clock to output, setup, 40 ps of skew and the clock derate, a register stage
+has 941 - 28 - 70 - 26 - 40 - 30 = 747 ps, or about 747 / 1.05 = 710 ps after
+the data path's derate, for logic and wire. An RVT scan flop would cost
+another 25 ps.
+
+An SRAM read takes 218 ps from clock to output, 240 ps with the 10% derate on
+a typical-only view (estimate). The read stage then leaves
+941 - 28 - 240 - 26 - 40 - 30 = 577 ps for the wires from the macro pins to
+the registers beside them. The address stage has a 50 ps macro setup, 55 ps
+derated, and leaves 941 - 28 - 70 - 55 - 40 - 30 = 718 ps (estimate).
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the time that the outside takes of the port's clock period. Every
+input with a budget is registered at its pin, and every output comes from a
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 16 26
+
+   * - Ports
+     - Mode
+     - Clock
+     - Budget
+     - Reason
+   * - ``clk``
+     - func
+     -
+     - Period 0.941 ns
+     - Core clock
+   * - ``apb_pclk``
+     - func
+     -
+     - Period 10.0 ns
+     - APB clock
+   * - ``eq_sample_valid``, ``eq_sample_data``, ``eq_decision_valid``,
+       ``eq_decision_data``, ``eq_grant``
+     - func
+     - ``clk``
+     - Input 376 ps
+     - Abutted equalizer, 40% of the period
+   * - ``eq_request``
+     - func
+     - ``clk``
+     - Output 424 ps
+     - Abutted equalizer, 45% of the period
+   * - ``rst_n``
+     - func
+     - ``clk``
+     - Input 376 ps
+     - The DSP's synchronous reset logic, abutted like the equalizer
+   * - ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``
+     - func
+     - ``apb_pclk``
+     - Input 5.0 ns
+     - APB fabric
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - func
+     - ``apb_pclk``
+     - Output 5.0 ns
+     - APB fabric
+   * - ``irq``
+     - func
+     - ``apb_pclk``
+     - Output 5.5 ns
+     - APB fabric
+   * - ``scan_en``
+     - func
+     -
+     - Held at 0
+     - Case analysis
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - func
+     - ``clk``
+     - In and out 376 ps
+     - Static in this mode, 40% of the period
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - func
+     - ``apb_pclk``
+     - In and out 4.0 ns
+     - Static in this mode, 40% of the period
+   * - ``clk``, ``apb_pclk``
+     - shift
+     -
+     - Period 5.0 ns
+     - Scan shift at 200 MHz
+   * - ``scan_en``
+     - shift
+     - Both
+     - Held at 1, input 2.0 ns
+     - Case analysis, and the tester's routing
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - Chain's clock
+     - In and out 2.0 ns
+     - Tester's and chip's scan routing, 40% of the period each way
+   * - Every other port
+     - shift
+     - Own domain
+     - In and out 2.0 ns
+     - Held still by the tester, timed like the scan ports
+
+Inside the block an equalizer input then has 941 - 376 - 28 - 26 - 30 = 481 ps
+from its pin to its register, the last 30 ps allowing for the port register's
+offset from the mean clock arrival. ``eq_request`` has
+941 - 424 - 28 - 70 - 30 = 389 ps from its register to the pin. The reset is
+registered at its pin like every other input, and its fan-out tree to the core
+flops gets the next full cycle.
+
+Every data input is driven by a BUFx4_ASAP7_75t_R, a mid-size buffer, and the
+clock inputs by a BUFx8_ASAP7_75t_R. ``eq_request`` and ``scan_out`` drive
+4 fF. That is one register input of the abutting block (about 0.6 fF) and
+about 20 um of wire at about 0.17 fF/um, which comes to 0.6 + 20 x 0.17 =
+4.0 fF. The ``apb_*`` outputs and ``irq`` drive 8 fF, because
+the APB fabric's route is longer. That covers one register input and about
+(8 - 0.6) / 0.17 = 43 um of wire.
+
+Sizing parameter
+----------------
+
+``TAPS_PER_PASS`` (P) sets most of the area. The correlation array scales with
+P and the burst time with ceil(64 / P). P is 4 in this plan and may be 3 to 6,
+chosen after trial synthesis to come nearest to 50,000 placed cells. Other
+values use the same schedule, with ceil(64 / P) passes and a decision window
+deep enough for the longest span. Taps beyond +47 in the last pass are
+discarded. At P = 3 and P = 6 the discarded taps read decision word -1
+(address 127), which is never written, and its data must not reach a kept
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - Passes
+     - Pass cycles
+     - Placed cells
+   * - 4
+     - 16
+     - 1,024
+     - To be filled from the first synthesis
+
+``PARAMETERS`` reads back the built value.
+
+Sign-off and verification
+-------------------------
+
+The block is signed off with the installed sign-off command, configured in
+``signoff/autonoe_pre.toml``. Its limits file,
+``signoff/autonoe_pre.limits.toml``, holds the specification's targets, and no
+target is relaxed. The throughput figure is ``burst_cycles``, the mean number
+of cycles between grants in sustained traffic, which the workload run prints
+as ``FIGURE burst_cycles N``. The sign-off goal ``bench_burst_cycles`` holds it
+at 1,040 or less. Targets that are not met yet stand in ``signoff/pending``
+with their figures.
+
+The reference model (``model/autonoe_pre.py``) computes the estimate, the
+registers and the swap sequence from the stimulus. The self-checking testbench
+(``autonoe_pre_tb``) compares the block with the model at the ports. Each run
+is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained traffic with the equalizer granting at once, estimates
+       against the model, and the figure ``burst_cycles``. It also gives the
+       activity for the power check.
+   * - ``delays``
+     - Decision delays at the edges of the offset and rotation (0, 7, 8,
+       1,023 and others), estimates against the model
+   * - ``count1_hold``
+     - A count of 1 in hold mode, with the whole frozen set read slowly under
+       sustained traffic and every tap, 44 to 47 included, checked
+   * - ``count1_free``
+     - A count of 1 without hold mode, with the swap counter and the spacing
+       of swaps checked
+   * - ``back_to_back``
+     - Consecutive bursts with different sample offsets (DC), checking the
+       bias of every tap, the last four included
+   * - ``hold_buffered``
+     - Hold mode with both buffer pairs full while a swap is held, checking
+       that no finished or frozen set is overwritten
+   * - ``run_control``
+     - Start and stop in mid-traffic, and writes to ``CONFIG`` and ``CONTROL``
+       while busy, which must end with ``apb_pslverr``
+   * - ``core_reset``
+     - Core resets alone in mid-traffic with an equalizer that keeps sending,
+       the 512 quiet cycles of ``eq_request``, and an access in the first
+       cycle after the reset
+   * - ``short_resets``
+     - Core resets of 1, 10 and 60 cycles on a pending write and a pending
+       read, each outcome checked against the register, and accesses through
+       the eight-cycle error window
+   * - ``apb_reset``
+     - APB resets alone in mid-traffic, and an access in the first
+       ``apb_pclk`` cycle after the reset
+   * - ``random``
+     - Random traffic with pauses, interleaved streams, stray beats and grants,
+       against the model
+
+The sign-off command runs the testbench on the RTL and on the synthesized and
+final netlists, and measures coverage (90% of lines and branches) and mutants
+(85% of 30 over all modules, 70% of 20 more in control logic). It also checks
+equivalence, clock-domain crossings, timing in both modes at the slow and fast
+corners, the layout, the power grid, the static drop, DRC and LVS.
+
+The project's own scripts cover what the command does not.
+
+* The formal proof of the saturating adder in ``tests/formal/`` (see
+  Arithmetic).
+* A scan shift simulation of the scan-inserted netlist that shifts a pattern
+  through every chain and checks its length and inversion.
+* A short four-state simulation in which no control output (``eq_request``,
+  ``apb_pready``, ``apb_pslverr``, ``irq``) is unknown after reset.
+* A check in CI that holds the placed design and the flow's settings to the
+  floorplan and scan targets (utilization, keep-out, pin edges, macro
+  orientation, chains and routing layers).
