@@ -1,0 +1,159 @@
+Autonoe-PRE design review
+=========================
+
+The plan in the Autonoe-PRE specification was reviewed before design work.
+The reviewers worked concrete cases through it and recomputed its budgets, and
+each fault below was shown with its failing case. Rows 1 to 10 come from that
+review. Rows 11 to 15 come from a second review, and their fixes are part of
+the run control, reset and hold rules in the Autonoe-PRE interface. The
+specification and the interface contain every fix.
+
+Runs named in the last column are runs of the testbench, chosen with
+``+test=NAME``. The other covers are flow checks or the formal proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - With a two-word decision window every pass needed a priming read and
+       took 65 cycles. Sixteen passes then used all 1,040 cycles, and the last
+       bank write of a burst came about 15 cycles late.
+     - Serious
+     - Passes alternate direction, the decision window holds four words filled
+       one read ahead, and the first pass of a burst is primed from the next
+       burst's buffer during the last pass. Passes take 1,024 cycles, leaving
+       16 for fill, copy and the last write-back.
+     - ``workload`` (``burst_cycles`` at most 1,040), ``count1_free`` (swaps
+       at most 1,040 cycles apart)
+   * - 2
+     - A core reset of about 10 cycles met a pending APB write. The core left
+       reset, saw the request still high and made the write, while the bridge
+       saw the stale core-in-reset flag and reported an error. A reset shorter
+       than one ``apb_pclk`` period could also escape the flag synchronizer.
+     - Serious
+     - The request detector leaves reset as if the request had been seen, and
+       the core-in-reset flag is held for 48 ``clk`` cycles after the reset.
+       Accesses just after a core reset may end with an error and are then not
+       executed (window in row 14).
+     - ``short_resets`` (resets of 1, 10 and 60 cycles on a pending read and
+       write), ``core_reset``
+   * - 3
+     - At a count of 1 a set stayed frozen for about 1 us, while reading it
+       takes 512 APB reads, about 31 us. The set was overwritten about 31
+       times during one read, and a tap's two halves could come from
+       different estimates.
+     - Serious
+     - Each swap sets ``STATUS.FROZEN_FULL``. In hold mode, the reset value,
+       a due swap waits until the flag is cleared and ``eq_request`` falls
+       once both buffer pairs are full. Without hold mode
+       ``STATUS.SWAP_COUNT`` shows a swap during the reads.
+     - ``count1_hold``, ``count1_free``
+   * - 4
+     - At a count of 1 taps 44 to 47 of a burst are written during the first
+       pass of the next burst. A swap at the burst boundary sent them into the
+       new active set as first writes.
+     - Minor
+     - The result registers carry the set bit and first-burst flag of their
+       burst, and the swap follows the last bank write.
+     - ``count1_hold``, ``count1_free`` (taps 44 to 47 of every frozen set)
+   * - 5
+     - With one set of sum registers, capture of the next burst changed the
+       sums while the bias of the current burst was being computed.
+     - Minor
+     - The sample and decision sums are kept for each buffer pair, and the
+       bias unit reads the pair being correlated.
+     - ``back_to_back`` (bursts with different sample offsets)
+   * - 6
+     - The plan counted 330 capture input registers, but the registered
+       inputs are 256 + 64 + 1 + 1 + 1 = 323.
+     - Minor
+     - Figure corrected in the plan.
+     - None needed, since no function changes
+   * - 7
+     - The abutted decision buffers are 43.2 um tall and the gap between the
+       sample buffers is 136 - 2 x 46.8 = 42.4 um. The backs of the decision
+       buffers face a few read pins at the inner end of each sample buffer.
+     - Minor
+     - The decision buffers abut, and the channel between the west column and
+       the decision column is wide enough for those pins to escape north and
+       south.
+     - Floorplan check in CI, zero global-route overflow around the west
+       macros
+   * - 8
+     - The register-stage budget assumed a plain flop and no derate on the
+       clock path. An RVT SDFHx1 at SS takes about 95 ps from clock to output,
+       and 5% on 300 ps of unshared insertion costs up to 30 ps, which leaves
+       about 710 ps a stage, not 740 ps.
+     - Minor
+     - Flops and clock buffers are LVT, and the budget is derived again with
+       the scan flop and the clock derate.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       within about 5% of the period at the trial netlist
+   * - 9
+     - Legal traffic cannot saturate a tap accumulator, so no stimulus reaches
+       the clamp or the sticky overflow flags.
+     - Minor
+     - The clamp is proved formally, and every coverage exclusion on it gives
+       the bound from the specification as its reason.
+     - Formal proof of ``saturating_adder`` in ``tests/formal/``
+   * - 10
+     - The platform's stock cell exclusions bar the scan flops and clock
+       gates, and the SDFH flops have only an inverted output and no test-cell
+       description.
+     - Minor
+     - The flow sets its own exclusion list, swaps plain flops for SDFH flops
+       by script and records the inversion of every chain.
+     - Scan check in CI (every flop on a chain, chain count and order), scan
+       shift simulation
+   * - 11
+     - In hold mode the first pass of the next accumulation starts at cycle
+       1,024 of the last burst and writes taps -16 to -13 without reading.
+       The swap falls due only after the last bank write at about cycle 1,039
+       and can then be held, so the pass could overwrite a finished set.
+     - Serious
+     - In hold mode the first pass of a new accumulation starts only if the
+       previous accumulation has swapped or ``STATUS.FROZEN_FULL`` is clear.
+       The sequencer checks this before the pass starts.
+     - ``hold_buffered``, ``count1_hold``
+   * - 12
+     - A write to the delay or count during traffic could change a burst's
+       length part way through and hang capture, or mix two alignments in one
+       estimate. The block also requested bursts before firmware had set the
+       delay.
+     - Serious
+     - ``CONTROL.RUN``, clear after a core reset, starts the block.
+       ``CONFIG`` can be written only while the block is idle, and a write
+       while busy ends with ``apb_pslverr``. A stop finishes the granted burst
+       and discards the rest.
+     - ``run_control``
+   * - 13
+     - After a core reset alone, the rest of a burst granted before the reset
+       could be captured as the start of a new burst.
+     - Serious
+     - The equalizer must finish a granted burst within 512 cycles, and
+       ``eq_request`` stays low for 512 cycles after every core reset.
+     - ``core_reset``, with an equalizer that keeps sending through the reset
+   * - 14
+     - After a core reset, APB errors lasted longer than the three cycles the
+       plan allowed, because the 48-cycle flag alone is 48 x 0.941 = 45.2 ns,
+       4.5 ``apb_pclk`` periods, before its synchronizer. A write reported as
+       failed could also take effect.
+     - Serious
+     - The bridge raises no request while it sees the synchronized flag and
+       ends such an access with ``apb_pslverr`` itself. The window is
+       specified as up to eight ``apb_pclk`` cycles after the reset ends.
+     - ``short_resets``, ``core_reset``
+   * - 15
+     - The bias unit moves on to the next buffer pair's sums at cycle 1,024,
+       while the last write-back of the burst runs to cycle 1,039, so the last
+       four taps could get the next burst's bias subtracted.
+     - Serious
+     - The bias terms of each burst are held with its results until its last
+       write-back has finished.
+     - ``back_to_back``
