@@ -627,19 +627,24 @@ register.
      - APB fabric
    * - ``scan_en``
      - func
-     -
-     - Held at 0
-     - Case analysis
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - Both
+     - Held at 0, input 2.0 ns
+     - Case analysis, and the tester's routing
+   * - ``scan_in[14:0]``
      - func
      - ``clk``
-     - In and out 376 ps
-     - Static in this mode, 40% of the period
+     - Input 376 ps
+     - Same abutted neighbours as the equalizer ports
+   * - ``scan_out[14:0]``
+     - func
+     - ``clk``
+     - Output 424 ps
+     - Same abutted neighbours as the equalizer ports
    * - ``scan_in[15]``, ``scan_out[15]``
      - func
      - ``apb_pclk``
-     - In and out 4.0 ns
-     - Static in this mode, 40% of the period
+     - In and out 5.0 ns
+     - Same neighbours as the APB ports
    * - ``clk``, ``apb_pclk``
      - shift
      -
@@ -671,10 +676,10 @@ flops gets the next full cycle.
 Every data input is driven by a BUFx4_ASAP7_75t_R, a mid-size buffer, and the
 clock inputs by a BUFx8_ASAP7_75t_R. ``eq_request`` and ``scan_out`` drive
 4 fF. That is one register input of the abutting block (about 0.6 fF) and
-about 20 um of wire at about 0.17 fF/um, which comes to 0.6 + 20 x 0.17 =
-4.0 fF. The ``apb_*`` outputs and ``irq`` drive 8 fF, because
-the APB fabric's route is longer. That covers one register input and about
-(8 - 0.6) / 0.17 = 43 um of wire.
+about 20 um of wire at about 0.17 fF/um, which comes to
+0.6 + 20 x 0.17 = 4.0 fF. The ``apb_*`` outputs and ``irq`` drive 8 fF,
+because the APB fabric's route is longer. That covers one register input and
+about (8 - 0.6) / 0.17 = 43 um of wire.
 
 Sizing parameter
 ----------------
