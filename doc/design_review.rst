@@ -68,7 +68,7 @@ Runs named in the last column are runs of the testbench, chosen with
      - Minor
      - The sample and decision sums are kept for each buffer pair, and the
        bias unit reads the pair being correlated.
-     - ``back_to_back`` (bursts with different sample offsets)
+     - ``dc_offsets`` (back-to-back bursts with different sample offsets)
    * - 6
      - The plan counted 330 capture input registers, but the registered
        inputs are 256 + 64 + 1 + 1 + 1 = 323.
@@ -120,7 +120,7 @@ Runs named in the last column are runs of the testbench, chosen with
      - In hold mode the first pass of a new accumulation starts only if the
        previous accumulation has swapped or ``STATUS.FROZEN_FULL`` is clear.
        The sequencer checks this before the pass starts.
-     - ``hold_buffered``, ``count1_hold``
+     - ``hold_count``, ``count1_hold``
    * - 12
      - A write to the delay or count during traffic could change a burst's
        length part way through and hang capture, or mix two alignments in one
@@ -131,7 +131,7 @@ Runs named in the last column are runs of the testbench, chosen with
        ``CONFIG`` can be written only while the block is idle, and a write
        while busy ends with ``apb_pslverr``. A stop finishes the granted burst
        and discards the rest.
-     - ``run_control``
+     - ``control``
    * - 13
      - After a core reset alone, the rest of a burst granted before the reset
        could be captured as the start of a new burst.
@@ -156,4 +156,4 @@ Runs named in the last column are runs of the testbench, chosen with
      - Serious
      - The bias terms of each burst are held with its results until its last
        write-back has finished.
-     - ``back_to_back``
+     - ``dc_offsets``

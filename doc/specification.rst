@@ -719,10 +719,12 @@ as ``FIGURE burst_cycles N``. The sign-off goal ``bench_burst_cycles`` holds it
 at 1,040 or less. Targets that are not met yet stand in ``signoff/pending``
 with their figures.
 
-The reference model (``model/autonoe_pre.py``) computes the estimate, the
-registers and the swap sequence from the stimulus. The self-checking testbench
-(``autonoe_pre_tb``) compares the block with the model at the ports. Each run
-is chosen with ``+test=NAME``.
+The reference model (``model/autonoe_pre.py``) computes the estimate of a
+burst and the behaviour of the registers. ``model/make_cases.py`` uses it to
+generate the testbench's pool of bursts and their expected results in
+``tests/cases/``. The self-checking testbench (``autonoe_pre_tb``) checks
+every tap and register it reads against those expectations. Each run is
+chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -730,42 +732,41 @@ is chosen with ``+test=NAME``.
 
    * - Run
      - What it checks
-   * - ``workload``
-     - Sustained traffic with the equalizer granting at once, estimates
-       against the model, and the figure ``burst_cycles``. It also gives the
-       activity for the power check.
    * - ``delays``
-     - Decision delays at the edges of the offset and rotation (0, 7, 8,
-       1,023 and others), estimates against the model
+     - Single bursts at delays of 0, 5, 48 and 1,023 with different stream
+       orders, each frozen set read in full
+   * - ``workload``
+     - Sustained traffic, four accumulations of eight bursts, and the figure
+       ``burst_cycles``. It also gives the activity for the power check.
    * - ``count1_hold``
-     - A count of 1 in hold mode, with the whole frozen set read slowly under
-       sustained traffic and every tap, 44 to 47 included, checked
+     - One burst an accumulation in hold mode, with the whole frozen set read
+       while later bursts wait, and every held swap checked
    * - ``count1_free``
-     - A count of 1 without hold mode, with the swap counter and the spacing
-       of swaps checked
-   * - ``back_to_back``
-     - Consecutive bursts with different sample offsets (DC), checking the
-       bias of every tap, the last four included
-   * - ``hold_buffered``
-     - Hold mode with both buffer pairs full while a swap is held, checking
-       that no finished or frozen set is overwritten
-   * - ``run_control``
-     - Start and stop in mid-traffic, and writes to ``CONFIG`` and ``CONTROL``
-       while busy, which must end with ``apb_pslverr``
+     - One burst an accumulation without hold mode, with reads bracketed by
+       the swap counter and swaps at most 1,040 cycles apart
+   * - ``dc_offsets``
+     - Back-to-back bursts with different sample offsets (DC), checking the
+       bias of every tap
+   * - ``hold_count``
+     - Hold mode with four bursts an accumulation, both sets and both buffer
+       pairs full while a swap is held, and slow reads of the frozen set
    * - ``core_reset``
-     - Core resets alone in mid-traffic with an equalizer that keeps sending,
-       the 512 quiet cycles of ``eq_request``, and an access in the first
-       cycle after the reset
+     - Core resets alone in mid-burst with an equalizer that keeps sending,
+       a write in the first cycle after the reset, and a reset between
+       bursts with every register away from its reset value
    * - ``short_resets``
      - Core resets of 1, 10 and 60 cycles on a pending write and a pending
-       read, each outcome checked against the register, and accesses through
-       the eight-cycle error window
+       read, each outcome checked against the register, a write right after
+       each reset, and an access that starts during a reset
    * - ``apb_reset``
-     - APB resets alone in mid-traffic, and an access in the first
-       ``apb_pclk`` cycle after the reset
+     - APB resets alone on a pending read and a pending write while bursts go
+       on, and a write in the first ``apb_pclk`` cycle after the reset
+   * - ``control``
+     - Register map, writes refused while busy, stream errors, the interrupt
+       enables, and a stop during a burst followed by a restart
    * - ``random``
-     - Random traffic with pauses, interleaved streams, stray beats and grants,
-       against the model
+     - Random delays, counts, hold settings, stream gaps, grant latencies and
+       reads, against the model
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists, and measures coverage (90% of lines and branches) and mutants
