@@ -109,9 +109,9 @@ streams of a granted burst within 512 ``clk`` cycles of the grant before it
 grants again.
 
 The equalizer abuts the block, and each path between them splits the period.
-Its outputs
-(the streams and ``eq_grant``) get 376 ps to reach the block's pins, and
-``eq_request`` leaves 424 ps for the wire and the equalizer's register. Both
+Its outputs (the streams and ``eq_grant``) get 376 ps to reach the block's
+pins, and ``eq_request`` leaves 424 ps for the wire and the equalizer's
+register. Both
 figures count from the mean clock arrival at the port registers, so the clock
 tree must bring ``clk`` to the port registers of both blocks together. The
 APB fabric gets 5.0 ns of the ``apb_pclk`` period each way. The loads are 4 fF
@@ -125,7 +125,9 @@ The block has 16 scan chains. Chains 0 to 14 hold the ``clk`` flops and chain
 ``scan_out[c]``. For shift, hold ``scan_en`` high and run both clocks at
 5.0 ns (200 MHz). The tester's and chip's scan routing get 2.0 ns of that each
 way, and ``scan_out`` drives 4 fF. In functional operation ``scan_en`` must be
-held low.
+held low. The scan ports of chains 0 to 14 then keep the budgets of the
+equalizer ports (376 ps in, 424 ps out), and those of chain 15 the APB
+budgets.
 
 Every scan flop has only an inverted output, so a chain inverts the data once
 for every flop it passes. A pattern comes out of a chain inverted if the chain
