@@ -184,7 +184,10 @@ before it grants again. Within 512 ``clk`` cycles of its grant it must send:
 * ``ceil((D + 576) / 8)`` decision beats, where ``D`` is the programmed delay
   (``CONFIG.DELAY``, 0 to 1,023).
 
-Only beats with their valid high count. The two streams may interleave in any
+Only beats with their valid high count. If the equalizer breaks the
+512-cycle rule, the capture unit keeps waiting for the missing beats and
+requests no further burst; clearing ``CONTROL.RUN`` does not end the wait, and
+a core reset does. The two streams may interleave in any
 way and may pause. A beat in the same cycle as the grant does not belong to the
 burst.
 
@@ -230,8 +233,9 @@ adds the bursts' ``r_{ab}(k)`` in a 32-bit signed accumulator that saturates at
 -2\ :sup:`31` and 2\ :sup:`31` - 1. A bank's overflow flag is set when any add
 into that bank saturates during the accumulation, and stays set until the
 next accumulation starts in that set. Legal traffic cannot saturate within
-4,096 bursts: one burst adds at most about 4.0 x 10\ :sup:`5` to a component,
-so 4,096 bursts reach about 1.64 x 10\ :sup:`9`, below 2\ :sup:`31` - 1. The
+4,096 bursts: one burst adds at most 465,409 to a component (the
+specification derives the bound), so 4,096 bursts reach at most
+1.91 x 10\ :sup:`9`, below 2\ :sup:`31` - 1. The
 clamp is verified by a formal check of the saturating adder (see the
 specification).
 
@@ -410,8 +414,7 @@ Interrupt
 
 ``irq`` is high while (``STATUS.FROZEN_FULL`` and ``CONTROL.IRQ_SWAP``) or
 (``STATUS.STREAM_ERROR`` and ``CONTROL.IRQ_ERROR``). It is synchronized into
-``apb_pclk`` and changes two to three ``apb_pclk`` cycles after the status
-changes.
+``apb_pclk`` and follows the status one to three ``apb_pclk`` cycles later.
 
 Resets
 ------
