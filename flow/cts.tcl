@@ -1,0 +1,146 @@
+# Clock tree
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT)
+
+read_db $::env(IN)
+
+# Slow and fast corners; the SRAM views serve both
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+source $::env(FLOW_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform prices clock wires at 51 ohm/um. The trunks run on M5, which
+# has 19, so the tree is not overbuilt for a resistance it will not see.
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree. The tree builder would put them on a
+# macro tree of their own, clocked well ahead of the registers that they
+# talk to, which costs hold buffers at every SRAM input.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend sram_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# Build the tree from LVT buffers
+clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW)
+
+# Hang each SRAM on the leaf net of its own clock whose driver stands
+# nearest to its clock pin
+proc leaf_nets {net {depth 0}} {
+    set leaves {}
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] && $depth < 32} {
+            lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } else {
+            set drives_sinks 1
+        }
+    }
+    if {$drives_sinks} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set best $root
+    set best_distance -1
+    foreach net [leaf_nets $root] {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] -> x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Read the constraints again, so that port budgets count from the mean clock
+# arrival of the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report the tree and the timing
+estimate_parasitics -placement
+report_cts -out_file $out_dir/cts_structure.rpt
+set report $out_dir/cts.rpt
+set handle [open $report w]
+puts $handle "Clock tree of $design\n"
+puts $handle [exec cat $out_dir/cts_structure.rpt]
+close $handle
+foreach corner {slow fast} {
+    puts "cts: $corner corner"
+    report_clock_skew -scenes $corner -digits 1 >> $report
+    report_clock_skew -hold -scenes $corner -digits 1 >> $report
+    report_clock_latency -scenes $corner -digits 1 >> $report
+    report_checks -path_delay max -scenes $corner -format summary -group_path_count 1 >> $report
+    report_checks -path_delay min -scenes $corner -format summary -group_path_count 1 >> $report
+}
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input fanout} -digits 1 > $out_dir/hold.rpt
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def

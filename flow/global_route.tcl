@@ -1,0 +1,71 @@
+# Global route
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT)
+
+read_db $::env(IN)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $::env(DONT_USE)
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 carry only the grid
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+
+# Route. A route that keeps overflow is written all the same, so that the
+# congestion report and the overflow check can judge it; the detailed route
+# starts only from a route without overflow. Rounds end once two in a row
+# gain next to nothing.
+global_route -allow_congestion -verbose -early_end 1 \
+    -congestion_report_file $out_dir/first_congestion.rpt
+
+# Repair timing on the routed wires, then route again from the repaired
+# placement, so that the final report and guides belong to it
+estimate_parasitics -global_routing
+report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion -verbose -early_end 1 \
+    -congestion_report_file $out_dir/congestion.rpt \
+    -guide_file $out_dir/route.guide
+
+# Report timing, limits and area
+estimate_parasitics -global_routing
+set report $out_dir/global_route.rpt
+set handle [open $report w]
+puts $handle "Global route of $design\n"
+close $handle
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -format slack_only >> $report
+    report_checks -path_delay min -scenes $corner -format slack_only >> $report
+}
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_wns -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input fanout} -digits 1 > $out_dir/hold.rpt
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
