@@ -1,0 +1,168 @@
+# Back-end stages: scan chains, clock tree, routing, final layout and views
+
+include tools/backend.mk
+
+BACKEND_THREADS := 4
+
+# Constraints: the layout stages leave scan_en free (flow/timing.tcl)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_SDC := flow/timing.tcl
+
+# Clock tree
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW := 40
+HOLD_MARGIN := 10
+
+# Routing
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_SETUP_LIMIT := 47
+ROUTE_HOLD_LIMIT := 5
+ROUTE_END_ITERATION := 64
+
+# Final layout and views
+FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TYPICAL_LIBS := $(call corner_libs,TT) $(MACRO_LIBS)
+VIEW_CORNERS := ss tt ff
+view_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+# Own checks; the SLVT share is the specification's limit
+SLVT_PERCENT := 35
+CONTROL_OUTPUTS := eq_request apb_pready apb_pslverr irq scan_out
+MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+STITCH_DIR := $(BUILD)/stitch
+CTS_DIR := $(BUILD)/cts
+GLOBAL_ROUTE_DIR := $(BUILD)/global_route
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+CHECKS_DIR := $(BUILD)/checks
+
+STITCH_DB := $(STITCH_DIR)/$(DESIGN).odb
+CHAINS := $(STITCH_DIR)/chains.json
+CTS_DB := $(CTS_DIR)/$(DESIGN).odb
+GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/$(DESIGN).odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
+FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+ABSTRACT := $(VIEWS_DIR)/$(DESIGN).lef
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+export BACKEND_THREADS FUNC_SDC SHIFT_SDC FLOW_SDC CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_MARGIN \
+	ROUTE_ADJUSTMENT ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ROUTE_END_ITERATION FILL_CELLS
+
+.PHONY: stitch cts global_route detail_route finish views backend \
+	scan_shift reset_x vt_share overflow backend_checks
+
+stitch: $(STITCH_DB)
+cts: $(CTS_DB)
+global_route: $(GLOBAL_ROUTE_DB)
+detail_route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+views: $(ABSTRACT) $(LIBERTY_VIEWS) $(VIEWS_DIR)/chains.json
+backend: finish views backend_checks
+
+# Scan chains by location on the placed design
+$(STITCH_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	@$(call stamp,$< $(FUNC_SDC) $(SDC_FILES) flow/stitch.tcl,$(SLOW_LIBS) $(DONT_USE))
+
+$(STITCH_DB): $(STITCH_DIR)/inputs.sha
+	@echo "scan chains: $(DESIGN)"
+	@IN=$(PLACE_DB) OUT=$(STITCH_DIR) $(call backend_layout_command,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
+
+$(CHAINS): $(STITCH_DB)
+
+# Clock tree and repair at both corners
+$(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	@echo "clock tree: $(DESIGN)"
+	@IN=$(STITCH_DB) OUT=$(CTS_DIR) $(call backend_layout_command,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# Global route
+$(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/global_route.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+
+$(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha
+	@echo "global route: $(DESIGN)"
+	@IN=$(CTS_DB) OUT=$(GLOBAL_ROUTE_DIR) $(call backend_layout_command,flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log)
+
+# Detailed route, only from a global route without overflow
+$(ROUTE_DIR)/inputs.sha: $(GLOBAL_ROUTE_DB) FORCE
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/detail_route.tcl,$(ROUTE_SETUP_LIMIT) $(ROUTE_HOLD_LIMIT) $(ROUTE_END_ITERATION))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha $(CHECKS_DIR)/overflow.pass
+	@echo "detailed route: $(DESIGN)"
+	@IN=$(GLOBAL_ROUTE_DB) OUT=$(ROUTE_DIR) $(call backend_layout_command,flow/detail_route.tcl,$(ROUTE_DIR)/detail_route.log)
+
+# Fill, final database, netlist and GDS
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	@$(call stamp,$< flow/finish.tcl scripts/merge_gds.py,$(FILL_CELLS) $(CELL_GDS))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	@echo "final layout: $(DESIGN)"
+	@IN=$(ROUTE_DB) OUT=$(FINAL_DIR) $(call backend_layout_command,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
+
+$(FINAL_GDS): $(FINAL_DB)
+	@echo "GDS merge: $(DESIGN)"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(KLAYOUT_TECH) --top $(DESIGN) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+		--allow-empty 'fakeram.*' -o $@ > $(FINAL_DIR)/merge_gds.log 2>&1 || (tail -5 $(FINAL_DIR)/merge_gds.log; exit 1)
+	@tail -1 $(FINAL_DIR)/merge_gds.log
+
+# Hand-off views: abstract, scan netlist and constraints by mode in one
+# session, then each corner's Liberty and parasitics in a session of its own
+$(ABSTRACT): $(FINAL_DB) flow/views.tcl $(SDC_FILES)
+	@echo "views: abstract, netlist and constraints"
+	@mkdir -p $(VIEWS_DIR)
+	@VIEW=abstract IN=$(FINAL_DB) OUT=$(VIEWS_DIR) $(call backend_layout_command,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(ABSTRACT)
+	@echo "views: $* corner"
+	@VIEW=$* VIEW_LIBS='$(call view_libs,$*)' IN=$(FINAL_DB) OUT=$(VIEWS_DIR) \
+		$(call backend_layout_command,flow/views.tcl,$(VIEWS_DIR)/$*.log)
+
+$(VIEWS_DIR)/chains.json: $(CHAINS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The project's own checks
+backend_checks: scan_shift reset_x vt_share overflow
+
+scan_shift: $(CHECKS_DIR)/scan_shift.pass
+reset_x: $(CHECKS_DIR)/reset_x.pass
+vt_share: $(CHECKS_DIR)/vt_share.pass
+overflow: $(CHECKS_DIR)/overflow.pass
+
+$(CHECKS_DIR)/scan_shift.pass: $(FINAL_NETLIST) $(CHAINS) scripts/scan_shift_sim.py scripts/cell_models.py
+	@rm -f $@
+	python3 scripts/scan_shift_sim.py --chains $(CHAINS) --netlist $(FINAL_NETLIST) --top $(DESIGN) \
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach model,$(MACRO_MODELS),--model $(model)) \
+		--run '$(simulate_command)' --out $(CHECKS_DIR)/scan_shift
+	@touch $@
+
+$(CHECKS_DIR)/reset_x.pass: design.json $(RTL_FILES) $(MACRO_MODELS) scripts/reset_x_sim.py scripts/cell_models.py
+	@rm -f $@
+	python3 scripts/reset_x_sim.py --design design.json $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(foreach model,$(MACRO_MODELS),--model $(model)) --outputs '$(CONTROL_OUTPUTS)' \
+		--run '$(simulate_command)' --out $(CHECKS_DIR)/reset_x
+	@touch $@
+
+$(CHECKS_DIR)/vt_share.pass: $(FINAL_NETLIST) scripts/check_vt_share.py
+	@rm -f $@
+	python3 scripts/check_vt_share.py $(FINAL_NETLIST) --max-percent $(SLVT_PERCENT)
+	@mkdir -p $(CHECKS_DIR) && touch $@
+
+$(CHECKS_DIR)/overflow.pass: $(GLOBAL_ROUTE_DB) scripts/check_overflow.py
+	@rm -f $@
+	python3 scripts/check_overflow.py $(GLOBAL_ROUTE_DIR)/global_route.log
+	@mkdir -p $(CHECKS_DIR) && touch $@
