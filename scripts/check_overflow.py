@@ -34,10 +34,10 @@ def main():
     for line in last.splitlines():
         fields = line.split()
         if fields and re.fullmatch(r"M\d+", fields[0]) and fields[-1] != "0":
-            print(f"check_overflow: {fields[0]} overflows on {fields[-1]} gcell edges")
+            print(f"check_overflow: {fields[0]} overflow {fields[-1]}")
     resource, demand, usage, horizontal, vertical, overflow = total.groups()
     verdict = "PASS" if int(overflow) == 0 else "FAIL"
-    print(f"check_overflow: {verdict} overflow {overflow} ({horizontal} horizontal, {vertical} vertical) at {usage} % usage")
+    print(f"check_overflow: {verdict} overflow {overflow} (largest {horizontal} horizontal, {vertical} vertical) at {usage} % usage")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
