@@ -58,7 +58,7 @@ export BACKEND_THREADS FUNC_SDC SHIFT_SDC FLOW_SDC CTS_BUFFERS CTS_ROOT_BUFFER C
 	ROUTE_ADJUSTMENT ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ROUTE_END_ITERATION FILL_CELLS
 
 .PHONY: stitch cts global_route detail_route finish views backend \
-	scan_shift reset_x vt_share overflow backend_checks
+	chains scan_shift reset_x vt_share overflow backend_checks
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
@@ -77,6 +77,11 @@ $(STITCH_DB): $(STITCH_DIR)/inputs.sha
 	@IN=$(PLACE_DB) OUT=$(STITCH_DIR) $(call backend_layout_command,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
 
 $(CHAINS): $(STITCH_DB)
+
+# The floorplan and scan check on the stitched layout traces every chain
+chains: $(STITCH_DB)
+	python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(STITCH_DIR)/$(DESIGN).def \
+		--settings flow/settings.mk $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # Clock tree and repair at both corners
 $(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
@@ -136,7 +141,7 @@ $(VIEWS_DIR)/chains.json: $(CHAINS)
 	cp $< $@
 
 # The project's own checks
-backend_checks: scan_shift reset_x vt_share overflow
+backend_checks: chains scan_shift reset_x vt_share overflow
 
 scan_shift: $(CHECKS_DIR)/scan_shift.pass
 reset_x: $(CHECKS_DIR)/reset_x.pass
