@@ -13,8 +13,10 @@ synth_command = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 layout_command = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
 	&& python3 tools/check_log.py $(2)
 
-# Pictures; the viewer reads DEF only
-picture_command = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -threads 1 -exit $(1) > $(2) 2>&1
+# Pictures, from DEF since the viewer can't read the layout's database, cut
+# to 16 colours to keep the committed file small
+picture_command = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -threads 1 -exit $(1) > $(2) 2>&1 \
+	&& convert $(3) -colors 16 PNG8:$(3)
 
 # Equivalence of a netlist with the RTL, scan held off
 equiv_command = python3 tools/equiv.py --netlist $(1) --out $(2) --stages $(SYNTH_DIR)/stages \
