@@ -1,0 +1,57 @@
+# Flow settings
+
+DESIGN := autonoe_pre
+THREADS := 6
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+MACROS := fakeram7_64x256 fakeram7_128x64
+
+# Threshold flavours, LVT first: the first library read sets the units
+VTS := L R SL
+vt_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+corner_libs = $(foreach vt,$(VTS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+# The SRAM views are typical only and serve every corner; they go last.
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+SLOW_LIBS := $(call corner_libs,SS) $(MACRO_LIBS)
+FAST_LIBS := $(call corner_libs,FF) $(MACRO_LIBS)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# Cell exclusions
+# The platform's own list bars the scan flops and clock gates, so this one
+# replaces it. Small-drive and fractional sizes stay barred to ease routing in
+# the wire-bound array. DFFHQx4 has no scan twin, and the falling-edge,
+# set/reset and latch cells have no use here. Flops and clock cells are LVT.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
+	DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDFL* \
+	DFF*_R DFF*_SL SDF*_R SDF*_SL ICG*_R ICG*_SL CKINV*_R CKINV*_SL
+
+# Synthesis maps plain flops only; the scan step swaps them for SDFH cells, and
+# the clock gates come from the RTL's wrapper.
+SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
+SYNTH_KEEP_MODULES := capture sequencer correlator bias_unit bank_writer registers apb_bridge
+
+# Floorplan
+CORE_UTILIZATION := 0.46
+DIE_ASPECT := 1.5
+CORE_MARGIN := 1.08
+KEEPOUT_SHARE := 0.25
+MACRO_HALO := 1.08
+TAP_DISTANCE := 25
+
+# Placement
+PLACE_DENSITY := 0.62
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+MIN_CLOCK_LAYER := M4
