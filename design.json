@@ -24,12 +24,31 @@
   "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
   "bench": {
     "top": "autonoe_pre_tb",
-    "files": ["tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_128x64.sv", "tb/autonoe_pre_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram7_128x64.sv",
+      "tb/equalizer_bfm.sv",
+      "tb/apb_master.sv",
+      "tb/autonoe_pre_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=delays",
+      "+test=workload",
+      "+test=count1_hold",
+      "+test=count1_free",
+      "+test=dc_offsets",
+      "+test=hold_count",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=short_resets",
+      "+test=control",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/autonoe_pre.py",

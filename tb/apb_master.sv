@@ -1,0 +1,88 @@
+// APB master bus-functional model
+
+module apb_master (
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int TIMEOUT_CYCLES = 64;
+
+  int failures = 0;
+  int accesses = 0;
+  int longest = 0;
+  bit busy = 0;
+
+  initial begin
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+  end
+
+  // Run one transfer. With idle_after clear it returns at the rising edge
+  // that ends the transfer, and the caller must start the next one at once,
+  // because the bus is left selected. An APB reset ends it with aborted set.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input bit idle_after, output logic [31:0] read_data, output bit error,
+                          output realtime start_time, output realtime end_time, output bit aborted);
+    int cycles;
+    busy = 1;
+    aborted = 0;
+    error = 0;
+    read_data = '0;
+    @(negedge pclk);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : $urandom;
+    @(posedge pclk);
+    start_time = $realtime;
+    cycles = 1;
+    @(negedge pclk);
+    penable = 1;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (pready) begin
+        read_data = prdata;
+        error = pslverr;
+        break;
+      end
+      if (cycles > TIMEOUT_CYCLES) begin
+        failures++;
+        $display("BENCH FAIL: APB access to 0x%03h got no pready in %0d cycles", address, cycles);
+        $error("APB time-out");
+        aborted = 1;
+        break;
+      end
+    end
+    end_time = $realtime;
+    accesses++;
+    if (!aborted && cycles > longest)
+      longest = cycles;
+    if (idle_after || aborted) begin
+      @(negedge pclk);
+      psel = 0;
+      penable = 0;
+      pwrite = 0;
+      paddr = $urandom;
+    end
+    busy = 0;
+  endtask
+endmodule

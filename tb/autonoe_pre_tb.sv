@@ -1,0 +1,1712 @@
+// Autonoe-PRE top-level testbench
+
+module autonoe_pre_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int BURSTS = 16;
+  localparam int TAP_WORDS = 512;
+  localparam int KEPT_DECISIONS = 576;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] CONFIG = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] PARAMETERS = 12'h00C;
+  localparam logic [11:0] TAP_BASE = 12'h800;
+  localparam logic [31:0] CONFIG_RESET = 32'h8000_0000;
+  localparam logic [31:0] CONFIG_MASK = 32'h8FFF_03FF;
+  localparam logic [31:0] PARAMETERS_VALUE = 32'h0000_1004;
+  localparam logic [31:0] RUN_BIT = 32'h1;
+  localparam logic [31:0] IRQ_SWAP_BIT = 32'h2;
+  localparam logic [31:0] IRQ_ERROR_BIT = 32'h4;
+
+  localparam int UNKNOWN = 2;
+  localparam int AUTO = -1;
+  localparam realtime PCLK_PERIOD = 10.0;
+  localparam realtime NEVER = 1.0e15;
+  localparam int BURST_CYCLES_LIMIT = 1040;
+
+  // tracked core state, each 0, 1 or UNKNOWN
+  localparam int FF = 0;
+  localparam int SE = 1;
+  localparam int EN_SWAP = 2;
+  localparam int EN_ERROR = 3;
+  localparam int RUN = 4;
+  localparam int BUSY = 5;
+  localparam int HOLDING = 6;
+  localparam int TERMS = 7;
+
+  // Ports
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         eq_sample_valid;
+  logic [255:0] eq_sample_data;
+  logic         eq_decision_valid;
+  logic [63:0]  eq_decision_data;
+  logic         eq_request;
+  logic         eq_grant;
+  logic         apb_pclk = 0;
+  logic         apb_presetn = 0;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  autonoe_pre dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .eq_sample_valid   (eq_sample_valid),
+    .eq_sample_data    (eq_sample_data),
+    .eq_decision_valid (eq_decision_valid),
+    .eq_decision_data  (eq_decision_data),
+    .eq_request        (eq_request),
+    .eq_grant          (eq_grant),
+    .apb_pclk          (apb_pclk),
+    .apb_presetn       (apb_presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .irq               (irq),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  equalizer_bfm equalizer (
+    .clk               (clk),
+    .eq_request        (eq_request),
+    .eq_grant          (eq_grant),
+    .eq_sample_valid   (eq_sample_valid),
+    .eq_sample_data    (eq_sample_data),
+    .eq_decision_valid (eq_decision_valid),
+    .eq_decision_data  (eq_decision_data)
+  );
+
+  apb_master apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // Clocks
+  real period_ns = 0.941;
+  bit  verbose = 0;
+  realtime clk_period;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period = period_ns;
+    low_ps = int'(period_ns * 1000.0);
+    high_ps = low_ps / 2;
+    low_ps = low_ps - high_ps;
+    forever begin
+      #(low_ps / 1000.0) clk = 1;
+      #(high_ps / 1000.0) clk = 0;
+    end
+  end
+
+  // The APB clock starts at an odd offset so its edges drift against clk.
+  initial begin
+    #3.217;
+    forever #(PCLK_PERIOD / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // Failure reporting
+  int failures = 0;
+  int checked_taps = 0;
+  int checked_status = 0;
+  int checked_access = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $error("%s", message);
+  endfunction
+
+  // Expected results of the burst pool
+  logic [31:0] pool_results [BURSTS * TAP_WORDS];
+
+  initial begin
+    int handle = $fopen("tests/cases/results.hex", "r");
+    if (handle == 0)
+      fail("tests/cases/results.hex is missing");
+    else
+      $fclose(handle);
+    $readmemh("tests/cases/results.hex", pool_results);
+  end
+
+  // Tracked state and the interrupt it predicts
+  int      term_value [TERMS];
+  realtime term_since [TERMS];
+  int      irq_expect = 0;
+  realtime irq_since = 0;
+
+  function automatic int and3(int a, int b);
+    if (a == 0 || b == 0)
+      return 0;
+    return (a == 1 && b == 1) ? 1 : UNKNOWN;
+  endfunction
+
+  function automatic int or3(int a, int b);
+    if (a == 1 || b == 1)
+      return 1;
+    return (a == 0 && b == 0) ? 0 : UNKNOWN;
+  endfunction
+
+  function automatic void set_term(int term, int value);
+    int expected;
+    if (term_value[term] != value) begin
+      term_value[term] = value;
+      term_since[term] = $realtime;
+    end
+    expected = or3(and3(term_value[FF], term_value[EN_SWAP]), and3(term_value[SE], term_value[EN_ERROR]));
+    if (expected != irq_expect) begin
+      irq_expect = expected;
+      irq_since = $realtime;
+    end
+  endfunction
+
+  // Value of a term that held since start, else UNKNOWN.
+  function automatic int term_over(int term, realtime start);
+    if (term_value[term] == UNKNOWN || term_since[term] > start)
+      return UNKNOWN;
+    return term_value[term];
+  endfunction
+
+  function automatic void set_core_terms(int value);
+    for (int term = 0; term < TERMS; term++)
+      set_term(term, value);
+  endfunction
+
+  // Configuration as the bench knows it
+  logic [31:0] config_value = CONFIG_RESET;
+  bit          config_known = 1;
+
+  function automatic int config_delay();
+    return int'(config_value[9:0]);
+  endfunction
+
+  function automatic int config_bursts();
+    return int'(config_value[27:16]) + 1;
+  endfunction
+
+  // Grant log and accumulation series
+  int      grant_ids [$];
+  longint  grant_edges [$];
+  int      series_start [$];
+  int      series_bursts [$];
+  int      series_base [$];
+  int      swap_seen = 0;
+  int      ff_watch = 1;
+
+  function automatic bit series_active();
+    return series_start.size() > 0;
+  endfunction
+
+  function automatic int series_grants();
+    return grant_ids.size() - series_start[series_start.size() - 1];
+  endfunction
+
+  // Find the burst list of a swap: the series that was running when it
+  // happened, and the accumulation number within it.
+  function automatic bit swap_bursts(int swap, output int first, output int count);
+    for (int s = series_start.size() - 1; s >= 0; s--) begin
+      if (swap > series_base[s]) begin
+        count = series_bursts[s];
+        first = series_start[s] + (swap - series_base[s] - 1) * count;
+        return first + count <= grant_ids.size();
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint saturate32(longint value);
+    if (value > 64'sd2147483647)
+      return 64'sd2147483647;
+    if (value < -64'sd2147483648)
+      return -64'sd2147483648;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] expected_tap(int swap, int index, output bit known);
+    int first;
+    int count;
+    longint sum = 0;
+    known = swap_bursts(swap, first, count);
+    if (!known)
+      return '0;
+    for (int i = 0; i < count; i++)
+      sum = saturate32(sum + longint'($signed(pool_results[grant_ids[first + i] * TAP_WORDS + index])));
+    return sum[31:0];
+  endfunction
+
+  function automatic string tap_name(int index);
+    return $sformatf("bank %0d tap %0d %s", index / 128, (index % 128) / 2 - 16, index[0] ? "im" : "re");
+  endfunction
+
+  function automatic void check_tap(int swap, int index, logic [31:0] value);
+    bit known;
+    logic [31:0] expected = expected_tap(swap, index, known);
+    if (!known) begin
+      fail($sformatf("no expected value for %s of swap %0d", tap_name(index), swap));
+      return;
+    end
+    checked_taps++;
+    if (value !== expected)
+      fail($sformatf("swap %0d %s: expected %0d, seen %0d", swap, tap_name(index),
+                     $signed(expected), $signed(value)));
+  endfunction
+
+  // Core clock monitor
+  longint  clk_edge = 0;
+  bit      checking = 0;
+  bit      rst_low_ring [8];
+  longint  reset_last_low = -100000;
+  longint  reset_first_low = -100000;
+  int      core_reset_count = 0;
+  realtime reset_fall [$];
+  realtime reset_rise [$];
+  bit      history_grant [8];
+  bit      history_request [8];
+  bit      history_sample [8];
+  bit      history_decision [8];
+  int      history_id [8];
+
+  bit      burst_open = 0;
+  longint  burst_grant_edge = 0;
+  longint  burst_done_edge = -100000;
+  int      burst_samples = 0;
+  int      burst_decisions = 0;
+  int      burst_decision_beats = 0;
+  longint  first_burst_rise_deadline = -1;
+  longint  first_burst_done_edge = 0;
+
+  longint  last_request_high = -100000;
+  longint  rise_from_edge = 0;
+  longint  rise_deadline = -1;
+  realtime control_quiet_after = 0;
+
+  realtime se_event_time = -1.0e9;
+  realtime se_settle_time = 0;
+  bit      se_settle_armed = 0;
+  bit      se_clear_active = 0;
+  realtime se_clear_start = 0;
+  bit      ff_clear_active = 0;
+  int      stream_errors = 0;
+
+  function automatic bit pin_low(longint edge_number);
+    if (edge_number > clk_edge || edge_number <= clk_edge - 8)
+      return 0;
+    return rst_low_ring[edge_number % 8];
+  endfunction
+
+  function automatic void stream_error_event(bit fuzzy, string what);
+    stream_errors++;
+    if (fuzzy) begin
+      se_settle_armed = 0;
+      set_term(SE, UNKNOWN);
+      return;
+    end
+    se_event_time = $realtime;
+    se_settle_time = $realtime + 8 * clk_period;
+    se_settle_armed = 1;
+    set_term(SE, UNKNOWN);
+  endfunction
+
+  // Judge the stream events of edge x, two edges late, when the reset pin
+  // is known on both sides of it.
+  task automatic judge_stream(longint x);
+    int slot = int'(x % 8);
+    bit ignored = pin_low(x) || pin_low(x - 1);
+    bit fuzzy = pin_low(x - 2) || pin_low(x - 3) || pin_low(x + 1) || pin_low(x + 2);
+    if (pin_low(x) || pin_low(x + 1))
+      burst_open = 0;
+    if (ignored)
+      return;
+
+    if (history_grant[slot]) begin
+      if (history_request[slot]) begin
+        if (burst_open)
+          fail("equalizer model granted during an open burst");
+        if (verbose)
+          $display("[%0.1f ns] edge %0d grant of burst %0d", $realtime, x, history_id[slot]);
+        grant_ids.push_back(history_id[slot]);
+        grant_edges.push_back(x);
+        burst_open = 1;
+        burst_grant_edge = x;
+        burst_samples = 0;
+        burst_decisions = 0;
+        burst_decision_beats = (config_delay() + KEPT_DECISIONS + 7) / 8;
+        if ($realtime > control_quiet_after && x > reset_last_low + 600 && !history_request[(x + 1) % 8])
+          fail("eq_request fell in the first cycle after a grant");
+      end else begin
+        stream_error_event(fuzzy, "grant while eq_request is low");
+      end
+    end
+
+    if (history_sample[slot]) begin
+      if (burst_open && x > burst_grant_edge && burst_samples < 64)
+        burst_samples++;
+      else
+        stream_error_event(fuzzy, "stray sample beat");
+    end
+
+    if (history_decision[slot]) begin
+      if (burst_open && x > burst_grant_edge && burst_decisions < burst_decision_beats)
+        burst_decisions++;
+      else
+        stream_error_event(fuzzy, "stray decision beat");
+    end
+
+    if (burst_open && burst_samples == 64 && burst_decisions == burst_decision_beats) begin
+      burst_open = 0;
+      burst_done_edge = x;
+      if (history_request[slot] || history_request[(x + 1) % 8])
+        fail("eq_request rose before both streams of the burst were complete");
+      if (series_active() && series_grants() == 1 && grant_ids.size() > 0)
+        first_burst_rise_deadline = x + 64;
+      first_burst_done_edge = x;
+    end
+  endtask
+
+  // Check eq_request in every cycle where the specification fixes it.
+  task automatic check_request();
+    string reason = "";
+    if (pin_low(clk_edge - 2))
+      reason = "while the core is in reset";
+    else if (clk_edge > reset_first_low + 1 && clk_edge <= reset_last_low + 513)
+      reason = "within 512 cycles after a core reset";
+    else if (burst_open && clk_edge >= burst_grant_edge + 2)
+      reason = "before both streams of the burst were complete";
+    else if (term_value[RUN] == 0 && $realtime >= term_since[RUN] + 3 * clk_period)
+      reason = "while RUN is clear";
+    if (verbose && eq_request !== history_request[(clk_edge - 1) % 8])
+      $display("[%0.1f ns] edge %0d eq_request %b", $realtime, clk_edge, eq_request);
+    if (eq_request) begin
+      last_request_high = clk_edge;
+      if (reason != "")
+        fail({"eq_request high ", reason});
+    end
+    if (rise_deadline >= 0 && clk_edge >= rise_deadline) begin
+      if (last_request_high < rise_from_edge)
+        fail("eq_request did not rise after RUN was set");
+      rise_deadline = -1;
+    end
+    if (first_burst_rise_deadline >= 0 && clk_edge >= first_burst_rise_deadline) begin
+      if (last_request_high <= first_burst_done_edge + 1)
+        fail("eq_request did not rise for the second buffer after the first burst");
+      first_burst_rise_deadline = -1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int slot;
+    clk_edge++;
+    slot = int'(clk_edge % 8);
+    rst_low_ring[slot] = !rst_n;
+    if (!rst_n) begin
+      if (reset_last_low != clk_edge - 1)
+        reset_first_low = clk_edge;
+      reset_last_low = clk_edge;
+    end
+    history_grant[slot] = eq_grant;
+    history_request[slot] = eq_request;
+    history_sample[slot] = eq_sample_valid;
+    history_decision[slot] = eq_decision_valid;
+    history_id[slot] = equalizer.burst_id;
+    if (checking) begin
+      judge_stream(clk_edge - 2);
+      check_request();
+    end
+    if (se_settle_armed && !se_clear_active && $realtime >= se_settle_time) begin
+      se_settle_armed = 0;
+      set_term(SE, 1);
+    end
+    if (term_value[FF] == 0 && series_active() && !ff_clear_active) begin
+      int last = series_start[series_start.size() - 1] + ff_watch * series_bursts[series_bursts.size() - 1] - 1;
+      if (last < grant_edges.size() && clk_edge >= grant_edges[last] + 1000)
+        set_term(FF, UNKNOWN);
+    end
+  end
+
+  // APB clock monitor
+  longint pclk_edge = 0;
+  bit     preset_ring [8];
+  longint preset_last_low = -100000;
+  bit     apb_checking = 0;
+
+  always @(posedge apb_pclk) begin
+    pclk_edge++;
+    preset_ring[pclk_edge % 8] = !apb_presetn;
+    if (!apb_presetn)
+      preset_last_low = pclk_edge;
+    if (apb_checking) begin
+      if (pclk_edge > 2 && preset_ring[(pclk_edge - 2) % 8] && (apb_pready || apb_pslverr || irq))
+        fail("apb_pready, apb_pslverr and irq must be low while the APB side is in reset");
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail("apb_pready high outside an access phase");
+      if (pclk_edge > preset_last_low + 4 && irq_expect != UNKNOWN
+          && $realtime - irq_since >= 4.2 * PCLK_PERIOD && irq !== irq_expect[0])
+        fail($sformatf("irq is %b, expected %0d", irq, irq_expect));
+    end
+  end
+
+  // APB accesses with their predicted outcome
+  int      apb_reset_count = 0;
+  int      saved_terms [TERMS];
+  int      series_candidate_start;
+  int      series_candidate_base;
+
+  function automatic int predict_error(bit write, logic [11:0] address, logic [31:0] data);
+    if (address >= TAP_BASE)
+      return write ? 1 : 0;
+    if (address > PARAMETERS)
+      return 1;
+    if (!write)
+      return 0;
+    if (address == CONFIG)
+      return term_value[BUSY];
+    if (address == CONTROL && data[0]) begin
+      if (term_value[RUN] == 1)
+        return 0;
+      if (term_value[RUN] == 0)
+        return term_value[BUSY];
+      return UNKNOWN;
+    end
+    if (address == PARAMETERS)
+      return UNKNOWN;
+    return 0;
+  endfunction
+
+  // Outcome rule of the core resets: 0 none, 1 must end with the error,
+  // UNKNOWN may end with it.
+  function automatic int reset_rule(realtime start, realtime finish);
+    for (int r = 0; r < reset_fall.size(); r++) begin
+      realtime fall = reset_fall[r];
+      realtime rise = r < reset_rise.size() ? reset_rise[r] : NEVER;
+      if (start <= rise + 2 * clk_period && finish >= fall) begin
+        if (finish > fall + 3 * PCLK_PERIOD + 4 * clk_period)
+          return 1;
+        return UNKNOWN;
+      end
+      if (start > rise && start < rise + 2 * clk_period + 9 * PCLK_PERIOD)
+        return UNKNOWN;
+    end
+    return 0;
+  endfunction
+
+  longint access_begin_edge;
+
+  task automatic begin_access(bit write, logic [11:0] address, logic [31:0] data);
+    access_begin_edge = clk_edge;
+    for (int term = 0; term < TERMS; term++)
+      saved_terms[term] = term_value[term];
+    if (!write)
+      return;
+    if (address == CONTROL) begin
+      control_quiet_after = NEVER;
+      if (term_value[EN_SWAP] != int'(data[1]))
+        set_term(EN_SWAP, UNKNOWN);
+      if (term_value[EN_ERROR] != int'(data[2]))
+        set_term(EN_ERROR, UNKNOWN);
+      if (term_value[RUN] != int'(data[0])) begin
+        set_term(RUN, UNKNOWN);
+        series_candidate_start = grant_ids.size();
+        series_candidate_base = swap_seen;
+      end
+    end else if (address == STATUS) begin
+      if (data[0]) begin
+        ff_clear_active = 1;
+        set_term(FF, UNKNOWN);
+      end
+      if (data[1]) begin
+        se_clear_active = 1;
+        se_clear_start = $realtime;
+        set_term(SE, UNKNOWN);
+      end
+    end else if (address == CONFIG) begin
+      config_known = 0;
+    end
+  endtask
+
+  task automatic end_access(bit write, logic [11:0] address, logic [31:0] data, bit error, bit lost,
+                            realtime start, realtime finish, logic [31:0] read_data);
+    if (write && address == CONTROL)
+      control_quiet_after = $realtime + 40 * clk_period;
+    if (write && address == STATUS) begin
+      ff_clear_active = 0;
+      se_clear_active = 0;
+    end
+    if (lost) begin
+      if (!(write && address == CONFIG) || core_reset_count > 0)
+        config_known = 1;
+      return;
+    end
+    if (write) begin
+      if (address == CONTROL) begin
+        if (error) begin
+          for (int term = EN_SWAP; term <= RUN; term++)
+            set_term(term, saved_terms[term]);
+        end else begin
+          set_term(EN_SWAP, data[1]);
+          set_term(EN_ERROR, data[2]);
+          if (saved_terms[RUN] != 1 && data[0]) begin
+            set_term(RUN, 1);
+            set_term(BUSY, 1);
+            set_term(HOLDING, config_known && !config_value[31] ? 0 : UNKNOWN);
+            series_start.push_back(series_candidate_start);
+            series_bursts.push_back(config_bursts());
+            series_base.push_back(series_candidate_base);
+            ff_watch = 1;
+            if (term_value[FF] == UNKNOWN && saved_terms[FF] == 0)
+              set_term(FF, 0);
+            rise_from_edge = access_begin_edge;
+            rise_deadline = clk_edge + 4;
+            if (reset_last_low + 518 > rise_deadline)
+              rise_deadline = reset_last_low + 518;
+          end else if (saved_terms[RUN] != 0 && !data[0]) begin
+            set_term(RUN, 0);
+            set_term(BUSY, UNKNOWN);
+            set_term(HOLDING, UNKNOWN);
+          end else begin
+            set_term(RUN, data[0]);
+          end
+        end
+      end else if (address == CONFIG) begin
+        if (!error)
+          config_value = data & CONFIG_MASK;
+        config_known = 1;
+        if (!error)
+          equalizer.delay = int'(data[9:0]);
+      end else if (address == STATUS) begin
+        if (data[0]) begin
+          if (error || term_value[HOLDING] != 0)
+            set_term(FF, UNKNOWN);
+          else
+            set_term(FF, 0);
+          ff_watch = swap_seen - (series_active() ? series_base[series_base.size() - 1] : 0) + 1;
+        end
+        if (data[1]) begin
+          if (!error && !(se_settle_armed && se_event_time >= se_clear_start - 8 * clk_period)) begin
+            se_settle_armed = 0;
+            set_term(SE, 0);
+          end else if (se_settle_armed && se_event_time >= se_clear_start - 8 * clk_period
+                       && se_event_time <= finish) begin
+            se_settle_armed = 0;
+            set_term(SE, UNKNOWN);
+          end
+        end
+      end
+      return;
+    end
+    if (error)
+      return;
+    if (address == CONTROL)
+      check_control(read_data, start);
+    else if (address == CONFIG && config_known && read_data !== config_value)
+      fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", read_data, config_value));
+    else if (address == STATUS)
+      check_status(read_data, start, finish);
+    else if (address == PARAMETERS && read_data !== PARAMETERS_VALUE)
+      fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, PARAMETERS_VALUE));
+  endtask
+
+  function automatic void check_field(string name, int term, logic value, realtime start);
+    int expected = term_over(term, start - 2 * clk_period);
+    if (expected != UNKNOWN && value !== expected[0])
+      fail($sformatf("%s is %b, expected %0d", name, value, expected));
+  endfunction
+
+  function automatic void check_control(logic [31:0] value, realtime start);
+    check_field("CONTROL.RUN", RUN, value[0], start);
+    check_field("CONTROL.IRQ_SWAP", EN_SWAP, value[1], start);
+    check_field("CONTROL.IRQ_ERROR", EN_ERROR, value[2], start);
+    if (value[31:3] !== 0)
+      fail($sformatf("CONTROL reserved bits read 0x%08h", value));
+  endfunction
+
+  function automatic void check_status(logic [31:0] value, realtime start, realtime finish);
+    int upper;
+    int count = int'(value[31:16]);
+    checked_status++;
+    check_field("STATUS.FROZEN_FULL", FF, value[0], start);
+    check_field("STATUS.STREAM_ERROR", SE, value[1], start);
+    check_field("STATUS.BUSY", BUSY, value[2], start);
+    check_field("STATUS.HOLDING", HOLDING, value[3], start);
+    if (term_over(BUSY, start) == 0 && value[3])
+      fail("STATUS.HOLDING set while the block is idle");
+    if (value[7:4] !== 0)
+      fail($sformatf("STATUS.OVERFLOW is 0x%h with legal traffic", value[7:4]));
+    if (value[15:8] !== 0)
+      fail($sformatf("STATUS reserved bits read 0x%08h", value));
+    if (count < swap_seen)
+      fail($sformatf("STATUS.SWAP_COUNT went back from %0d to %0d", swap_seen, count));
+    upper = 0;
+    if (series_active())
+      upper = series_base[series_base.size() - 1] + series_grants() / series_bursts[series_bursts.size() - 1];
+    if (count > upper && series_active())
+      fail($sformatf("STATUS.SWAP_COUNT is %0d after only enough bursts for %0d", count, upper));
+    if (!series_active() && count != swap_seen)
+      fail($sformatf("STATUS.SWAP_COUNT is %0d with no accumulation running", count));
+    swap_seen = count;
+    if (series_active())
+      ff_watch = count - series_base[series_base.size() - 1] + 1;
+    if (value[0] && !ff_clear_active)
+      set_term(FF, 1);
+    if (!value[2] && term_value[RUN] == 0 && term_value[BUSY] == UNKNOWN) begin
+      set_term(BUSY, 0);
+      set_term(HOLDING, 0);
+    end
+  endfunction
+
+  realtime last_access_start;
+  realtime last_access_finish;
+
+  task automatic serve_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input int expect_error, input bit chain,
+                              output logic [31:0] read_data, output bit error);
+    realtime start;
+    realtime finish;
+    bit aborted;
+    int predicted;
+    int rule;
+    int reset_mark = core_reset_count;
+    logic [11:0] word_address = address & 12'hFFC;
+    predicted = expect_error == AUTO ? predict_error(write, word_address, data) : expect_error;
+    begin_access(write, word_address, data);
+    apb.transfer(write, address, data, !chain, read_data, error, start, finish, aborted);
+    if (aborted) begin
+      end_access(write, word_address, data, 1, 1, start, finish, read_data);
+      error = 1;
+      return;
+    end
+    if (verbose)
+      $display("[%0.1f ns] %s 0x%03h data 0x%08h pslverr %b", $realtime, write ? "write" : "read ",
+               address, write ? data : read_data, error);
+    checked_access++;
+    last_access_start = start;
+    last_access_finish = finish;
+    rule = reset_rule(start, finish);
+    if (rule == 1)
+      predicted = 1;
+    else if (rule == UNKNOWN)
+      predicted = UNKNOWN;
+    if (predicted != UNKNOWN && error !== predicted[0])
+      fail($sformatf("%s 0x%03h ended with pslverr %b, expected %0d", write ? "write to" : "read of",
+                     address, error, predicted));
+    end_access(write, word_address, data, error, rule == 1 || reset_mark != core_reset_count,
+               start, finish, read_data);
+  endtask
+
+  // Every access runs in one server process, so that the simulator builds
+  // its bookkeeping once instead of at every call.
+  bit          request_pending = 0;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  int          request_expect;
+  bit          request_chain;
+  logic [31:0] response_data;
+  bit          response_error;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      serve_access(request_write, request_address, request_data, request_expect, request_chain,
+                   response_data, response_error);
+      request_pending = 0;
+    end
+  end
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        input int expect_error, input bit chain,
+                        output logic [31:0] read_data, output bit error);
+    wait (!request_pending);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_expect = expect_error;
+    request_chain = chain;
+    request_pending = 1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic write_reg(logic [11:0] address, logic [31:0] data, int expect_error);
+    logic [31:0] unused;
+    bit error;
+    access(1, address, data, expect_error, 0, unused, error);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value, input int expect_error);
+    bit error;
+    access(0, address, '0, expect_error, 0, value, error);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_reg(STATUS, value, 0);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge apb_pclk);
+  endtask
+
+  // Firmware steps
+  task automatic configure(int delay, int count, bit hold);
+    logic [31:0] value = {hold, 3'b000, 12'(count), 6'b000000, 10'(delay)};
+    logic [31:0] seen;
+    write_reg(CONFIG, value, 0);
+    read_reg(CONFIG, seen, 0);
+    equalizer.delay = delay;
+    $display("[%0.1f ns] configured delay %0d, %0d bursts per accumulation, hold %0d",
+             $realtime, delay, count + 1, hold);
+  endtask
+
+  task automatic clear_status(logic [31:0] bits);
+    write_reg(STATUS, bits, 0);
+  endtask
+
+  task automatic start_run(logic [31:0] irq_bits);
+    logic [31:0] status;
+    read_status(status);
+    if (status[2])
+      fail("start requested while the block is busy");
+    write_reg(CONTROL, RUN_BIT | irq_bits, 0);
+  endtask
+
+  task automatic wait_idle(int timeout_cycles);
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      read_status(status);
+      waited += 5;
+      if (waited > timeout_cycles) begin
+        fail("STATUS.BUSY did not fall after a stop");
+        return;
+      end
+    end while (status[2]);
+  endtask
+
+  task automatic stop_run(logic [31:0] irq_bits);
+    write_reg(CONTROL, irq_bits, 0);
+    wait_idle(400);
+  endtask
+
+  // Poll STATUS until the swap count reaches target.
+  task automatic wait_swap(int target, int timeout_cycles, output logic [31:0] status);
+    longint deadline = clk_edge + timeout_cycles;
+    do begin
+      read_status(status);
+      if (int'(status[31:16]) >= target)
+        return;
+    end while (clk_edge < deadline);
+    fail($sformatf("swap %0d did not come within %0d cycles", target, timeout_cycles));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_equalizer_idle(int timeout_cycles);
+    longint deadline = clk_edge + timeout_cycles;
+    while ((equalizer.enabled && equalizer.pending.size() > 0) || equalizer.sending) begin
+      @(posedge clk);
+      if (clk_edge > deadline) begin
+        fail("the equalizer model could not send its bursts");
+        return;
+      end
+    end
+  endtask
+
+  // Read frozen tap words first to last by step and check them against the
+  // swap they belong to. Slow reads leave idle cycles between accesses.
+  task automatic read_frozen(int swap, int first, int last, int step, bit slow);
+    logic [31:0] value;
+    bit error;
+    for (int index = first; index <= last; index += step) begin
+      bit chain = !slow && index + step <= last;
+      access(0, TAP_BASE + 12'(4 * index), '0, 0, chain, value, error);
+      if (!error)
+        check_tap(swap, index, value);
+      if (slow)
+        pclk_cycles(int'($urandom_range(3)));
+    end
+  endtask
+
+  task automatic read_frozen_all(int swap, bit slow);
+    $display("[%0.1f ns] reading frozen set of swap %0d in full", $realtime, swap);
+    read_frozen(swap, 0, TAP_WORDS - 1, 1, slow);
+  endtask
+
+  // Tap words that every partial read covers: both ends of the tap range,
+  // the centre, and the taps whose last write-back overlaps the next burst.
+  int sample_taps [16] = '{0, 1, 30, 31, 32, 33, 64, 65, 94, 95, 96, 97, 120, 121, 126, 127};
+
+  task automatic read_frozen_sample(int swap);
+    logic [31:0] value;
+    bit error;
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 16; i++) begin
+        int index = bank * 128 + sample_taps[i];
+        access(0, TAP_BASE + 12'(4 * index), '0, 0, 1, value, error);
+        if (!error)
+          check_tap(swap, index, value);
+      end
+    read_reg(PARAMETERS, value, 0);
+  endtask
+
+  task automatic queue_bursts(int ids []);
+    foreach (ids[i])
+      equalizer.pending.push_back(ids[i]);
+  endtask
+
+  task automatic queue_pool(int count, int first);
+    for (int i = 0; i < count; i++)
+      equalizer.pending.push_back((first + 5 * i) % BURSTS);
+  endtask
+
+  task automatic set_traffic(int latency_min, int latency_max, int sample_gaps, int decision_gaps,
+                             int order);
+    equalizer.latency_min = latency_min;
+    equalizer.latency_max = latency_max;
+    equalizer.sample_gap_percent = sample_gaps;
+    equalizer.decision_gap_percent = decision_gaps;
+    equalizer.order = order;
+  endtask
+
+  // Resets
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    core_reset_count++;
+    reset_fall.push_back($realtime);
+    set_core_terms(UNKNOWN);
+    config_known = 0;
+    series_start.delete();
+    series_bursts.delete();
+    series_base.delete();
+    rise_deadline = -1;
+    first_burst_rise_deadline = -1;
+    se_settle_armed = 0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1;
+    reset_rise.push_back($realtime);
+    swap_seen = 0;
+    @(negedge clk);
+    @(negedge clk);
+    set_term(RUN, 0);
+    set_term(EN_SWAP, 0);
+    set_term(EN_ERROR, 0);
+    set_term(BUSY, 0);
+    set_term(HOLDING, 0);
+    set_term(FF, 0);
+    if (!se_settle_armed && term_value[SE] == UNKNOWN)
+      set_term(SE, 0);
+    config_value = CONFIG_RESET;
+    config_known = 1;
+    $display("[%0.1f ns] core reset of %0d cycles done", $realtime, cycles);
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge apb_pclk);
+    apb_presetn = 0;
+    apb_reset_count++;
+    repeat (cycles) @(negedge apb_pclk);
+    apb_presetn = 1;
+    $display("[%0.1f ns] APB reset of %0d cycles done", $realtime, cycles);
+  endtask
+
+  // Wait for the first APB cycle after the last core reset ended.
+  task automatic after_core_reset();
+    realtime rise = reset_rise[reset_rise.size() - 1];
+    while ($realtime < rise + clk_period)
+      @(posedge apb_pclk);
+  endtask
+
+  task automatic startup();
+    logic [31:0] value;
+    set_core_terms(UNKNOWN);
+    fork
+      begin
+        repeat (20) @(negedge clk);
+        rst_n = 1;
+        reset_fall.push_back(0.0);
+        reset_rise.push_back($realtime);
+      end
+      begin
+        repeat (4) @(negedge apb_pclk);
+        apb_presetn = 1;
+      end
+    join
+    @(negedge clk);
+    @(negedge clk);
+    set_core_terms(0);
+    checking = 1;
+    @(posedge apb_pclk);
+    apb_checking = 1;
+    pclk_cycles(10);
+    read_reg(PARAMETERS, value, 0);
+    read_reg(CONFIG, value, 0);
+    read_reg(CONTROL, value, 0);
+    read_status(value);
+    if (value !== 0)
+      fail($sformatf("STATUS reads 0x%08h after reset", value));
+    equalizer.enabled = 1;
+  endtask
+
+  // Sustained-traffic figure from the grant log
+  task automatic report_burst_cycles(int first);
+    longint span;
+    int intervals;
+    int mean;
+    intervals = grant_edges.size() - 1 - first;
+    if (intervals < 8) begin
+      fail($sformatf("only %0d grant intervals for the throughput figure", intervals));
+      return;
+    end
+    span = grant_edges[grant_edges.size() - 1] - grant_edges[first];
+    mean = int'((span + intervals / 2) / intervals);
+    $display("FIGURE burst_cycles %0d", mean);
+    if (mean > BURST_CYCLES_LIMIT)
+      fail($sformatf("sustained traffic takes %0d cycles a burst, more than %0d", mean, BURST_CYCLES_LIMIT));
+  endtask
+
+  // Traffic orders of the equalizer model
+  localparam int TOGETHER = 0;
+  localparam int SAMPLES_FIRST = 1;
+  localparam int DECISIONS_FIRST = 2;
+  localparam int STAGGERED = 3;
+
+  function automatic void expect_bits(logic [31:0] value, logic [31:0] mask, logic [31:0] expected,
+                                      string where);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("STATUS 0x%08h %s, expected 0x%08h under mask 0x%08h", value, where, expected, mask));
+  endfunction
+
+  function automatic void expect_grants(int expected, string where);
+    if (grant_ids.size() != expected)
+      fail($sformatf("%0d bursts granted %s, expected %0d", grant_ids.size(), where, expected));
+  endfunction
+
+  function automatic logic [31:0] swap_field(int count);
+    return 32'(count) << 16;
+  endfunction
+
+  task automatic wait_irq(int timeout_cycles);
+    int waited = 0;
+    while (irq !== 1) begin
+      @(posedge apb_pclk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail("irq did not rise");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sending(int samples, int timeout_cycles);
+    longint deadline = clk_edge + timeout_cycles;
+    while (!(equalizer.sending && equalizer.samples_sent >= samples)) begin
+      @(posedge clk);
+      if (clk_edge > deadline) begin
+        fail("no burst in flight");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_grants(int count, int timeout_cycles);
+    longint deadline = clk_edge + timeout_cycles;
+    while (grant_ids.size() < count) begin
+      @(posedge clk);
+      if (clk_edge > deadline) begin
+        fail($sformatf("grant %0d did not come", count));
+        return;
+      end
+    end
+  endtask
+
+  // Read tap pairs between two STATUS reads while the sets swap freely.
+  // A pair is checked when no swap came between the two reads, and every
+  // STATUS read is kept to bound the swap interval.
+  realtime observed_start [$];
+  realtime observed_finish [$];
+  int      observed_count [$];
+
+  task automatic observe_status(output int count);
+    logic [31:0] status;
+    read_status(status);
+    count = int'(status[31:16]);
+    observed_start.push_back(last_access_start);
+    observed_finish.push_back(last_access_finish);
+    observed_count.push_back(count);
+  endtask
+
+  task automatic bracket_reads(int rounds, output int checked_pairs);
+    int taps [12] = '{60, 61, 62, 63, 0, 47, 16, 31, 58, 59, 1, 32};
+    logic [31:0] re;
+    logic [31:0] im;
+    bit error;
+    int count_before;
+    int count_after;
+    checked_pairs = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int index = (round % 4) * 128 + 2 * taps[(round / 4) % 12];
+      observe_status(count_before);
+      access(0, TAP_BASE + 12'(4 * index), '0, 0, 1, re, error);
+      access(0, TAP_BASE + 12'(4 * index + 4), '0, 0, 0, im, error);
+      observe_status(count_after);
+      if (count_before == count_after && count_before > 0 && swap_bursts_ready(count_before)) begin
+        check_tap(count_before, index, re);
+        check_tap(count_before, index + 1, im);
+        checked_pairs++;
+      end
+    end
+  endtask
+
+  function automatic bit swap_bursts_ready(int swap);
+    int first;
+    int count;
+    return swap_bursts(swap, first, count);
+  endfunction
+
+  // Lower bound of the mean swap interval from the STATUS reads.
+  function automatic void check_swap_interval();
+    int first_change = -1;
+    int last_change = -1;
+    int first_swap;
+    int last_swap;
+    real bound;
+    for (int i = 1; i < observed_count.size(); i++)
+      if (observed_count[i] != observed_count[i - 1]) begin
+        if (first_change < 0)
+          first_change = i;
+        last_change = i;
+      end
+    if (first_change < 0) begin
+      fail("no swap seen while reading");
+      return;
+    end
+    first_swap = observed_count[first_change - 1] + 1;
+    last_swap = observed_count[last_change];
+    if (last_swap - first_swap < 8) begin
+      fail($sformatf("only %0d swaps seen while reading", last_swap - first_swap + 1));
+      return;
+    end
+    bound = (observed_start[last_change - 1] - observed_finish[first_change])
+            / (last_swap - first_swap) / clk_period;
+    $display("[%0.1f ns] swaps %0d to %0d came at most %0.1f cycles apart on average",
+             $realtime, first_swap, last_swap, bound);
+    if (bound > BURST_CYCLES_LIMIT)
+      fail($sformatf("swaps came more than %0d cycles apart (at least %0.1f)", BURST_CYCLES_LIMIT, bound));
+  endfunction
+
+  // Single bursts at the corner delays
+  task automatic test_delays();
+    int delays [4] = '{0, 5, 48, 1023};
+    int ids [4] = '{0, 6, 10, 7};
+    int orders [4] = '{TOGETHER, STAGGERED, DECISIONS_FIRST, SAMPLES_FIRST};
+    logic [31:0] status;
+    for (int i = 0; i < 4; i++) begin
+      configure(delays[i], 0, 1);
+      clear_status(32'h3);
+      set_traffic(i, 3 * i, 10 * i, 15 * i, orders[i]);
+      equalizer.pending.push_back(ids[i]);
+      start_run(0);
+      wait_swap(i + 1, 4000, status);
+      expect_bits(status, 32'hFFFF_000F, swap_field(i + 1) | 32'h5, "after a single burst");
+      stop_run(0);
+      read_frozen_all(i + 1, 0);
+    end
+  endtask
+
+  // Sustained workload with four accumulations of eight bursts
+  task automatic test_workload();
+    logic [31:0] status;
+    configure(77, 7, 1);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(32, 3);
+    start_run(IRQ_SWAP_BIT);
+    for (int a = 1; a <= 4; a++) begin
+      wait_irq(2000);
+      read_status(status);
+      expect_bits(status, 32'hFFFF_000F, swap_field(a) | 32'h5, "when irq rose");
+      clear_status(32'h1);
+      read_frozen(a, a, TAP_WORDS - 1, 11, 0);
+      $display("[%0.1f ns] accumulation %0d checked", $realtime, a);
+    end
+    wait_equalizer_idle(2000);
+    expect_grants(32, "in the workload");
+    report_burst_cycles(2);
+    stop_run(IRQ_SWAP_BIT);
+  endtask
+
+  // One burst an accumulation in hold mode, frozen set read in full
+  task automatic test_count1_hold();
+    logic [31:0] status;
+    configure(3, 0, 1);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(40, 1);
+    start_run(0);
+    wait_swap(1, 4000, status);
+    wait_cycles(3500);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(1) | 32'hD, "while holding");
+    expect_grants(4, "before the first clear");
+    for (int round = 1; round <= 3; round++) begin
+      read_frozen_all(round, round == 1);
+      expect_grants(3 + round, "while reading the frozen set");
+      read_status(status);
+      expect_bits(status, 32'hFFFF_000F, swap_field(round) | 32'hD, "after reading the frozen set");
+      clear_status(32'h1);
+      wait_cycles(2500);
+      read_status(status);
+      expect_bits(status, 32'hFFFF_000F, swap_field(round + 1) | 32'hD, "after the held swap");
+      expect_grants(4 + round, "after the held swap");
+    end
+    equalizer.enabled = 0;
+  endtask
+
+  // One burst an accumulation without hold mode
+  task automatic test_count1_free();
+    logic [31:0] status;
+    int pairs;
+    int total = 0;
+    configure(200, 0, 0);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(28, 7);
+    start_run(0);
+    while (equalizer.pending.size() > 0) begin
+      bracket_reads(8, pairs);
+      total += pairs;
+    end
+    $display("[%0.1f ns] %0d tap pairs checked between swaps", $realtime, total);
+    if (total < 20)
+      fail($sformatf("only %0d tap pairs could be checked between swaps", total));
+    check_swap_interval();
+    wait_equalizer_idle(2000);
+    wait_cycles(2500);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(28) | 32'h5, "after the last burst");
+    read_frozen_sample(28);
+    stop_run(0);
+  endtask
+
+  // Back-to-back bursts with different offsets
+  task automatic test_dc_offsets();
+    int single [8] = '{2, 3, 9, 14, 12, 4, 1, 13};
+    int paired [6] = '{3, 2, 14, 9, 4, 12};
+    logic [31:0] status;
+    int base;
+    configure(9, 0, 1);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    foreach (single[i])
+      equalizer.pending.push_back(single[i]);
+    start_run(0);
+    base = swap_seen;
+    for (int a = 1; a <= 8; a++) begin
+      wait_swap(base + a, 6000, status);
+      expect_bits(status, 32'hFFFF_0001, swap_field(base + a) | 32'h1, "in hold mode");
+      read_frozen_sample(base + a);
+      clear_status(32'h1);
+    end
+    wait_equalizer_idle(2000);
+    stop_run(0);
+
+    configure(300, 1, 1);
+    clear_status(32'h1);
+    foreach (paired[i])
+      equalizer.pending.push_back(paired[i]);
+    start_run(0);
+    base = swap_seen;
+    for (int a = 1; a <= 3; a++) begin
+      wait_swap(base + a, 8000, status);
+      expect_bits(status, 32'hFFFF_0001, swap_field(base + a) | 32'h1, "in hold mode");
+      read_frozen_sample(base + a);
+      clear_status(32'h1);
+    end
+    wait_equalizer_idle(2000);
+    stop_run(0);
+  endtask
+
+  // Hold mode with four bursts an accumulation and slow reads
+  task automatic test_hold_count();
+    logic [31:0] status;
+    configure(40, 3, 1);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(16, 2);
+    start_run(IRQ_SWAP_BIT);
+    wait_swap(1, 8000, status);
+    wait_cycles(6000);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(1) | 32'hD, "with the second set waiting");
+    expect_grants(10, "with both sets and both buffers full");
+    read_frozen_all(1, 1);
+    expect_grants(10, "while the first set was read");
+    clear_status(32'h1);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_0001, swap_field(2) | 32'h1, "after the held swap");
+    wait_cycles(6000);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(2) | 32'hD, "with the third set waiting");
+    expect_grants(14, "with the third set waiting");
+    read_frozen_all(2, 0);
+    clear_status(32'h1);
+    wait_cycles(6000);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(3) | 32'hD, "with the last set waiting");
+    expect_grants(16, "at the end of the traffic");
+    read_frozen_sample(3);
+    clear_status(32'h1);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(4) | 32'h5, "after the last swap");
+    read_frozen_sample(4);
+    stop_run(IRQ_SWAP_BIT);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] wanted = 32'h8001_012C;
+    bit error;
+    int errors_before;
+    configure(300, 1, 1);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(40, 4);
+    start_run(IRQ_SWAP_BIT | IRQ_ERROR_BIT);
+    wait_swap(1, 8000, status);
+    clear_status(32'h1);
+
+    // reset during a burst, with the equalizer sending on
+    wait_sending(20, 3000);
+    errors_before = stream_errors;
+    core_reset(20);
+    after_core_reset();
+    access(1, CONFIG, wanted, AUTO, 0, value, error);
+    $display("[%0.1f ns] write in the first cycle after the reset ended %s", $realtime,
+             error ? "was refused" : "was executed");
+    pclk_cycles(9);
+    read_reg(CONFIG, value, 0);
+    if (value !== (error ? CONFIG_RESET : wanted))
+      fail($sformatf("CONFIG reads 0x%08h after a %s write", value, error ? "refused" : "completed"));
+    read_reg(CONTROL, value, 0);
+    read_status(status);
+    if (stream_errors == errors_before)
+      fail("the equalizer sent no beat after the reset");
+    expect_bits(status, 32'hFFFF_00FF, 32'h2, "after a core reset with beats arriving");
+    if (error)
+      configure(300, 1, 1);
+    clear_status(32'h2);
+    start_run(IRQ_SWAP_BIT | IRQ_ERROR_BIT);
+    wait_swap(1, 10000, status);
+    read_frozen_all(1, 0);
+
+    // reset between bursts, with every register away from its reset value
+    equalizer.enabled = 0;
+    wait_equalizer_idle(2000);
+    wait_cycles(20);
+    equalizer.stray_sample = 1;
+    wait_cycles(20);
+    read_status(status);
+    expect_bits(status, 32'h0000_0006, 32'h0000_0006, "before the second reset");
+    while (clk_edge < burst_done_edge + 300)
+      @(posedge clk);
+    core_reset(3);
+    after_core_reset();
+    access(0, STATUS, '0, AUTO, 0, value, error);
+    pclk_cycles(9);
+    read_status(status);
+    if (status !== 0)
+      fail($sformatf("STATUS reads 0x%08h after a core reset between bursts", status));
+    read_reg(CONTROL, value, 0);
+    if (value !== 0)
+      fail($sformatf("CONTROL reads 0x%08h after a core reset", value));
+    read_reg(CONFIG, value, 0);
+    if (value !== CONFIG_RESET)
+      fail($sformatf("CONFIG reads 0x%08h after a core reset", value));
+
+    configure(5, 0, 1);
+    equalizer.enabled = 1;
+    start_run(0);
+    wait_swap(1, 4000, status);
+    read_frozen_sample(1);
+    stop_run(0);
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_apb_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    int grants_before;
+    int swaps_before;
+    configure(64, 0, 0);
+    clear_status(32'h3);
+    set_traffic(0, 0, 0, 0, TOGETHER);
+    queue_pool(40, 9);
+    start_run(IRQ_SWAP_BIT);
+    wait_swap(1, 4000, status);
+    pclk_cycles(6);
+    if (irq !== 1)
+      fail("irq low with FROZEN_FULL and IRQ_SWAP set");
+
+    // reset on a pending read, long enough for bursts to go on
+    grants_before = grant_ids.size();
+    swaps_before = swap_seen;
+    fork
+      access(0, STATUS, '0, AUTO, 0, value, error);
+      begin
+        pclk_cycles(2);
+        apb_reset(150);
+      end
+    join
+    read_status(status);
+    if (int'(status[31:16]) <= swaps_before || grant_ids.size() <= grants_before)
+      fail("bursts did not go on during the APB reset");
+    expect_bits(status, 32'h0000_000D, 32'h0000_0005, "after the APB reset");
+    read_reg(CONFIG, value, 0);
+    pclk_cycles(6);
+    if (irq !== 1)
+      fail("irq did not return after the APB reset");
+
+    // reset on a pending write, then a write in the first cycle after it
+    fork
+      access(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT | IRQ_ERROR_BIT, AUTO, 0, value, error);
+      begin
+        pclk_cycles(3);
+        apb_reset(4);
+      end
+    join
+    write_reg(CONTROL, RUN_BIT | IRQ_ERROR_BIT, 0);
+    read_reg(CONTROL, value, 0);
+    pclk_cycles(6);
+    if (irq !== 0)
+      fail("irq high with only IRQ_ERROR set and no stream error");
+
+    equalizer.enabled = 0;
+    wait_equalizer_idle(2000);
+    wait_cycles(2500);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F,
+                swap_field(series_base[series_base.size() - 1] + series_grants()) | 32'h5,
+                "after the traffic");
+    read_frozen_sample(swap_seen);
+    stop_run(IRQ_ERROR_BIT);
+  endtask
+
+  // Short core resets on pending accesses
+  task automatic test_short_resets();
+    int lengths [3] = '{1, 10, 60};
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] wanted;
+    bit error;
+    bit late_error;
+    for (int l = 0; l < 3; l++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int offset = 1 + (l + 2 * kind) % 3;
+        configure(100 * l + 10 * kind + 7, 4 * l + kind, kind);
+        old_value = config_value;
+        wanted = {1'b1, 3'b000, 12'(3 * l + 1), 6'b000000, 10'(50 * l + 1)};
+        fork
+          access(kind == 0, CONFIG, wanted, AUTO, 0, value, error);
+          begin
+            @(negedge apb_pclk);
+            pclk_cycles(offset);
+            #($urandom_range(9000) / 1000.0);
+            core_reset(lengths[l]);
+          end
+        join
+        $display("[%0.1f ns] %0d-cycle reset %0d cycles into a %s: %s", $realtime, lengths[l], offset,
+                 kind == 0 ? "write" : "read", error ? "pslverr" : "completed");
+        if (kind == 1 && !error && value !== old_value)
+          fail($sformatf("read completed with 0x%08h, the value before the reset was 0x%08h", value, old_value));
+        after_core_reset();
+        wanted = 32'h0003_0011 + 32'(l);
+        access(1, CONFIG, wanted, AUTO, 0, value, late_error);
+        pclk_cycles(9);
+        read_reg(CONFIG, value, 0);
+        if (value !== (late_error ? CONFIG_RESET : wanted))
+          fail($sformatf("CONFIG reads 0x%08h after a %s write", value, late_error ? "refused" : "completed"));
+        wait_cycles(600);
+      end
+
+    // an access that starts while the core is in reset
+    fork
+      core_reset(60);
+      begin
+        pclk_cycles(2);
+        access(0, CONTROL, '0, 1, 0, value, error);
+      end
+    join
+    pclk_cycles(9);
+    read_reg(CONTROL, value, 0);
+    configure(17, 0, 1);
+    equalizer.pending.push_back(11);
+    start_run(0);
+    wait_swap(1, 4000, value);
+    read_frozen_sample(1);
+    stop_run(0);
+  endtask
+
+  // Run control, register map, stream errors and the interrupt
+  task automatic test_control();
+    logic [31:0] status;
+    logic [31:0] value;
+    int swaps;
+    bit stopping;
+    bit error;
+
+    // register map while idle
+    read_reg(12'h00F, value, 0);
+    write_reg(CONFIG, 32'hFFFF_FFFF, 0);
+    read_reg(CONFIG, value, 0);
+    write_reg(12'h006, 32'h0000_0000, 0);
+    read_reg(CONFIG, value, 0);
+    write_reg(CONTROL, 32'hFFFF_FFF6, 0);
+    read_reg(CONTROL, value, 0);
+    write_reg(CONTROL, 32'h0, 0);
+    write_reg(STATUS, 32'h0, 0);
+    read_status(status);
+    read_reg(12'h010, value, AUTO);
+    read_reg(12'h100, value, AUTO);
+    read_reg(12'h7FC, value, AUTO);
+    write_reg(12'h014, 32'h1, AUTO);
+    write_reg(12'h7F8, 32'h1, AUTO);
+    read_reg(CONFIG, value, 0);
+
+    // CONFIG refused while busy, RUN written twice
+    configure(21, 1, 1);
+    clear_status(32'h3);
+    set_traffic(4, 9, 25, 25, STAGGERED);
+    queue_bursts('{8, 11});
+    start_run(IRQ_ERROR_BIT);
+    wait_sending(1, 3000);
+    write_reg(CONFIG, 32'h0001_0005, 1);
+    read_reg(CONFIG, value, 0);
+    write_reg(CONTROL, RUN_BIT | IRQ_ERROR_BIT, 0);
+    swaps = swap_seen + 1;
+    wait_swap(swaps, 8000, status);
+    read_frozen_sample(swaps);
+    write_reg(TAP_BASE, 32'h1234_5678, AUTO);
+    write_reg(12'hA04, 32'h1234_5678, AUTO);
+    write_reg(12'hFFC, 32'h1234_5678, AUTO);
+    read_frozen(swaps, 0, 1, 1, 0);
+    read_frozen(swaps, 257, 257, 1, 0);
+    read_frozen(swaps, 511, 511, 1, 0);
+
+    // stray beats between bursts, and W1C of each flag alone
+    equalizer.stray_sample = 1;
+    wait_cycles(20);
+    read_status(status);
+    expect_bits(status, 32'h3, 32'h3, "after a stray sample beat");
+    pclk_cycles(6);
+    if (irq !== 1)
+      fail("irq low with STREAM_ERROR and IRQ_ERROR set");
+    clear_status(32'h1);
+    read_status(status);
+    expect_bits(status, 32'h3, 32'h2, "after clearing FROZEN_FULL alone");
+    clear_status(32'h2);
+    read_status(status);
+    expect_bits(status, 32'h3, 32'h0, "after clearing STREAM_ERROR");
+    equalizer.stray_decision = 1;
+    wait_cycles(20);
+    read_status(status);
+    clear_status(32'h2);
+    read_status(status);
+
+    // too many beats, a grant while eq_request is low, a beat with the grant
+    equalizer.order = SAMPLES_FIRST;
+    equalizer.extra_sample = 1;
+    queue_bursts('{5});
+    wait_grants(grant_ids.size() + 1, 3000);
+    wait_cycles(30);
+    equalizer.grant_while_low = 1;
+    wait_equalizer_idle(1000);
+    wait_cycles(10);
+    read_status(status);
+    expect_bits(status, 32'h2, 32'h2, "after an extra sample beat and a grant while low");
+    clear_status(32'h2);
+    equalizer.order = DECISIONS_FIRST;
+    equalizer.extra_decision = 1;
+    equalizer.beat_with_grant = 1;
+    queue_bursts('{9});
+    wait_grants(grant_ids.size() + 1, 3000);
+    wait_equalizer_idle(1000);
+    wait_cycles(10);
+    read_status(status);
+    expect_bits(status, 32'h2, 32'h2, "after an extra decision beat and a beat with the grant");
+    clear_status(32'h2);
+    swaps++;
+    wait_swap(swaps, 8000, status);
+    read_frozen_sample(swaps);
+
+    // interrupt enables
+    write_reg(CONTROL, RUN_BIT | IRQ_SWAP_BIT | IRQ_ERROR_BIT, 0);
+    pclk_cycles(6);
+    if (irq !== 1)
+      fail("irq low with FROZEN_FULL and IRQ_SWAP set");
+    write_reg(CONTROL, RUN_BIT | IRQ_ERROR_BIT, 0);
+    pclk_cycles(6);
+    if (irq !== 0)
+      fail("irq high with IRQ_SWAP clear and no stream error");
+    write_reg(CONTROL, RUN_BIT | IRQ_SWAP_BIT, 0);
+    pclk_cycles(6);
+    clear_status(32'h1);
+    pclk_cycles(6);
+    if (irq !== 0)
+      fail("irq high after FROZEN_FULL was cleared");
+
+    // stop while a burst is captured, refused writes while stopping
+    set_traffic(0, 0, 50, 50, SAMPLES_FIRST);
+    read_status(status);
+    queue_bursts('{0, 1, 2});
+    wait_grants(grant_ids.size() + 2, 3000);
+    write_reg(CONTROL, IRQ_SWAP_BIT, 0);
+    stopping = burst_open;
+    read_status(value);
+    if (stopping)
+      expect_bits(value, 32'h4, 32'h4, "while the granted burst is still captured");
+    access(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT, UNKNOWN, 0, value, error);
+    if (burst_open && !error)
+      fail("RUN was set while a stop was in progress");
+    stopping = stopping && burst_open;
+    access(1, CONFIG, 32'h0000_0003, UNKNOWN, 0, value, error);
+    if (burst_open && !error)
+      fail("CONFIG was written while a stop was in progress");
+    read_reg(CONTROL, value, 0);
+    read_reg(CONFIG, value, 0);
+    if (!stopping)
+      fail("the stop was not seen in progress");
+    wait_idle(3000);
+    read_status(value);
+    expect_bits(value, 32'hFFFF_0003, status, "after the stop");
+    read_frozen_sample(swaps);
+    queue_bursts('{13});
+    start_run(IRQ_SWAP_BIT);
+    wait_swap(swaps + 1, 8000, status);
+    read_frozen_sample(swaps + 1);
+    stop_run(0);
+  endtask
+
+  // Random delays, counts, gaps, grant latencies and reads
+  task automatic test_random();
+    logic [31:0] status;
+    int pairs;
+    for (int round = 0; round < 3; round++) begin
+      int delay = int'($urandom_range(1023));
+      int count = int'($urandom_range(2));
+      bit hold = 1'($urandom_range(1));
+      int latency = int'($urandom_range(3));
+      int base;
+      configure(delay, count, hold);
+      clear_status(32'h3);
+      set_traffic(latency, latency + int'($urandom_range(12)), int'($urandom_range(40)),
+                  int'($urandom_range(40)), int'($urandom_range(3)));
+      for (int i = 0; i < 2 * (count + 1); i++)
+        equalizer.pending.push_back(int'($urandom_range(BURSTS - 1)));
+      start_run(32'($urandom_range(1)) << 1);
+      base = swap_seen;
+      if (hold) begin
+        for (int a = 1; a <= 2; a++) begin
+          wait_swap(base + a, 8000, status);
+          expect_bits(status, 32'hFFFF_0001, swap_field(base + a) | 32'h1, "in hold mode");
+          read_frozen(base + a, int'($urandom_range(7)), TAP_WORDS - 1, 8 + int'($urandom_range(8)),
+                      1'($urandom_range(1)));
+          clear_status(32'h1);
+        end
+      end else begin
+        while (equalizer.pending.size() > 0 || equalizer.sending)
+          bracket_reads(2, pairs);
+        wait_cycles(3000);
+        read_status(status);
+        expect_bits(status, 32'hFFFF_0009, swap_field(base + 2) | 32'h1, "after the traffic");
+        read_frozen(base + 2, int'($urandom_range(7)), TAP_WORDS - 1, 8 + int'($urandom_range(8)), 0);
+      end
+      stop_run(0);
+    end
+  endtask
+
+  // Test selection and verdict
+  string test_name = "workload";
+  int    seed = 1;
+  real   watchdog_us = 200.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("[0.0 ns] test %s, seed %0d", test_name, seed);
+    startup();
+    case (test_name)
+      "delays":        test_delays();
+      "workload":      test_workload();
+      "count1_hold":   test_count1_hold();
+      "count1_free":   test_count1_free();
+      "dc_offsets":    test_dc_offsets();
+      "hold_count":    test_hold_count();
+      "core_reset":    test_core_reset();
+      "apb_reset":     test_apb_reset();
+      "short_resets":  test_short_resets();
+      "control":       test_control();
+      "random":        test_random();
+      default:         fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+  task automatic finish_test();
+    int total = failures + apb.failures + equalizer.failures;
+    $display("[%0.1f ns] %0d tap words, %0d status reads and %0d accesses checked, %0d grants, longest access %0d cycles",
+             $realtime, checked_taps, checked_status, checked_access, grant_ids.size(), apb.longest);
+    if (checked_access == 0 || checked_status == 0)
+      fail("the run checked nothing");
+    total = failures + apb.failures + equalizer.failures;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", total);
+    $finish;
+  endtask
+
+  initial begin
+    real limit;
+    if ($value$plusargs("watchdog_us=%f", limit))
+      watchdog_us = limit;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+endmodule
