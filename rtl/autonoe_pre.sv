@@ -125,7 +125,7 @@ module autonoe_pre #(
   logic                            burst_start;
   logic                            burst_pair;
   logic                            bias_pair;
-  logic [3:0][1:0][19:0]           bias_terms;
+  logic [3:0][1:0][20:0]           bias_terms;
   logic                            accumulation_done;
   logic                            done_set;
 

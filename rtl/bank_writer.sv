@@ -14,7 +14,7 @@ module bank_writer #(
   input  logic                                     drain_last_burst,
   input  logic                                     drain_pair,
   output logic                                     bias_pair,
-  input  logic [3:0][1:0][19:0]                    bias_terms,
+  input  logic [3:0][1:0][20:0]                    bias_terms,
   input  logic                                     tap_set,
   input  logic                                     tap_read,
   input  logic [1:0]                               tap_read_bank,
@@ -141,7 +141,9 @@ module bank_writer #(
                               : {tap_set, tap_read_index};
   end
 
-  // Pipeline of each bank: old value and biased result, then the saturating add
+  // Pipeline of each bank: old value and biased result, then the saturating add.
+  // The array delivers half of each result before its constant part, which
+  // the bias term carries.
   logic odd_clk;
   logic even_clk;
 
@@ -159,23 +161,42 @@ module bank_writer #(
     .gated_clk   (even_clk)
   );
 
-  logic [2:0] value_tap;
+  // One-hot tap select for each bank, moved along with the odd steps
+  logic [3:0][P-1:0] value_select;
 
-  assign value_tap = step[3:1];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      value_select <= '0;
+    end else if (pass_done) begin
+      value_select <= {4{P'(1)}};
+    end else if (writing && step[0]) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        value_select[bank] <= value_select[bank] << 1;
+      end
+    end
+  end
 
   logic [3:0][1:0] add_overflow;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_lane
-    logic [63:0]            old_word;
-    logic [1:0][20:0]       value;
-    logic [63:0]            new_word;
-    logic [63:0]            write_word;
+    logic [63:0]      old_word;
+    logic [1:0][19:0] selected;
+    logic [1:0][21:0] value;
+    logic [63:0]      new_word;
+    logic [63:0]      write_word;
+
+    always_comb begin
+      selected = '0;
+      for (int tap = 0; tap < P; tap++) begin
+        selected = selected | ({40{value_select[bank][tap]}} & result[tap][bank]);
+      end
+    end
 
     always_ff @(posedge odd_clk) begin
       old_word <= bank_read_data[bank];
       for (int part = 0; part < 2; part++) begin
-        value[part] <= {result[value_tap][bank][part][19], result[value_tap][bank][part]}
-                     - {bias_terms[bank][part][19], bias_terms[bank][part]};
+        value[part] <= {selected[part][19], selected[part], 1'b0}
+                     - {bias_terms[bank][part][20], bias_terms[bank][part]};
       end
     end
 
@@ -184,7 +205,7 @@ module bank_writer #(
         .WIDTH (32)
       ) u_adder (
         .augend   (result_first_burst ? 32'd0 : old_word[32 * part +: 32]),
-        .addend   ({{11{value[part][20]}}, value[part]}),
+        .addend   ({{10{value[part][21]}}, value[part]}),
         .sum      (new_word[32 * part +: 32]),
         .overflow (add_overflow[bank][part])
       );

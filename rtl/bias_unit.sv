@@ -8,27 +8,35 @@ module bias_unit (
   input  logic [1:0][3:0][16:0] sample_sums,
   input  logic [1:0][3:0][10:0] decision_sums,
   input  logic                  bias_pair,
-  output logic [3:0][1:0][19:0] bias_terms
+  output logic [3:0][1:0][20:0] bias_terms
 );
 
-  // Step through the 16 real products: bank, part, then term
+  // Step through the 16 real products, three decision digits each
   logic       active;
-  logic [3:0] step;
+  logic [3:0] product_index;
+  logic [1:0] digit;
   logic       pair;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      active <= 1'b0;
-      step   <= '0;
-      pair   <= 1'b0;
+      active        <= 1'b0;
+      product_index <= '0;
+      digit         <= '0;
+      pair          <= 1'b0;
     end else if (burst_start) begin
-      active <= 1'b1;
-      step   <= '0;
-      pair   <= burst_pair;
+      active        <= 1'b1;
+      product_index <= '0;
+      digit         <= '0;
+      pair          <= burst_pair;
     end else if (active) begin
-      step <= step + 4'd1;
-      if (step == 4'd15) begin
-        active <= 1'b0;
+      if (digit == 2'd2) begin
+        digit         <= '0;
+        product_index <= product_index + 4'd1;
+        if (product_index == 4'd15) begin
+          active <= 1'b0;
+        end
+      end else begin
+        digit <= digit + 2'd1;
       end
     end
   end
@@ -38,28 +46,43 @@ module bias_unit (
   logic               decision_polarization;
   logic               step_part;
   logic               step_term;
-  logic               sample_component;
   logic [10:0]        code_sum;
   logic signed [11:0] level_sum;
-  logic signed [16:0] sample_next;
-  logic signed [11:0] decision_next;
+  logic signed [11:0] decision_value;
+  logic signed [4:0]  digit_next;
+  logic signed [17:0] polarization_sum;
+  logic signed [19:0] offset_next;
 
-  assign sample_polarization   = step[3];
-  assign decision_polarization = step[2];
-  assign step_part             = step[1];
-  assign step_term             = step[0];
-  assign sample_component      = step_part ^ step_term;
+  assign sample_polarization   = product_index[3];
+  assign decision_polarization = product_index[2];
+  assign step_part             = product_index[1];
+  assign step_term             = product_index[0];
   assign code_sum              = decision_sums[pair][{decision_polarization, step_term}];
-  assign sample_next           = sample_sums[pair][{sample_polarization, sample_component}];
 
   // Codes 0 to 3 stand for levels -3 to +3, so the level sum is 2C - 3 x 512
-  assign level_sum     = {code_sum, 1'b0} - 12'sd1536;
-  assign decision_next = (step_part && step_term) ? -level_sum : level_sum;
+  assign level_sum      = {code_sum, 1'b0} - 12'sd1536;
+  assign decision_value = (step_part && step_term) ? -level_sum : level_sum;
+
+  always_comb begin
+    case (digit)
+      2'd0:    digit_next = {1'b0, decision_value[3:0]};
+      2'd1:    digit_next = {1'b0, decision_value[7:4]};
+      default: digit_next = {decision_value[11], decision_value[11:8]};
+    endcase
+  end
+
+  // The array leaves out -3 (SI + SQ) of every result, so it joins the bias
+  assign polarization_sum = {sample_sums[pair][{sample_polarization, 1'b0}][16], sample_sums[pair][{sample_polarization, 1'b0}]}
+                          + {sample_sums[pair][{sample_polarization, 1'b1}][16], sample_sums[pair][{sample_polarization, 1'b1}]};
+  assign offset_next      = {{2{polarization_sum[17]}}, polarization_sum}
+                          + {polarization_sum[17], polarization_sum, 1'b0};
 
   logic               operand_valid;
-  logic [3:0]         operand_step;
+  logic [3:0]         operand_index;
+  logic [1:0]         operand_digit;
   logic signed [16:0] sample_operand;
-  logic signed [11:0] decision_operand;
+  logic signed [4:0]  digit_operand;
+  logic signed [19:0] operand_offset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -70,21 +93,19 @@ module bias_unit (
   end
 
   always_ff @(posedge clk) begin
-    operand_step     <= step;
-    sample_operand   <= sample_next;
-    decision_operand <= decision_next;
+    operand_index  <= product_index;
+    operand_digit  <= digit;
+    sample_operand <= sample_sums[pair][{sample_polarization, step_part ^ step_term}];
+    digit_operand  <= digit_next;
+    operand_offset <= offset_next;
   end
 
-  // Multiply in two halves of the decision operand
-  logic signed [5:0]  decision_high;
-  logic signed [6:0]  decision_low;
+  // One digit product a cycle
   logic               product_valid;
   logic [3:0]         product_step;
-  logic signed [22:0] high_product;
-  logic signed [22:0] low_product;
-
-  assign decision_high = decision_operand[11:6];
-  assign decision_low  = {1'b0, decision_operand[5:0]};
+  logic [1:0]         product_digit;
+  logic signed [21:0] product;
+  logic signed [19:0] product_offset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -95,18 +116,25 @@ module bias_unit (
   end
 
   always_ff @(posedge clk) begin
-    product_step <= operand_step;
-    high_product <= sample_operand * decision_high;
-    low_product  <= sample_operand * decision_low;
+    product_step   <= operand_index;
+    product_digit  <= operand_digit;
+    product        <= sample_operand * digit_operand;
+    product_offset <= operand_offset;
   end
 
-  // Sum the two products of a part with the rounding constant
-  logic signed [29:0] part_sum;
-  logic signed [29:0] part_sum_next;
+  // Sum the digit products of a part, from the rounding constant and offset
+  logic signed [30:0] part_sum;
+  logic signed [30:0] part_start;
+  logic signed [30:0] part_addend;
+  logic signed [30:0] part_sum_next;
+  logic               part_first;
+  logic               part_last;
 
-  assign part_sum_next = (product_step[0] ? part_sum : 30'sd256)
-                       + {{1{high_product[22]}}, high_product, 6'd0}
-                       + {{7{low_product[22]}}, low_product};
+  assign part_first  = !product_step[0] && product_digit == 2'd0;
+  assign part_last   = product_step[0] && product_digit == 2'd2;
+  assign part_start  = {{2{product_offset[19]}}, product_offset, 9'd256};
+  assign part_addend = {{9{product[21]}}, product} <<< (4 * product_digit);
+  assign part_sum_next = (part_first ? part_start : part_sum) + part_addend;
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
@@ -115,11 +143,11 @@ module bias_unit (
   end
 
   // Terms for each buffer pair, so the previous burst keeps its own
-  logic [1:0][3:0][1:0][19:0] bias_store;
+  logic [1:0][3:0][1:0][20:0] bias_store;
 
   always_ff @(posedge clk) begin
-    if (product_valid && product_step[0]) begin
-      bias_store[pair][product_step[3:2]][product_step[1]] <= part_sum_next[28:9];
+    if (product_valid && part_last) begin
+      bias_store[pair][product_step[3:2]][product_step[1]] <= part_sum_next[29:9];
     end
   end
 

@@ -67,6 +67,7 @@ module capture (
   logic grant_accept;
   logic sample_accept;
   logic decision_accept;
+  logic decision_store;
   logic samples_complete;
   logic words_complete;
   logic burst_complete;
@@ -76,11 +77,11 @@ module capture (
   assign words_complete   = word_count == 7'(DECISION_WORDS);
   assign sample_accept    = sample_valid_q && in_burst && !samples_complete;
   assign decision_accept  = decision_valid_q && in_burst && !words_complete;
-  assign decision_write   = decision_accept && (skip_remaining == 8'd0);
+  assign decision_store   = decision_accept && (skip_remaining == 8'd0);
 
   assign burst_complete = in_burst
                        && (samples_complete || (sample_accept && sample_count == 7'(SAMPLE_WORDS - 1)))
-                       && (words_complete || (decision_write && word_count == 7'(DECISION_WORDS - 1)));
+                       && (words_complete || (decision_store && word_count == 7'(DECISION_WORDS - 1)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,36 +181,61 @@ module capture (
   assign joined_beats = {decision_data_q, carry};
   assign shift_lanes  = (rotation == 3'd0) ? 4'd8 : {1'b0, rotation};
 
-  assign decision_write_data    = joined_beats[8 * shift_lanes +: 64];
-  assign decision_write_address = word_count;
+  // Register the buffer word before the write and its code sums
+  logic        word_clk;
+  logic [63:0] decision_word;
+  logic [6:0]  decision_word_address;
+  logic        code_sum_valid;
+  logic        code_sum_first;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (decision_store),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    decision_word         <= joined_beats[8 * shift_lanes +: 64];
+    decision_word_address <= word_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decision_write <= 1'b0;
+      code_sum_valid <= 1'b0;
+      code_sum_first <= 1'b0;
+    end else begin
+      decision_write <= decision_store;
+      code_sum_valid <= decision_store
+                     && word_count >= 7'(SUM_FIRST_WORD)
+                     && word_count <= 7'(SUM_LAST_WORD);
+      code_sum_first <= word_count == 7'(SUM_FIRST_WORD);
+    end
+  end
+
+  assign decision_write_data    = decision_word;
+  assign decision_write_address = decision_word_address;
   assign sample_write           = sample_accept;
   assign sample_write_address   = sample_count[5:0];
   assign sample_write_data      = sample_data_q;
 
   // Per-beat sums of samples and decision codes
-  logic                   code_accept;
-  logic                   sample_sum_valid;
-  logic                   sample_sum_first;
-  logic                   code_sum_valid;
-  logic                   code_sum_first;
-  logic [3:0][10:0]       beat_sample_sum;
-  logic [3:0][4:0]        beat_code_sum;
-  logic [3:0][10:0]       beat_sample_sum_next;
-  logic [3:0][4:0]        beat_code_sum_next;
-
-  assign code_accept = decision_write
-                    && word_count >= 7'(SUM_FIRST_WORD)
-                    && word_count <= 7'(SUM_LAST_WORD);
+  logic             sample_sum_valid;
+  logic             sample_sum_first;
+  logic [3:0][10:0] beat_sample_sum;
+  logic [3:0][10:0] beat_sample_sum_next;
+  logic [3:0][4:0]  word_code_sum;
 
   always_comb begin
     for (int component = 0; component < 4; component++) begin
       beat_sample_sum_next[component] = '0;
-      beat_code_sum_next[component]   = '0;
+      word_code_sum[component]        = '0;
       for (int lane = 0; lane < 8; lane++) begin
         beat_sample_sum_next[component] = beat_sample_sum_next[component]
           + {{3{sample_data_q[32 * lane + 8 * component + 7]}}, sample_data_q[32 * lane + 8 * component +: 8]};
-        beat_code_sum_next[component] = beat_code_sum_next[component]
-          + {3'b000, decision_write_data[8 * lane + 2 * component +: 2]};
+        word_code_sum[component] = word_code_sum[component]
+          + {3'b000, decision_word[8 * lane + 2 * component +: 2]};
       end
     end
   end
@@ -218,13 +244,9 @@ module capture (
     if (reset) begin
       sample_sum_valid <= 1'b0;
       sample_sum_first <= 1'b0;
-      code_sum_valid   <= 1'b0;
-      code_sum_first   <= 1'b0;
     end else begin
       sample_sum_valid <= sample_accept;
       sample_sum_first <= sample_count == 7'd0;
-      code_sum_valid   <= code_accept;
-      code_sum_first   <= word_count == 7'(SUM_FIRST_WORD);
     end
   end
 
@@ -232,20 +254,21 @@ module capture (
 
   clock_gate u_beat_sum_gate (
     .clk         (clk),
-    .enable      (sample_accept || code_accept),
+    .enable      (sample_accept),
     .test_enable (scan_en),
     .gated_clk   (beat_sum_clk)
   );
 
   always_ff @(posedge beat_sum_clk) begin
     beat_sample_sum <= beat_sample_sum_next;
-    beat_code_sum   <= beat_code_sum_next;
   end
 
   // Burst sums, kept for each buffer pair
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair_sums
-    logic sample_sum_clk;
-    logic code_sum_clk;
+    logic             sample_sum_clk;
+    logic             code_sum_clk;
+    logic [3:0][16:0] pair_sample_sums;
+    logic [3:0][10:0] pair_decision_sums;
 
     clock_gate u_sample_sum_gate (
       .clk         (clk),
@@ -261,9 +284,6 @@ module capture (
       .gated_clk   (code_sum_clk)
     );
 
-    logic [3:0][16:0] pair_sample_sums;
-    logic [3:0][10:0] pair_decision_sums;
-
     for (genvar component = 0; component < 4; component++) begin : g_component
       always_ff @(posedge sample_sum_clk) begin
         if (sample_sum_first) begin
@@ -276,10 +296,10 @@ module capture (
 
       always_ff @(posedge code_sum_clk) begin
         if (code_sum_first) begin
-          pair_decision_sums[component] <= {6'd0, beat_code_sum[component]};
+          pair_decision_sums[component] <= {6'd0, word_code_sum[component]};
         end else begin
           pair_decision_sums[component] <= pair_decision_sums[component]
-            + {6'd0, beat_code_sum[component]};
+            + {6'd0, word_code_sum[component]};
         end
       end
     end

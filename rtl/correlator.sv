@@ -26,16 +26,15 @@ module correlator #(
   localparam int LANES      = 8;
   localparam int LANE_PAIRS = 4;
 
-  // Signed level times a sample component, as a ones' complement term
-  function automatic logic [9:0] level_term(
+  // Sample component times a two-bit code, from one-hot code lines
+  function automatic logic [9:0] code_term(
     input logic [7:0] value,
     input logic [9:0] triple,
-    input logic       three,
-    input logic       negative
+    input logic [2:0] code_is
   );
-    logic [9:0] magnitude;
-    magnitude = three ? triple : {{2{value[7]}}, value};
-    return magnitude ^ {10{negative}};
+    return ({10{code_is[0]}} & {{2{value[7]}}, value})
+         | ({10{code_is[1]}} & {value[7], value, 1'b0})
+         | ({10{code_is[2]}} & triple);
   endfunction
 
   // Control pipeline
@@ -168,11 +167,13 @@ module correlator #(
     end
   end
 
-  // Stage 2: decision span shifted out of the window and decoded
+  // Stage 2: decision span shifted out of the window, codes made one-hot
   logic [191:0]          window_view;
   logic [8*SPAN-1:0]     span_codes;
-  logic [SPAN-1:0][3:0]  operand_three;
-  logic [SPAN-1:0][3:0]  operand_negative;
+  logic [SPAN-1:0][3:0]  operand_is_one;
+  logic [SPAN-1:0][3:0]  operand_is_two;
+  logic [SPAN-1:0][3:0]  operand_is_three;
+  logic [SPAN-1:0][1:0]  operand_is_zero;
 
   assign window_view = {window[word_base_slot + 2'd2], window[word_base_slot + 2'd1], window[word_base_slot]};
   assign span_codes  = window_view[8 * word_lane_offset +: 8 * SPAN];
@@ -180,18 +181,22 @@ module correlator #(
   always_ff @(posedge operand_clk) begin
     for (int position = 0; position < SPAN; position++) begin
       for (int dimension = 0; dimension < 4; dimension++) begin
-        operand_three[position][dimension]    <= span_codes[8 * position + 2 * dimension + 1] ~^ span_codes[8 * position + 2 * dimension];
-        operand_negative[position][dimension] <= !span_codes[8 * position + 2 * dimension + 1];
+        operand_is_one[position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd1;
+        operand_is_two[position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd2;
+        operand_is_three[position][dimension] <= span_codes[8 * position + 2 * dimension +: 2] == 2'd3;
+      end
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        operand_is_zero[position][polarization] <= span_codes[8 * position + 4 * polarization + 2 +: 2] == 2'd0;
       end
     end
   end
 
   // Stage 3: complex products, summed over lane pairs
-  // Bank 2a + b pairs sample polarization a with decision polarization b.
-  // Each real product is kept in ones' complement and its carry-in is added
-  // in the lane-pair sum, to avoid a negation adder for every product.
-  logic [P-1:0][3:0][LANES-1:0][3:0][9:0] term;
-  logic [P-1:0][3:0][LANES-1:0][3:0]      term_negative;
+  // A level is 2c - 3 for code c, so s conj(d) is 2 (sI cI + sQ cQ) - 3 (sI + sQ)
+  // in its real part and 2 (sQ cI + sI (3 - cQ)) - 3 (sI + sQ) in its imaginary
+  // part. The array sums the code products alone, and the bias unit takes
+  // the constant part, which depends on the burst's sample sum only.
+  logic [P-1:0][3:0][LANES-1:0][3:0][9:0]       term;
   logic [P-1:0][3:0][1:0][LANE_PAIRS-1:0][11:0] product_sum;
   logic [P-1:0][3:0][1:0][LANE_PAIRS-1:0][11:0] product_sum_next;
   logic                                         product_clk;
@@ -200,29 +205,27 @@ module correlator #(
     for (int tap = 0; tap < P; tap++) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          // Real part: sI dI + sQ dQ
-          term_negative[tap][bank][lane][0] = operand_negative[lane + P - 1 - tap][2 * (bank % 2)];
-          term_negative[tap][bank][lane][1] = operand_negative[lane + P - 1 - tap][2 * (bank % 2) + 1];
-          term[tap][bank][lane][0] = level_term(operand_value[lane][bank / 2][0],
-                                                operand_triple[lane][bank / 2][0],
-                                                operand_three[lane + P - 1 - tap][2 * (bank % 2)],
-                                                term_negative[tap][bank][lane][0]);
-          term[tap][bank][lane][1] = level_term(operand_value[lane][bank / 2][1],
-                                                operand_triple[lane][bank / 2][1],
-                                                operand_three[lane + P - 1 - tap][2 * (bank % 2) + 1],
-                                                term_negative[tap][bank][lane][1]);
-
-          // Imaginary part: sQ dI - sI dQ
-          term_negative[tap][bank][lane][2] = operand_negative[lane + P - 1 - tap][2 * (bank % 2)];
-          term_negative[tap][bank][lane][3] = !operand_negative[lane + P - 1 - tap][2 * (bank % 2) + 1];
-          term[tap][bank][lane][2] = level_term(operand_value[lane][bank / 2][1],
-                                                operand_triple[lane][bank / 2][1],
-                                                operand_three[lane + P - 1 - tap][2 * (bank % 2)],
-                                                term_negative[tap][bank][lane][2]);
-          term[tap][bank][lane][3] = level_term(operand_value[lane][bank / 2][0],
-                                                operand_triple[lane][bank / 2][0],
-                                                operand_three[lane + P - 1 - tap][2 * (bank % 2) + 1],
-                                                term_negative[tap][bank][lane][3]);
+          // Bank 2a + b pairs sample polarization a with decision polarization b
+          term[tap][bank][lane][0] = code_term(operand_value[lane][bank / 2][0],
+                                               operand_triple[lane][bank / 2][0],
+                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2)]});
+          term[tap][bank][lane][1] = code_term(operand_value[lane][bank / 2][1],
+                                               operand_triple[lane][bank / 2][1],
+                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2) + 1]});
+          term[tap][bank][lane][2] = code_term(operand_value[lane][bank / 2][1],
+                                               operand_triple[lane][bank / 2][1],
+                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2)]});
+          term[tap][bank][lane][3] = code_term(operand_value[lane][bank / 2][0],
+                                               operand_triple[lane][bank / 2][0],
+                                               {operand_is_zero[lane + P - 1 - tap][bank % 2],
+                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2) + 1]});
         end
 
         for (int part = 0; part < 2; part++) begin
@@ -231,11 +234,7 @@ module correlator #(
                 {{2{term[tap][bank][2 * lane_pair][2 * part][9]}}, term[tap][bank][2 * lane_pair][2 * part]}
               + {{2{term[tap][bank][2 * lane_pair][2 * part + 1][9]}}, term[tap][bank][2 * lane_pair][2 * part + 1]}
               + {{2{term[tap][bank][2 * lane_pair + 1][2 * part][9]}}, term[tap][bank][2 * lane_pair + 1][2 * part]}
-              + {{2{term[tap][bank][2 * lane_pair + 1][2 * part + 1][9]}}, term[tap][bank][2 * lane_pair + 1][2 * part + 1]}
-              + 12'(term_negative[tap][bank][2 * lane_pair][2 * part])
-              + 12'(term_negative[tap][bank][2 * lane_pair][2 * part + 1])
-              + 12'(term_negative[tap][bank][2 * lane_pair + 1][2 * part])
-              + 12'(term_negative[tap][bank][2 * lane_pair + 1][2 * part + 1]);
+              + {{2{term[tap][bank][2 * lane_pair + 1][2 * part + 1][9]}}, term[tap][bank][2 * lane_pair + 1][2 * part + 1]};
           end
         end
       end
