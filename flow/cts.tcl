@@ -52,54 +52,66 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each SRAM on the leaf net of its own clock whose driver stands
-# nearest to its clock pin
-proc leaf_nets {net {depth 0}} {
+# Hang each SRAM on the register tree: a copy of the leaf buffer nearest to
+# its clock pin, on that buffer's input net, drives the pin. The SRAM then
+# sits at the registers' depth instead of at the end of a leaf's longest wire.
+proc register_leaves {net {depth 0}} {
     set leaves {}
-    set drives_sinks 0
+    set drives_registers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]] && $depth < 32} {
-            lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-        } else {
-            set drives_sinks 1
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master] && $depth < 32} {
+            lappend leaves {*}[register_leaves [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } elseif {[regexp {^SDFH} $master]} {
+            set drives_registers 1
         }
     }
-    if {$drives_sinks} {
+    if {$drives_registers} {
         lappend leaves $net
     }
     return $leaves
 }
 
+set db [ord::get_db]
+set count 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set best $root
+    set best ""
     set best_distance -1
-    foreach net [leaf_nets $root] {
-        set driver ""
+    foreach net [register_leaves $root] {
         foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
+            if {![$candidate isOutputSignal]} {
+                continue
+            }
+            lassign [$candidate getAvgXY] -> x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [$candidate getInst]
+                set best_distance $distance
             }
         }
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [$driver getAvgXY] -> x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
+    if {$best eq ""} {
+        error "cts: no register leaf under [$root getName] for [[$iterm getInst] getName]"
+    }
+    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on a copy of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr count
 }
+detailed_placement
 
 # Read the constraints again, so that port budgets count from the mean clock
 # arrival of the built tree
