@@ -15,8 +15,10 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 HOLD_MARGIN := 10
 
-# Routing
-ROUTE_ADJUSTMENT := 0.25
+# Routing. At the platform's 0.25 the global route left 325 gcell edges over
+# the derated capacity, every one with free tracks. The route is held to the
+# real tracks instead, and the detailed route judges it.
+ROUTE_ADJUSTMENT := 0.0
 ROUTE_SETUP_LIMIT := 47
 ROUTE_HOLD_LIMIT := 5
 ROUTE_END_ITERATION := 64
