@@ -97,53 +97,43 @@ module apb_bridge (
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (setup_seen && core_in_reset) begin
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
-          end else if (setup_seen && acknowledge_synced) begin
-            state <= WAITING;
-          end else if (setup_seen) begin
-            state   <= REQUESTING;
-            request <= 1'b1;
-          end
+      if (state == REQUESTING) begin
+        if (core_in_reset) begin
+          state       <= IDLE;
+          request     <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata  <= '0;
+        end else if (acknowledge_synced) begin
+          state       <= IDLE;
+          request     <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= response_error;
+          apb_prdata  <= command_write ? 32'd0 : response_data;
         end
-
+      end else if (state == WAITING) begin
         // The previous handshake has not closed yet
-        WAITING: begin
-          if (core_in_reset) begin
-            state       <= IDLE;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
-          end else if (!acknowledge_synced) begin
-            state   <= REQUESTING;
-            request <= 1'b1;
-          end
+        if (core_in_reset) begin
+          state       <= IDLE;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata  <= '0;
+        end else if (!acknowledge_synced) begin
+          state   <= REQUESTING;
+          request <= 1'b1;
         end
-
-        REQUESTING: begin
-          if (core_in_reset) begin
-            state       <= IDLE;
-            request     <= 1'b0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
-          end else if (acknowledge_synced) begin
-            state       <= IDLE;
-            request     <= 1'b0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= response_error;
-            apb_prdata  <= command_write ? 32'd0 : response_data;
-          end
+      end else if (setup_seen) begin
+        if (core_in_reset) begin
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata  <= '0;
+        end else if (acknowledge_synced) begin
+          state <= WAITING;
+        end else begin
+          state   <= REQUESTING;
+          request <= 1'b1;
         end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      end
     end
   end
 

@@ -192,8 +192,9 @@ module bank_writer #(
       end
     end
 
+    // The first burst of an accumulation adds to zero, without reading
     always_ff @(posedge odd_clk) begin
-      old_word <= bank_read_data[bank];
+      old_word <= result_first_burst ? 64'd0 : bank_read_data[bank];
       for (int part = 0; part < 2; part++) begin
         value[part] <= {selected[part][19], selected[part], 1'b0}
                      - {bias_terms[bank][part][20], bias_terms[bank][part]};
@@ -204,7 +205,7 @@ module bank_writer #(
       saturating_adder #(
         .WIDTH (32)
       ) u_adder (
-        .augend   (result_first_burst ? 32'd0 : old_word[32 * part +: 32]),
+        .augend   (old_word[32 * part +: 32]),
         .addend   ({{10{value[part][21]}}, value[part]}),
         .sum      (new_word[32 * part +: 32]),
         .overflow (add_overflow[bank][part])

@@ -167,26 +167,30 @@ module correlator #(
     end
   end
 
-  // Stage 2: decision span shifted out of the window, codes made one-hot
-  logic [191:0]          window_view;
-  logic [8*SPAN-1:0]     span_codes;
-  logic [SPAN-1:0][3:0]  operand_is_one;
-  logic [SPAN-1:0][3:0]  operand_is_two;
-  logic [SPAN-1:0][3:0]  operand_is_three;
-  logic [SPAN-1:0][1:0]  operand_is_zero;
+  // Stage 2: decision span shifted out of the window, codes made one-hot.
+  // The code lines are registered once for each sample polarization, which
+  // halves their fan-out into the products.
+  logic [191:0]                window_view;
+  logic [8*SPAN-1:0]           span_codes;
+  logic [1:0][SPAN-1:0][3:0]   operand_is_one;
+  logic [1:0][SPAN-1:0][3:0]   operand_is_two;
+  logic [1:0][SPAN-1:0][3:0]   operand_is_three;
+  logic [1:0][SPAN-1:0][1:0]   operand_is_zero;
 
   assign window_view = {window[word_base_slot + 2'd2], window[word_base_slot + 2'd1], window[word_base_slot]};
   assign span_codes  = window_view[8 * word_lane_offset +: 8 * SPAN];
 
   always_ff @(posedge operand_clk) begin
-    for (int position = 0; position < SPAN; position++) begin
-      for (int dimension = 0; dimension < 4; dimension++) begin
-        operand_is_one[position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd1;
-        operand_is_two[position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd2;
-        operand_is_three[position][dimension] <= span_codes[8 * position + 2 * dimension +: 2] == 2'd3;
-      end
-      for (int polarization = 0; polarization < 2; polarization++) begin
-        operand_is_zero[position][polarization] <= span_codes[8 * position + 4 * polarization + 2 +: 2] == 2'd0;
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int position = 0; position < SPAN; position++) begin
+        for (int dimension = 0; dimension < 4; dimension++) begin
+          operand_is_one[copy][position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd1;
+          operand_is_two[copy][position][dimension]   <= span_codes[8 * position + 2 * dimension +: 2] == 2'd2;
+          operand_is_three[copy][position][dimension] <= span_codes[8 * position + 2 * dimension +: 2] == 2'd3;
+        end
+        for (int polarization = 0; polarization < 2; polarization++) begin
+          operand_is_zero[copy][position][polarization] <= span_codes[8 * position + 4 * polarization + 2 +: 2] == 2'd0;
+        end
       end
     end
   end
@@ -208,24 +212,24 @@ module correlator #(
           // Bank 2a + b pairs sample polarization a with decision polarization b
           term[tap][bank][lane][0] = code_term(operand_value[lane][bank / 2][0],
                                                operand_triple[lane][bank / 2][0],
-                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2)],
-                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2)],
-                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2)]});
+                                               {operand_is_three[bank / 2][lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_two[bank / 2][lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_one[bank / 2][lane + P - 1 - tap][2 * (bank % 2)]});
           term[tap][bank][lane][1] = code_term(operand_value[lane][bank / 2][1],
                                                operand_triple[lane][bank / 2][1],
-                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2) + 1],
-                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2) + 1],
-                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2) + 1]});
+                                               {operand_is_three[bank / 2][lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_two[bank / 2][lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_one[bank / 2][lane + P - 1 - tap][2 * (bank % 2) + 1]});
           term[tap][bank][lane][2] = code_term(operand_value[lane][bank / 2][1],
                                                operand_triple[lane][bank / 2][1],
-                                               {operand_is_three[lane + P - 1 - tap][2 * (bank % 2)],
-                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2)],
-                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2)]});
+                                               {operand_is_three[bank / 2][lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_two[bank / 2][lane + P - 1 - tap][2 * (bank % 2)],
+                                                operand_is_one[bank / 2][lane + P - 1 - tap][2 * (bank % 2)]});
           term[tap][bank][lane][3] = code_term(operand_value[lane][bank / 2][0],
                                                operand_triple[lane][bank / 2][0],
-                                               {operand_is_zero[lane + P - 1 - tap][bank % 2],
-                                                operand_is_one[lane + P - 1 - tap][2 * (bank % 2) + 1],
-                                                operand_is_two[lane + P - 1 - tap][2 * (bank % 2) + 1]});
+                                               {operand_is_zero[bank / 2][lane + P - 1 - tap][bank % 2],
+                                                operand_is_one[bank / 2][lane + P - 1 - tap][2 * (bank % 2) + 1],
+                                                operand_is_two[bank / 2][lane + P - 1 - tap][2 * (bank % 2) + 1]});
         end
 
         for (int part = 0; part < 2; part++) begin
