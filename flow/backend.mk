@@ -87,7 +87,7 @@ chains: $(STITCH_DB)
 
 # Clock tree and repair at both corners
 $(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl flow/reports.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree: $(DESIGN)"
@@ -95,7 +95,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 
 # Global route
 $(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/global_route.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/global_route.tcl flow/reports.tcl,$(ROUTE_ADJUSTMENT) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
 $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha
 	@echo "global route: $(DESIGN)"

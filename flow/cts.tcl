@@ -134,20 +134,8 @@ set handle [open $report w]
 puts $handle "Clock tree of $design\n"
 puts $handle [exec cat $out_dir/cts_structure.rpt]
 close $handle
-foreach corner {slow fast} {
-    puts "cts: $corner corner"
-    report_clock_skew -scenes $corner -digits 1 >> $report
-    report_clock_skew -hold -scenes $corner -digits 1 >> $report
-    report_clock_latency -scenes $corner -digits 1 >> $report
-    report_checks -path_delay max -scenes $corner -format summary -group_path_count 1 >> $report
-    report_checks -path_delay min -scenes $corner -format summary -group_path_count 1 >> $report
-}
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_wns -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source flow/reports.tcl
+report_corners $report
 puts [exec cat $report]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt

@@ -49,18 +49,10 @@ global_route -allow_congestion -verbose -early_end 1 \
 estimate_parasitics -global_routing
 set report $out_dir/global_route.rpt
 set handle [open $report w]
-puts $handle "Global route of $design\n"
+puts $handle "Global route of $design"
 close $handle
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -format slack_only >> $report
-    report_checks -path_delay min -scenes $corner -format slack_only >> $report
-}
-report_wns -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_wns -min -digits 1 >> $report
-report_tns -min -digits 1 >> $report
-report_design_area >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source flow/reports.tcl
+report_corners $report
 puts [exec cat $report]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt

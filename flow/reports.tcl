@@ -1,0 +1,29 @@
+# Timing reports by corner
+
+proc report_corners {path} {
+    foreach corner {slow fast} {
+        set handle [open $path a]
+        puts $handle "\n== $corner corner: setup slack by group"
+        close $handle
+        report_checks -path_delay max -scenes $corner -format slack_only >> $path
+        set handle [open $path a]
+        puts $handle "== $corner corner: hold slack by group"
+        close $handle
+        report_checks -path_delay min -scenes $corner -format slack_only >> $path
+        set handle [open $path a]
+        puts $handle "== $corner corner: clock skew and latency"
+        close $handle
+        report_clock_skew -scenes $corner -digits 1 >> $path
+        report_clock_skew -hold -scenes $corner -digits 1 >> $path
+        report_clock_latency -scenes $corner -digits 1 >> $path
+    }
+    set handle [open $path a]
+    puts $handle "\n== both corners"
+    close $handle
+    report_worst_slack -max -digits 1 >> $path
+    report_tns -digits 1 >> $path
+    report_worst_slack -min -digits 1 >> $path
+    report_tns -min -digits 1 >> $path
+    report_design_area >> $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}
