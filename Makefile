@@ -1,0 +1,129 @@
+# Autonoe-PRE build
+
+include flow/settings.mk
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+BUILD := build/$(DESIGN)
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+SCAN_DIR := $(BUILD)/scan
+PDN_DIR := $(BUILD)/pdn
+PLACE_DIR := $(BUILD)/place
+EQUIV_DIR := $(BUILD)/equiv
+EARLY_DIR := build/flow/early
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
+SCAN_DB := $(SCAN_DIR)/$(DESIGN).odb
+PDN_DB := $(PDN_DIR)/$(DESIGN).odb
+PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
+PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
+PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN).v
+PICTURE := runs/$(DESIGN)_placed.png
+
+export DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS \
+	DONT_USE SYNTH_DONT_USE SYNTH_KEEP_MODULES RTL_FILES SYNTH_DIR \
+	CORE_UTILIZATION DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE MACRO_HALO TAP_DISTANCE \
+	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+
+stamp = python3 scripts/stamp.py $@ $(1) --text '$(2)'
+
+.PHONY: all synth floorplan scan pdn place check early equiv picture formal ci versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+picture: $(PICTURE)
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(DESIGN)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(call synth_command,$(SYNTH_DIR)/synth.log) || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@python3 scripts/unit_report.py $@ $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(foreach macro,$(MACROS),--macro $(macro)) -o $(SYNTH_DIR)/units.rpt
+
+# Floorplan: outline, keep-out, macros, pins and taps
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	@$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macros.tcl,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(KEEPOUT_SHARE) $(MACRO_HALO) $(TAP_DISTANCE))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	@echo "floorplan: $(DESIGN)"
+	@IN=$(SYNTH_NETLIST) OUT=$(FLOORPLAN_DIR) $(call layout_command,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+# Scan flops in place of plain ones
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	@$(call stamp,$< flow/scan.tcl,)
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha
+	@echo "scan: $(DESIGN)"
+	@IN=$(FLOORPLAN_DB) OUT=$(SCAN_DIR) $(call layout_command,flow/scan.tcl,$(SCAN_DIR)/scan.log)
+
+# Power grid
+$(PDN_DIR)/inputs.sha: $(SCAN_DB) FORCE
+	@$(call stamp,$< flow/pdn.tcl,)
+
+$(PDN_DB): $(PDN_DIR)/inputs.sha
+	@echo "power grid: $(DESIGN)"
+	@IN=$(SCAN_DB) OUT=$(PDN_DIR) $(call layout_command,flow/pdn.tcl,$(PDN_DIR)/pdn.log)
+
+# Global and detailed placement
+$(PLACE_DIR)/inputs.sha: $(PDN_DB) FORCE
+	@$(call stamp,$< $(SDC_FILES) flow/place.tcl,$(SLOW_LIBS) $(DONT_USE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha
+	@echo "placement: $(DESIGN)"
+	@IN=$(PDN_DB) OUT=$(PLACE_DIR) $(call layout_command,flow/place.tcl,$(PLACE_DIR)/place.log)
+	@python3 scripts/unit_report.py $(PLACE_NETLIST) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(foreach macro,$(MACROS),--macro $(macro)) -o $(PLACE_DIR)/units.rpt
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
+
+# Floorplan and scan targets
+check: $(PLACE_DB)
+	@python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(PLACE_DEF) \
+		--settings flow/settings.mk $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+# Constraints and taps before routing
+early: $(PLACE_DB)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY_DIR) -j $(THREADS)
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/equiv.pass: $(PLACE_DB)
+	@echo "equivalence: $(PLACE_NETLIST)"
+	@rm -f $@
+	@$(call equiv_command,$(PLACE_NETLIST),$(EQUIV_DIR))
+	@touch $@
+
+# Layout picture for the run records
+$(PICTURE): $(PLACE_DB) flow/picture.tcl
+	@DEF=$(PLACE_DEF) PNG=$@ $(call picture_command,flow/picture.tcl,$(PLACE_DIR)/picture.log,$@)
+
+# Scan chains, clock tree, routing, final layout and views
+include flow/backend.mk
+
+# Proof of the saturating adder
+formal:
+	$(MAKE) -C tests/formal prove
+
+ci:
+	scripts/ci.sh
+
+versions:
+	@$(versions_command)
+
+clean:
+	rm -rf $(BUILD) $(EARLY_DIR)
