@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS with the
+functional constraints, derates and uncertainty, on estimated wires, and
+before the clock tree they are taken with ideal clocks. Figures that rest on
+the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `First placement <first_placement.rst>`_
+     - Placement
+     - -27.9
+     - -41.6
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 6,796
