@@ -25,8 +25,8 @@ module apb_bridge (
   input  logic        core_reset_flag
 );
 
-  // Pin registers. Select and enable are sampled in reset too, so that a
-  // setup phase in the last cycle of the reset still starts its access.
+  // Register select and enable in reset too, so that a setup phase in the
+  // last cycle of the reset still starts its access.
   logic select_q;
   logic enable_q;
 
@@ -44,7 +44,7 @@ module apb_bridge (
     end
   end
 
-  // Synchronizers from the core clock
+  // Synchronize from the core clock
   logic acknowledge_synced;
   logic core_in_reset;
 
@@ -75,7 +75,7 @@ module apb_bridge (
     .data_out (irq)
   );
 
-  // Access state
+  // Run the access
   typedef enum logic [1:0] {
     IDLE,
     WAITING,
@@ -112,7 +112,7 @@ module apb_bridge (
           apb_prdata  <= command_write ? 32'd0 : response_data;
         end
       end else if (state == WAITING) begin
-        // The previous handshake has not closed yet
+        // Wait for the previous handshake to close
         if (core_in_reset) begin
           state       <= IDLE;
           apb_pready  <= 1'b1;

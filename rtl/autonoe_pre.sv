@@ -31,7 +31,7 @@ module autonoe_pre #(
 
   localparam int TAPS = TAPS_PER_PASS;
 
-  // Reset registers at the pins
+  // Register the resets at the pins
   logic core_reset;
   logic apb_reset;
 
@@ -43,7 +43,7 @@ module autonoe_pre #(
     apb_reset <= !apb_presetn;
   end
 
-  // Scan chains are stitched after synthesis
+  // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
   // Configuration and status

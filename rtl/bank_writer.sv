@@ -36,7 +36,7 @@ module bank_writer #(
   localparam logic [3:0] LAST_STEP = 4'(2 * P + 1);
   localparam logic [3:0] READ_STEPS = 4'(2 * P);
 
-  // Result registers, with the burst they belong to
+  // Copy the pass results with their burst's tags
   logic                        result_clk;
   logic [P-1:0][3:0][1:0][19:0] result;
   logic [5:0]                  result_tap_base;
@@ -97,7 +97,7 @@ module bank_writer #(
   assign read_slot  = writing && !step[0] && step < READ_STEPS && read_tap < 7'd64 && !result_first_burst;
   assign write_slot = writing && step[0] && step >= 4'd3 && write_tap < 7'd64;
 
-  // Tap reads from the register file take idle bank cycles
+  // Give idle bank cycles to tap reads
   logic       tap_pending;
   logic [1:0] tap_bank;
   logic       tap_issue;
@@ -128,7 +128,7 @@ module bank_writer #(
 
   assign tap_read_data = bank_read_data[tap_bank];
 
-  // Bank pins
+  // Drive the bank pins
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_pins
     logic tap_here;
 
@@ -141,9 +141,9 @@ module bank_writer #(
                               : {tap_set, tap_read_index};
   end
 
-  // Pipeline of each bank: old value and biased result, then the saturating add.
-  // The array delivers half of each result before its constant part, which
-  // the bias term carries.
+  // Read the old value and bias the result, then add with saturation.
+  // The array delivers the code sum G of each result and the bias term
+  // carries the constant part, so the value written is 2G less the bias term.
   logic odd_clk;
   logic even_clk;
 
@@ -161,7 +161,7 @@ module bank_writer #(
     .gated_clk   (even_clk)
   );
 
-  // One-hot tap select for each bank, moved along with the odd steps
+  // Select the tap of each odd step, one-hot for each bank
   logic [3:0][P-1:0] value_select;
 
   always_ff @(posedge clk) begin
@@ -192,7 +192,7 @@ module bank_writer #(
       end
     end
 
-    // The first burst of an accumulation adds to zero, without reading
+    // Add the first burst of an accumulation to zero, without a read
     always_ff @(posedge odd_clk) begin
       old_word <= result_first_burst ? 64'd0 : bank_read_data[bank];
       for (int part = 0; part < 2; part++) begin
@@ -219,7 +219,7 @@ module bank_writer #(
     assign bank_write_data[bank] = write_word;
   end
 
-  // Sticky overflow flags, one for each bank and set
+  // Keep a sticky overflow flag for each bank and set
   logic add_valid;
 
   assign add_valid = writing && !step[0] && step >= 4'd2 && write_tap < 7'd64;

@@ -41,7 +41,7 @@ module bias_unit (
     end
   end
 
-  // Operands: the real part takes SI DI + SQ DQ, the imaginary part SQ DI - SI DQ
+  // Pick the operands, SI DI + SQ DQ for the real part and SQ DI - SI DQ for the imaginary part
   logic               sample_polarization;
   logic               decision_polarization;
   logic               step_part;
@@ -71,7 +71,8 @@ module bias_unit (
     endcase
   end
 
-  // The array leaves out -3 (SI + SQ) of every result, so it joins the bias
+  // Add 3 (SI + SQ) to the bias term, because the array leaves -3 (SI + SQ)
+  // out of every result
   assign polarization_sum = {sample_sums[pair][{sample_polarization, 1'b0}][16], sample_sums[pair][{sample_polarization, 1'b0}]}
                           + {sample_sums[pair][{sample_polarization, 1'b1}][16], sample_sums[pair][{sample_polarization, 1'b1}]};
   assign offset_next      = {{2{polarization_sum[17]}}, polarization_sum}
@@ -100,7 +101,7 @@ module bias_unit (
     operand_offset <= offset_next;
   end
 
-  // One digit product a cycle
+  // Multiply one digit a cycle
   logic               product_valid;
   logic [3:0]         product_step;
   logic [1:0]         product_digit;
@@ -122,7 +123,7 @@ module bias_unit (
     product_offset <= operand_offset;
   end
 
-  // Sum the digit products of a part, from the rounding constant and offset
+  // Sum the digit products of a part onto the rounding constant and offset
   logic signed [30:0] part_sum;
   logic signed [30:0] part_start;
   logic signed [30:0] part_addend;
@@ -142,7 +143,7 @@ module bias_unit (
     end
   end
 
-  // Terms for each buffer pair, so the previous burst keeps its own
+  // Store the terms for each buffer pair, so the previous burst keeps its own
   logic [1:0][3:0][1:0][20:0] bias_store;
 
   always_ff @(posedge clk) begin

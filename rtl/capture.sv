@@ -32,7 +32,7 @@ module capture (
   localparam int SUM_FIRST_WORD = 6;
   localparam int SUM_LAST_WORD  = 69;
 
-  // Pin registers
+  // Register the stream pins
   logic         sample_valid_q;
   logic         decision_valid_q;
   logic         grant_q;
@@ -54,7 +54,7 @@ module capture (
     end
   end
 
-  // Burst state
+  // Track the granted burst
   logic       in_burst;
   logic [6:0] sample_count;
   logic [6:0] word_count;
@@ -144,7 +144,7 @@ module capture (
   assign capture_busy   = in_burst || drain_first || drain_second;
   assign burst_captured = drain_second;
 
-  // Stream data registers
+  // Register the stream data
   logic data_clk;
 
   clock_gate u_data_gate (
@@ -159,7 +159,7 @@ module capture (
     decision_data_q <= eq_decision_data;
   end
 
-  // Previous decision beat for the rotation
+  // Keep the previous decision beat for the rotation
   logic        carry_clk;
   logic [63:0] carry;
 
@@ -220,7 +220,7 @@ module capture (
   assign sample_write_address   = sample_count[5:0];
   assign sample_write_data      = sample_data_q;
 
-  // Per-beat sums of samples and decision codes
+  // Sum the samples of a beat and the codes of a word
   logic             sample_sum_valid;
   logic             sample_sum_first;
   logic [3:0][10:0] beat_sample_sum;
@@ -263,7 +263,7 @@ module capture (
     beat_sample_sum <= beat_sample_sum_next;
   end
 
-  // Burst sums, kept for each buffer pair
+  // Accumulate the burst sums for each buffer pair
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair_sums
     logic             sample_sum_clk;
     logic             code_sum_clk;

@@ -26,7 +26,7 @@ module correlator #(
   localparam int LANES      = 8;
   localparam int LANE_PAIRS = 4;
 
-  // Sample component times a two-bit code, from one-hot code lines
+  // Multiply a sample component by a two-bit code from one-hot lines
   function automatic logic [9:0] code_term(
     input logic [7:0] value,
     input logic [9:0] triple,
@@ -37,7 +37,7 @@ module correlator #(
          | ({10{code_is[2]}} & triple);
   endfunction
 
-  // Control pipeline
+  // Pipeline the controls
   logic            sram_valid;
   logic            sram_pair;
   logic            sram_first;
@@ -102,7 +102,7 @@ module correlator #(
 
   assign correlator_busy = sram_valid || word_valid || operand_valid || product_valid || sum_valid || pass_done;
 
-  // Stage 1: sample word beside the buffers
+  // Register the sample word beside the buffers (stage 1)
   logic         sample_clk;
   logic [255:0] sample_word;
 
@@ -117,7 +117,7 @@ module correlator #(
     sample_word <= sample_read_data[sram_pair];
   end
 
-  // Stage 1: decision window, one slot for each word address modulo four
+  // Write the decision window, one slot for each word address modulo four (stage 1)
   logic [3:0][63:0] window;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_window
@@ -143,7 +143,7 @@ module correlator #(
     assign window[slot] = slot_word;
   end
 
-  // Stage 2: sample operands x and 3x
+  // Form the sample operands x and 3x (stage 2)
   logic [LANES-1:0][1:0][1:0][7:0] operand_value;
   logic [LANES-1:0][1:0][1:0][9:0] operand_triple;
   logic                            operand_clk;
@@ -167,7 +167,7 @@ module correlator #(
     end
   end
 
-  // Stage 2: decision span shifted out of the window, codes made one-hot.
+  // Shift the decision span out of the window and decode it (stage 2).
   // The code lines are registered once for each sample polarization, which
   // halves their fan-out into the products.
   logic [191:0]                window_view;
@@ -195,11 +195,12 @@ module correlator #(
     end
   end
 
-  // Stage 3: complex products, summed over lane pairs
-  // A level is 2c - 3 for code c, so s conj(d) is 2 (sI cI + sQ cQ) - 3 (sI + sQ)
-  // in its real part and 2 (sQ cI + sI (3 - cQ)) - 3 (sI + sQ) in its imaginary
-  // part. The array sums the code products alone, and the bias unit takes
-  // the constant part, which depends on the burst's sample sum only.
+  // Form the complex products and sum lane pairs (stage 3).
+  // A level is 2c - 3 for code c, so the real part of s conj(d) is
+  // 2 (sI cI + sQ cQ) - 3 (sI + sQ) and the imaginary part is
+  // 2 (sQ cI + sI (3 - cQ)) - 3 (sI + sQ). The array sums the code products
+  // alone, and the bias term takes the constant part, which depends on the
+  // burst's sample sum only.
   logic [P-1:0][3:0][LANES-1:0][3:0][9:0]       term;
   logic [P-1:0][3:0][1:0][LANE_PAIRS-1:0][11:0] product_sum;
   logic [P-1:0][3:0][1:0][LANE_PAIRS-1:0][11:0] product_sum_next;
@@ -256,7 +257,7 @@ module correlator #(
     product_sum <= product_sum_next;
   end
 
-  // Stage 4: sum over the eight symbol positions
+  // Sum over the eight symbol positions (stage 4)
   logic [P-1:0][3:0][1:0][13:0] position_sum;
   logic                         position_clk;
 
@@ -280,7 +281,7 @@ module correlator #(
     end
   end
 
-  // Stage 5: pass accumulators, cleared by the first word of each pass
+  // Accumulate the pass, restarting at its first word (stage 5)
   logic accumulator_clk;
 
   clock_gate u_accumulator_gate (

@@ -47,7 +47,7 @@ module registers #(
   localparam logic [9:0] STATUS_WORD     = 10'h002;
   localparam logic [9:0] PARAMETERS_WORD = 10'h003;
 
-  // Core-in-reset flag, held for 48 cycles after the reset
+  // Hold the core-in-reset flag for 48 cycles after the reset
   logic [5:0] reset_hold_count;
 
   always_ff @(posedge clk) begin
@@ -61,7 +61,7 @@ module registers #(
     end
   end
 
-  // Request detector of the four-phase handshake
+  // Detect a new request of the four-phase handshake
   logic request_synced;
   logic request_seen;
   logic start;
@@ -80,7 +80,7 @@ module registers #(
   // executed after the reset.
   assign start = !core_reset_flag && request_synced && !request_seen;
 
-  // Decode
+  // Decode the access
   logic is_control;
   logic is_config;
   logic is_status;
@@ -120,7 +120,7 @@ module registers #(
   assign tap_read_bank     = command_address[8:7];
   assign tap_read_index    = command_address[6:1];
 
-  // Configuration, gated to its writes
+  // Write the configuration, clocked only by its writes
   logic config_clk;
   logic irq_swap;
   logic irq_error;
@@ -151,7 +151,7 @@ module registers #(
     end
   end
 
-  // Status, with a set winning over a clear in the same cycle
+  // Update the status, a set winning over a clear in the same cycle
   logic        stream_error_flag;
   logic [15:0] swap_count;
 
@@ -171,7 +171,7 @@ module registers #(
     end
   end
 
-  // Read data
+  // Select the read data
   logic [31:0] register_value;
 
   always_comb begin
@@ -189,7 +189,7 @@ module registers #(
     end
   end
 
-  // Response, held until the next access
+  // Hold the response until the next access
   logic response_clk;
   logic tap_component;
 
@@ -212,7 +212,7 @@ module registers #(
     end
   end
 
-  // Handshake: acknowledge once the response is held, drop it with the request
+  // Acknowledge once the response is held, and drop it with the request
   always_ff @(posedge clk) begin
     if (reset) begin
       request_seen <= 1'b1;

@@ -64,11 +64,11 @@ module sequencer #(
   localparam logic [6:0] PRIME_SECOND = 7'(LAST_ASCENDING ? FIRST_HIGH : FIRST_LOW);
   localparam logic signed [7:0] SPAN_START_FIRST = 8'(65 - P);
 
-  // Buffer ownership
+  // Track buffer ownership
   logic [1:0] pair_full;
   logic       active_pair;
 
-  // Read position
+  // Track the read position
   logic                reading;
   logic                prime_pending;
   logic [5:0]          pass;
@@ -76,7 +76,7 @@ module sequencer #(
   logic signed [7:0]   span_start;
   logic [1:0]          slot_base;
 
-  // Burst and accumulation
+  // Track the burst and accumulation
   logic        burst_set;
   logic        burst_first;
   logic        burst_last;
@@ -86,7 +86,7 @@ module sequencer #(
   logic        swap_due;
   logic        swap_set;
 
-  // Position within the pass
+  // Locate the pass ends
   logic ascending;
   logic last_pass;
   logic pass_end;
@@ -99,7 +99,7 @@ module sequencer #(
   assign burst_end      = reading && last_pass && pass_end;
   assign second_to_last = reading && last_pass && (ascending ? (word == 6'd62) : (word == 6'd1));
 
-  // Span of decision words needed by the pass
+  // Find the span of decision words that the pass needs
   logic signed [7:0] span_low_all;
   logic signed [7:0] span_low_kept;
   logic signed [7:0] span_high;
@@ -112,7 +112,7 @@ module sequencer #(
   assign span_start_next = span_start - 8'(P);
   assign span_low_next   = (pass == 6'(LAST_PASS - 1)) ? 7'd0 : 7'(span_start_next >>> 3);
 
-  // Decision read of the current burst, one word ahead of the samples
+  // Read the current burst's decisions one word ahead of the samples
   logic       window_read;
   logic [6:0] window_address;
 
@@ -130,7 +130,7 @@ module sequencer #(
     end
   end
 
-  // Next burst
+  // Decide on the next burst
   logic next_pair;
   logic next_first;
   logic hold_clear;
@@ -261,7 +261,7 @@ module sequencer #(
     end
   end
 
-  // Tags of the pass that drains through the array
+  // Tag the pass that drains through the array
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_tap_base    <= '0;
@@ -278,7 +278,7 @@ module sequencer #(
     end
   end
 
-  // Stage 0: read addresses and array controls
+  // Register the read addresses and array controls (stage 0)
   logic [5:0]      sample_read_address;
   logic [1:0]      sample_read_enable;
   logic [1:0]      decision_read_enable;
@@ -306,7 +306,7 @@ module sequencer #(
     end
   end
 
-  // Priming reads of the next burst's first words
+  // Prime the next burst's first words
   logic [6:0] prime_address;
 
   assign prime_address = prime_pending ? PRIME_SECOND : PRIME_FIRST;
@@ -328,7 +328,7 @@ module sequencer #(
 
   assign slot_write = decision_read_enable;
 
-  // Buffer pins, shared between capture writes and array reads
+  // Share the buffer pins between capture writes and array reads
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer_pins
     logic sample_capture;
     logic decision_capture;
