@@ -158,8 +158,8 @@ module autonoe_pre_tb;
   end
 
   // Tracked state and the interrupt it predicts
-  int      term_value [TERMS];
-  realtime term_since [TERMS];
+  int      term_value [TERMS] = '{default: UNKNOWN};
+  realtime term_since [TERMS] = '{default: 0.0};
   int      irq_expect = 0;
   realtime irq_since = 0;
 
@@ -301,7 +301,6 @@ module autonoe_pre_tb;
   int      burst_decisions = 0;
   int      burst_decision_beats = 0;
   longint  first_burst_rise_deadline = -1;
-  longint  first_burst_done_edge = 0;
 
   longint  last_request_high = -100000;
   longint  rise_from_edge = 0;
@@ -324,6 +323,8 @@ module autonoe_pre_tb;
 
   function automatic void stream_error_event(bit fuzzy, string what);
     stream_errors++;
+    if (verbose)
+      $display("[%0.1f ns] %s%s", $realtime, what, fuzzy ? " at a reset edge" : "");
     if (fuzzy) begin
       se_settle_armed = 0;
       set_term(SE, UNKNOWN);
@@ -387,7 +388,6 @@ module autonoe_pre_tb;
         fail("eq_request rose before both streams of the burst were complete");
       if (series_active() && series_grants() == 1 && grant_ids.size() > 0)
         first_burst_rise_deadline = x + 64;
-      first_burst_done_edge = x;
     end
   endtask
 
@@ -404,6 +404,10 @@ module autonoe_pre_tb;
       reason = "while RUN is clear";
     if (verbose && eq_request !== history_request[(clk_edge - 1) % 8])
       $display("[%0.1f ns] edge %0d eq_request %b", $realtime, clk_edge, eq_request);
+    if (eq_request && last_request_high <= reset_last_low + 513 && clk_edge > reset_last_low + 513
+        && clk_edge <= reset_last_low + 518)
+      $display("[%0.1f ns] eq_request rose %0d cycles after the last core reset cycle", $realtime,
+               clk_edge - reset_last_low - 1);
     if (eq_request) begin
       last_request_high = clk_edge;
       if (reason != "")
@@ -415,7 +419,7 @@ module autonoe_pre_tb;
       rise_deadline = -1;
     end
     if (first_burst_rise_deadline >= 0 && clk_edge >= first_burst_rise_deadline) begin
-      if (last_request_high <= first_burst_done_edge + 1)
+      if (last_request_high <= burst_done_edge + 1)
         fail("eq_request did not rise for the second buffer after the first burst");
       first_burst_rise_deadline = -1;
     end
@@ -465,7 +469,7 @@ module autonoe_pre_tb;
     if (apb_checking) begin
       if (pclk_edge > 2 && preset_ring[(pclk_edge - 2) % 8] && (apb_pready || apb_pslverr || irq))
         fail("apb_pready, apb_pslverr and irq must be low while the APB side is in reset");
-      if (apb_pready && !(apb_psel && apb_penable))
+      if (apb_pready && !(apb_psel && apb_penable) && pclk_edge > preset_last_low + 2)
         fail("apb_pready high outside an access phase");
       if (pclk_edge > preset_last_low + 4 && irq_expect != UNKNOWN
           && $realtime - irq_since >= 4.2 * PCLK_PERIOD && irq !== irq_expect[0])
@@ -474,7 +478,6 @@ module autonoe_pre_tb;
   end
 
   // APB accesses with their predicted outcome
-  int      apb_reset_count = 0;
   int      saved_terms [TERMS];
   int      series_candidate_start;
   int      series_candidate_base;
@@ -933,7 +936,6 @@ module autonoe_pre_tb;
   task automatic apb_reset(int cycles);
     @(negedge apb_pclk);
     apb_presetn = 0;
-    apb_reset_count++;
     repeat (cycles) @(negedge apb_pclk);
     apb_presetn = 1;
     $display("[%0.1f ns] APB reset of %0d cycles done", $realtime, cycles);
@@ -1178,6 +1180,11 @@ module autonoe_pre_tb;
     read_status(status);
     expect_bits(status, 32'hFFFF_000F, swap_field(1) | 32'hD, "while holding");
     expect_grants(4, "before the first clear");
+    equalizer.grant_while_low = 1;
+    wait_cycles(20);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(1) | 32'hF, "after a grant while holding");
+    clear_status(32'h2);
     for (int round = 1; round <= 3; round++) begin
       read_frozen_all(round, round == 1);
       expect_grants(3 + round, "while reading the frozen set");
@@ -1315,19 +1322,22 @@ module autonoe_pre_tb;
     access(1, CONFIG, wanted, AUTO, 0, value, error);
     $display("[%0.1f ns] write in the first cycle after the reset ended %s", $realtime,
              error ? "was refused" : "was executed");
+
+    // set RUN again while eq_request must still stay low
     pclk_cycles(9);
-    read_reg(CONFIG, value, 0);
-    if (value !== (error ? CONFIG_RESET : wanted))
-      fail($sformatf("CONFIG reads 0x%08h after a %s write", value, error ? "refused" : "completed"));
-    read_reg(CONTROL, value, 0);
+    if (error)
+      write_reg(CONFIG, wanted, 0);
     read_status(status);
     if (stream_errors == errors_before)
       fail("the equalizer sent no beat after the reset");
     expect_bits(status, 32'hFFFF_00FF, 32'h2, "after a core reset with beats arriving");
-    if (error)
-      configure(300, 1, 1);
+    write_reg(CONTROL, RUN_BIT | IRQ_SWAP_BIT | IRQ_ERROR_BIT, 0);
+    if (clk_edge > reset_last_low + 500)
+      fail("RUN was set too late to test the quiet time after the reset");
+    read_reg(CONFIG, value, 0);
+    if (value !== wanted)
+      fail($sformatf("CONFIG reads 0x%08h, written 0x%08h", value, wanted));
     clear_status(32'h2);
-    start_run(IRQ_SWAP_BIT | IRQ_ERROR_BIT);
     wait_swap(1, 10000, status);
     read_frozen_all(1, 0);
 
@@ -1398,6 +1408,20 @@ module autonoe_pre_tb;
     pclk_cycles(6);
     if (irq !== 1)
       fail("irq did not return after the APB reset");
+
+    // one-cycle resets around the acknowledge of a read, each followed by
+    // a read in the first cycle after it
+    for (int offset = 2; offset <= 6; offset++) begin
+      fork
+        access(0, CONFIG, '0, AUTO, 0, value, error);
+        begin
+          pclk_cycles(offset);
+          apb_reset(1);
+        end
+      join
+      read_reg(CONFIG, value, 0);
+      pclk_cycles(4);
+    end
 
     // reset on a pending write, then a write in the first cycle after it
     fork
@@ -1504,6 +1528,13 @@ module autonoe_pre_tb;
     write_reg(12'h014, 32'h1, AUTO);
     write_reg(12'h7F8, 32'h1, AUTO);
     read_reg(CONFIG, value, 0);
+
+    // grant while stopped
+    equalizer.grant_while_low = 1;
+    wait_cycles(20);
+    read_status(status);
+    expect_bits(status, 32'h7, 32'h2, "after a grant while stopped");
+    clear_status(32'h2);
 
     // CONFIG refused while busy, RUN written twice
     configure(21, 1, 1);

@@ -188,7 +188,7 @@ module equalizer_bfm (
       eq_sample_data = noise256();
       eq_decision_data = {$urandom, $urandom};
 
-      if (grant_while_low && !eq_request && (sending || !enabled || pending.size() == 0)) begin
+      if (grant_while_low && !eq_request) begin
         eq_grant = 1;
         grant_while_low = 0;
       end
