@@ -316,7 +316,9 @@ while {[llength $freed]} {
 }
 puts "stitch: removed $removed tie cells and buffers"
 
-# Buffer long chain nets and scan_en, then legalize
+# Put a buffer on every port, the scan ports included, then buffer long
+# chain nets and scan_en, and legalize
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
