@@ -48,11 +48,26 @@ set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
 set sum [expr {2.0 * $margin * ($aspect + 1)}]
 set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+
+# The tap bank column must fit between the core's south edge and the keep-out,
+# whose side grows with the outline. Where the outline is too low for that,
+# it grows, and the core takes the full height and keeps its area, so that
+# the room left over lies along the east edge.
+set bank_master [$db findMaster fakeram7_128x64]
+set bank_channel [expr {15 * $row_height}] ;# 4.05 um, the 4 um channels on whole rows
+set column_height [expr {4 * [$bank_master getHeight] + 3 * $bank_channel}]
+set column_die_height [expr {($margin + $column_height) / (1.0 - $::env(KEEPOUT_SHARE))}]
+if {$column_die_height > $die_height} {
+    puts [format "floorplan: the outline grows from %.3f to %.3f um high to hold the tap bank column" \
+        [expr {$die_height / $dbu}] [expr {$column_die_height / $dbu}]]
+    set die_height $column_die_height
+}
+
+set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($aspect * $die_height)}]
-set sites [expr {($die_width - 2 * $margin) / $site_width}]
+set sites [expr {min(round($core_target / $core_height / $site_width), ($die_width - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 set um [expr {1.0 / $dbu}]
@@ -88,7 +103,9 @@ proc trim_rows {x_limit y_low y_high} {
     }
 }
 
-trim_rows $keepout_x $keepout_y $die_height
+# A row whose rail lies on the keep-out's edge would lose that rail to the
+# blockage, so the cut reaches half a row below it.
+trim_rows $keepout_x [expr {$keepout_y - $row_height / 2}] $die_height
 odb::dbBlockage_create $block $keepout_x $keepout_y $die_width $die_height
 foreach layer {M1 M2 M3} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $keepout_x $keepout_y $die_width $die_height
@@ -131,7 +148,7 @@ set all_pins [llength [get_ports *]]
 if {[llength $west_pins] + [llength $south_pins] != $all_pins} {
     error "floorplan: [expr {$all_pins - [llength $west_pins] - [llength $south_pins]}] ports have no edge"
 }
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers {M4 M6} -ver_layers M5
 
 # Report the outline
 set core_area [expr {double($core_width) * $core_height / $dbu / $dbu}]

@@ -39,7 +39,6 @@ proc put_macro {name x y orient} {
 set sample_master [$db findMaster fakeram7_64x256]
 set sample_width [$sample_master getWidth]
 set sample_height [$sample_master getHeight]
-set bank_master [$db findMaster fakeram7_128x64]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 
@@ -65,8 +64,7 @@ put_macro u_decision_buffer_1 $decision_x $middle MY
 # East column below the keep-out: the tap banks, pins west, 4 um apart. The
 # top bank may touch the keep-out, which has no rows that a halo would guard.
 set bank_x [expr {$core_x1 - $bank_width}]
-set bank_pitch [expr {$bank_height + round(4.05 * $dbu)}]
-set column_height [expr {3 * $bank_pitch + $bank_height}]
+set bank_pitch [expr {$bank_height + $bank_channel}]
 if {$core_y0 + $column_height > $keepout_y} {
     error [format "macros: the tap bank column is %.2f um tall, and the outline leaves %.2f um below the keep-out" \
         [expr {$column_height * $um}] [expr {($keepout_y - $core_y0) * $um}]]
