@@ -196,17 +196,18 @@ def main():
     check.expect(abs(width / height - ASPECT) < 0.002, f"outline {width / dbu:.3f} x {height / dbu:.3f} um is {ASPECT}:1, wider than tall")
     check.expect(start.die == die, "outline unchanged from the floorplan")
 
-    # The core is the die less the flow's margin, on whole sites. Rows cut
-    # around the macros and the keep-out no longer span it, so they are only
-    # held to lie inside it and to reach its west, south and north edges.
+    # The core is the box of the rows and the macros, which sit flush with its
+    # west and east edges. It must keep the flow's margin to the die.
     margin = round(float(settings["CORE_MARGIN"]) * dbu)
-    site_width = start.rows[0][2]
-    core = (die[0] + margin, die[1] + margin,
-            die[0] + margin + (width - 2 * margin) // site_width * site_width, die[3] - margin)
-    rows = (min(r[1][0] for r in start.rows), min(r[1][1] for r in start.rows),
-            max(r[1][2] for r in start.rows), max(r[1][3] for r in start.rows))
-    check.expect(covers(core, rows) and rows[0] == core[0] and rows[1] == core[1] and rows[3] == core[3],
-                 f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um holds the rows")
+    boxes = [r[1] for r in start.rows]
+    for name, (master, place) in start.components.items():
+        if master.startswith("fakeram") and place:
+            w, h = round(sizes[master][0] * dbu), round(sizes[master][1] * dbu)
+            boxes.append(outline(int(place[1]), int(place[2]), place[3], w, h))
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    inner = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    check.expect(covers(inner, core) and core[0] == inner[0] and core[1] == inner[1],
+                 f"core {(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f} um at the margin of the die")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
 
     # Starting utilization of the scan-inserted netlist
