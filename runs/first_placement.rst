@@ -6,10 +6,6 @@ given its power grid and placed with ``make all``, then checked with
 ``make check``, ``make early`` and ``make equiv``. Two runs from the same
 inputs gave the same layout and the same slack.
 
-.. image:: autonoe_pre_placed.png
-
-The picture is written by ``make picture`` from the placed DEF.
-
 Synthesis
 ---------
 
@@ -119,9 +115,9 @@ Open points
 -----------
 
 The outline follows the netlist. The tap bank column is 98.55 um tall and
-fits below the keep-out only while the outline is at least about 132.6 um
+fits below the keep-out only while the outline is at least about 132.8 um
 tall, that is while the scan-inserted cells take at least about 6,500 um2.
-This netlist leaves 0.2 um. A netlist of about 5,700 um2 of cells leaves
-94.9 um below the keep-out, and the floorplan then stops with that message.
+This netlist leaves 0.2 um. The second placement met a smaller netlist, and
+the floorplan was changed for it.
 
 Hold, the clock tree, the scan chains and routing were not part of this run.

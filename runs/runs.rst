@@ -25,3 +25,11 @@ the typical-only SRAM views are estimates.
      - 0 (trial global route)
      - not run
      - 6,796
+   * - `Second placement <second_placement.rst>`_
+     - Placement
+     - +40.6
+     - 0
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 5,923
