@@ -1,7 +1,7 @@
 // Autonoe-PRE top
 
 module autonoe_pre #(
-  parameter int TAPS_PER_PASS = 4
+  parameter int TAPS_PER_PASS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
