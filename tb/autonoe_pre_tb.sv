@@ -563,8 +563,7 @@ module autonoe_pre_tb;
       se_clear_active = 0;
     end
     if (lost) begin
-      if (!(write && address == CONFIG) || core_reset_count > 0)
-        config_known = 1;
+      config_known = 1;
       return;
     end
     if (write) begin
@@ -631,7 +630,7 @@ module autonoe_pre_tb;
     else if (address == CONFIG && config_known && read_data !== config_value)
       fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", read_data, config_value));
     else if (address == STATUS)
-      check_status(read_data, start, finish);
+      check_status(read_data, start);
     else if (address == PARAMETERS && read_data !== PARAMETERS_VALUE)
       fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, PARAMETERS_VALUE));
   endtask
@@ -650,7 +649,7 @@ module autonoe_pre_tb;
       fail($sformatf("CONTROL reserved bits read 0x%08h", value));
   endfunction
 
-  function automatic void check_status(logic [31:0] value, realtime start, realtime finish);
+  function automatic void check_status(logic [31:0] value, realtime start);
     int upper;
     int count = int'(value[31:16]);
     checked_status++;
@@ -702,6 +701,8 @@ module autonoe_pre_tb;
     apb.transfer(write, address, data, !chain, read_data, error, start, finish, aborted);
     if (aborted) begin
       end_access(write, word_address, data, 1, 1, start, finish, read_data);
+      if (write && word_address == CONFIG)
+        config_known = 0;
       error = 1;
       return;
     end
@@ -716,6 +717,8 @@ module autonoe_pre_tb;
       predicted = 1;
     else if (rule == UNKNOWN)
       predicted = UNKNOWN;
+    if (rule == 0 && finish - start > 10 * PCLK_PERIOD)
+      fail($sformatf("access to 0x%03h took %0d cycles", address, int'((finish - start) / PCLK_PERIOD) + 1));
     if (predicted != UNKNOWN && error !== predicted[0])
       fail($sformatf("%s 0x%03h ended with pslverr %b, expected %0d", write ? "write to" : "read of",
                      address, error, predicted));
