@@ -265,18 +265,20 @@ a swap during your reads.
 Throughput
 ~~~~~~~~~~
 
-With four taps per pass (the built configuration, ``PARAMETERS.TAPS``) a burst
-takes 1,040 cycles from its first buffer read to its last bank write, and
-capture of the next burst overlaps it. In sustained traffic, with the
-equalizer granting at once and sending without pauses, the block accepts one
-burst every 1,040 cycles at most.
+The block is built with six taps a pass (``PARAMETERS``), so a burst runs 11
+passes of 64 cycles, 704 cycles. Its last bank write comes 721 cycles after
+the first cycle of its first pass, and capture of the next burst overlaps it.
+In sustained traffic, with the equalizer granting at once and sending without
+pauses, the block accepts one burst every 704 cycles, and the mean number of
+cycles between grants must not exceed 1,040.
 
 Registers
 ---------
 
 All registers are 32 bits wide and word aligned. Reserved bits read 0 and
-ignore writes. An access to an address that is not listed ends with
-``apb_pslverr``.
+ignore writes. A write to ``PARAMETERS``, or to the read-only fields of
+``STATUS``, is ignored and ends without an error. An access to an address that
+is not listed ends with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,7 @@ ignore writes. An access to an address that is not listed ends with
    * - 0x00C
      - ``PARAMETERS``
      - read
-     - see below
+     - 0x0000_0B06
    * - 0x800 to 0xFFC
      - ``TAP``
      - read
@@ -335,6 +337,12 @@ frozen set, ``STATUS.FROZEN_FULL`` and ``STATUS.SWAP_COUNT`` are kept.
 while ``STATUS.BUSY`` is set and ``RUN`` is clear (a stop in progress) ends with
 ``apb_pslverr`` and changes nothing. Writing ``RUN`` as 1 while it is already
 set has no effect.
+
+If a swap is held when ``RUN`` clears (hold mode, ``STATUS.FROZEN_FULL`` set
+and the accumulation finished, so ``STATUS.HOLDING`` is set), the held swap is
+dropped. The finished set is discarded with the rest, ``STATUS.HOLDING``
+clears and ``STATUS.SWAP_COUNT`` does not change. The next run starts in the
+same active set, and the frozen set is kept.
 
 ``CONFIG``
 ~~~~~~~~~~
@@ -390,8 +398,8 @@ part way through.
 ``PARAMETERS``
 ~~~~~~~~~~~~~~
 
-Bits 3:0 give the taps per pass (4 in this build). Bits 15:8 give the
-passes per burst (16).
+Bits 3:0 give the taps per pass (6 in this build). Bits 15:8 give the
+passes per burst (11). The value is fixed when the block is built.
 
 ``TAP``
 ~~~~~~~
@@ -438,10 +446,15 @@ and set ``STATUS.STREAM_ERROR``.
 
 APB accesses during and after a core reset:
 
-* An access that is waiting when the core reset starts, or that starts while
-  the core is in reset, ends with ``apb_pslverr``. It has no effect that lasts
-  beyond the reset: it was either not executed, or executed before the reset
-  cleared the register.
+* An access that is waiting when the core reset starts ends with
+  ``apb_pslverr``, unless its acknowledge has already crossed into
+  ``apb_pclk``. The bridge ends such an access normally, because it was
+  executed before the reset. The bridge decides in the first ``apb_pclk``
+  cycle in which it sees either the acknowledge or the core-in-reset flag,
+  and where it sees both in the same cycle the error wins. Either way the
+  access has no effect that lasts beyond the reset.
+* An access that starts while the core is in reset ends with
+  ``apb_pslverr`` and is not executed.
 * An access that starts within the first eight ``apb_pclk`` cycles after the
   core reset ends may still end with ``apb_pslverr``, and is then not
   executed. One that completes without the error was executed.
@@ -470,9 +483,11 @@ Order of events on one resource
      - The flag ends set; in hold mode the held swap then runs
    * - ``STATUS`` write clears ``STREAM_ERROR``, and an error sets it
      - The flag ends set
-   * - Tap read and bank write on the same bank
-     - The bank write goes first; the read waits at most two cycles and
-       returns the frozen set, which bank writes never touch
+   * - Tap read during the write-back of a pass on the same bank
+     - The write-back goes first and is never delayed. The read waits for a
+       cycle in which the bank is free, at most 10 ``clk`` cycles (2P - 2 at
+       six taps a pass), and then returns the frozen set, which the
+       write-back never touches
    * - Tap read of a bank in the cycle of a swap
      - The read returns the set that is frozen after the swap
    * - ``CONTROL`` write that clears ``RUN``, and a grant
