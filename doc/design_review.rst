@@ -21,16 +21,17 @@ Runs named in the last column are runs of the testbench, chosen with
      - Fix
      - Cover
    * - 1
-     - With a two-word decision window every pass needed a priming read and
-       took 65 cycles. Sixteen passes then used all 1,040 cycles, and the last
-       bank write of a burst came about 15 cycles late.
+     - At four taps a pass with a two-word decision window, every pass needed
+       a priming read and took 65 cycles. Sixteen passes then used all 1,040
+       cycles, and the last bank write of a burst came about 15 cycles late.
      - Serious
      - Passes alternate direction, the decision window holds four words filled
        one read ahead, and the first pass of a burst is primed from the next
-       burst's buffer during the last pass. Passes take 1,024 cycles, leaving
-       16 for fill, copy and the last write-back.
-     - ``workload`` (``burst_cycles`` at most 1,040), ``count1_free`` (swaps
-       at most 1,040 cycles apart)
+       burst's buffer in the last two cycles of the last pass. At six taps a
+       pass the 11 passes take 704 cycles, and the last bank write comes at
+       cycle 721.
+     - ``workload`` (``burst_cycles`` at most 1,040), ``count1_free`` (mean
+       swap interval at most 1,040 cycles)
    * - 2
      - A core reset of about 10 cycles met a pending APB write. The core left
        reset, saw the request still high and made the write, while the bridge
@@ -44,10 +45,10 @@ Runs named in the last column are runs of the testbench, chosen with
      - ``short_resets`` (resets of 1, 10 and 60 cycles on a pending read and
        write), ``core_reset``
    * - 3
-     - At a count of 1 a set stayed frozen for about 1 us, while reading it
-       takes 512 APB reads, about 31 us. The set was overwritten about 31
-       times during one read, and a tap's two halves could come from
-       different estimates.
+     - At a count of 1 a set stays frozen for one burst, 704 cycles
+       (0.66 us) at six taps a pass, while reading it takes 512 APB reads,
+       about 31 us. The set would be overwritten about 47 times during one
+       read, and a tap's two halves could come from different estimates.
      - Serious
      - Each swap sets ``STATUS.FROZEN_FULL``. In hold mode, the reset value,
        a due swap waits until the flag is cleared and ``eq_request`` falls
@@ -61,7 +62,8 @@ Runs named in the last column are runs of the testbench, chosen with
      - Minor
      - The result registers carry the set bit and first-burst flag of their
        burst, and the swap follows the last bank write.
-     - ``count1_hold``, ``count1_free`` (taps 44 to 47 of every frozen set)
+     - ``count1_hold`` (frozen sets read in full), ``count1_free`` (taps 44
+       to 47 read between swaps)
    * - 5
      - With one set of sum registers, capture of the next burst changed the
        sums while the bias of the current burst was being computed.
@@ -113,9 +115,9 @@ Runs named in the last column are runs of the testbench, chosen with
        shift simulation
    * - 11
      - In hold mode the first pass of the next accumulation starts at cycle
-       1,024 of the last burst and writes taps -16 to -13 without reading.
-       The swap falls due only after the last bank write at about cycle 1,039
-       and can then be held, so the pass could overwrite a finished set.
+       704 of the last burst and writes taps -16 to -11 without reading. The
+       swap falls due only after the last write-back, at about cycle 725, and
+       can then be held, so the pass could overwrite a finished set.
      - Serious
      - In hold mode the first pass of a new accumulation starts only if the
        previous accumulation has swapped or ``STATUS.FROZEN_FULL`` is clear.
@@ -150,10 +152,11 @@ Runs named in the last column are runs of the testbench, chosen with
        specified as up to eight ``apb_pclk`` cycles after the reset ends.
      - ``short_resets``, ``core_reset``
    * - 15
-     - The bias unit moves on to the next buffer pair's sums at cycle 1,024,
-       while the last write-back of the burst runs to cycle 1,039, so the last
-       four taps could get the next burst's bias subtracted.
+     - The bias unit moves on to the next buffer pair's sums at cycle 704,
+       while the last write-back of the burst runs to cycle 721, so the last
+       four kept taps could get the next burst's bias subtracted.
      - Serious
-     - The bias terms of each burst are held with its results until its last
-       write-back has finished.
+     - The bias unit keeps the terms of each buffer pair, and the result
+       registers carry the pair of their burst, which selects its terms until
+       its last write-back has finished.
      - ``dc_offsets``
