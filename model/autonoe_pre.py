@@ -16,7 +16,7 @@ PAIRS = 4
 MAX_DELAY = 1023
 MAX_COUNT = 4095
 TAPS_PER_PASS = 4
-PASSES = -(-TAPS // TAPS_PER_PASS)
+PASS_SIZES = (4, 6)
 WORD_MASK_32 = 0xFFFFFFFF
 
 LEVELS = (-3, -1, 1, 3)
@@ -33,7 +33,6 @@ TAP_END = 0xFFC
 CONFIG_RESET = 0x80000000
 CONFIG_MASK = 0x8FFF03FF
 CONTROL_MASK = 0x7
-PARAMETERS_VALUE = (PASSES << 8) | TAPS_PER_PASS
 
 # widths of the arithmetic table
 WIDTH_REAL_PRODUCT = 10
@@ -244,8 +243,8 @@ def estimate(sample_words, decision_words):
 
 # Estimate as the architecture computes it
 
-def estimate_by_passes(sample_words, decision_words):
-    """Same sums through passes of four taps, checking every width on the way."""
+def estimate_by_passes(sample_words, decision_words, taps_per_pass=TAPS_PER_PASS):
+    """Same sums through passes of P taps, checking every width on the way."""
     samples, decisions = burst_symbols(sample_words, decision_words)
     sample_sums, decision_sums = burst_sums(samples, decisions)
     for polarization in range(2):
@@ -261,21 +260,28 @@ def estimate_by_passes(sample_words, decision_words):
         bias.append((round_shift(re), round_shift(im)))
 
     result = [[None] * TAPS for _ in range(PAIRS)]
-    for p in range(PASSES):
-        window_word = 7 - p // 2
+    passes = -(-TAPS // taps_per_pass)
+    for p in range(passes):
         words = range(SAMPLE_WORDS) if p % 2 == 0 else range(SAMPLE_WORDS - 1, -1, -1)
-        taps = [FIRST_TAP + TAPS_PER_PASS * p + j for j in range(TAPS_PER_PASS)]
-        accumulators = [[[0, 0] for _ in taps] for _ in range(PAIRS)]
+        taps = [FIRST_TAP + taps_per_pass * p + j for j in range(taps_per_pass)]
+        kept = [k for k in taps if k < FIRST_TAP + TAPS]
+        accumulators = [[[0, 0] for _ in kept] for _ in range(PAIRS)]
         for w in words:
-            window_base = LANES * (w + window_word)
-            for j, k in enumerate(taps):
+            # At four taps a pass the window starts at word w + 7 - p div 2.
+            if taps_per_pass == 4:
+                window_base = LANES * (w + 7 - p // 2)
+                window_symbols = 2 * LANES
+            else:
+                window_base = LANES * ((LANES * w - kept[-1] + LEAD_SYMBOLS) // LANES)
+                window_symbols = 3 * LANES
+            for j, k in enumerate(kept):
                 for pair in range(PAIRS):
                     a, b = pair_polarizations(pair)
                     position_re = position_im = 0
                     for lane in range(LANES):
                         n = LANES * w + lane
                         index = n - k + LEAD_SYMBOLS
-                        if not 0 <= index - window_base < 2 * LANES:
+                        if not 0 <= index - window_base < window_symbols:
                             raise ModelError(f"pass {p} word {w} tap {k} leaves the window")
                         si, sq = samples[n][a]
                         di, dq = decisions[index][b]
@@ -293,9 +299,7 @@ def estimate_by_passes(sample_words, decision_words):
                                                  WIDTH_PASS_ACCUMULATOR, "pass accumulator")
                     accumulator[1] = check_width(accumulator[1] + position_im,
                                                  WIDTH_PASS_ACCUMULATOR, "pass accumulator")
-        for j, k in enumerate(taps):
-            if k >= FIRST_TAP + TAPS:
-                continue
+        for j, k in enumerate(kept):
             for pair in range(PAIRS):
                 re = accumulators[pair][j][0] - bias[pair][0]
                 im = accumulators[pair][j][1] - bias[pair][1]
@@ -305,15 +309,16 @@ def estimate_by_passes(sample_words, decision_words):
     return result
 
 
-def checked_estimate(sample_words, decision_words):
+def checked_estimate(sample_words, decision_words, pass_sizes=PASS_SIZES):
+    """The formula's estimate, after the pass computation agrees at each size."""
     direct = estimate(sample_words, decision_words)
-    by_passes = estimate_by_passes(sample_words, decision_words)
-    if direct != by_passes:
+    for taps_per_pass in pass_sizes:
+        by_passes = estimate_by_passes(sample_words, decision_words, taps_per_pass)
         for pair in range(PAIRS):
             for t in range(TAPS):
                 if direct[pair][t] != by_passes[pair][t]:
-                    raise ModelError(f"pair {pair} tap {t + FIRST_TAP}: formula "
-                                     f"{direct[pair][t]}, passes {by_passes[pair][t]}")
+                    raise ModelError(f"{taps_per_pass} taps a pass, pair {pair} tap {t + FIRST_TAP}: "
+                                     f"formula {direct[pair][t]}, passes {by_passes[pair][t]}")
     return direct
 
 
@@ -335,7 +340,9 @@ class AutonoePre:
     modelled, only the order of events.
     """
 
-    def __init__(self):
+    def __init__(self, taps_per_pass=TAPS_PER_PASS):
+        passes = -(-TAPS // taps_per_pass)
+        self.parameters = passes << 8 | taps_per_pass
         self.banks = [[[(0, 0)] * TAPS for _ in range(PAIRS)] for _ in range(2)]
         self.reset_core()
 
@@ -407,7 +414,7 @@ class AutonoePre:
         if address == STATUS:
             return self.status(), False
         if address == PARAMETERS:
-            return PARAMETERS_VALUE, False
+            return self.parameters, False
         if TAP_BASE <= address <= TAP_END:
             bank = (address >> 9) & 3
             t = (address >> 3) & 0x3F
@@ -642,7 +649,8 @@ def self_check():
     check.expect("CONFIG reset", block.read(CONFIG) == (CONFIG_RESET, False))
     check.expect("CONFIG reserved bits", block.write(CONFIG, WORD_MASK_32) == (None, False)
                  and block.read(CONFIG)[0] == CONFIG_MASK)
-    check.expect("PARAMETERS", block.read(PARAMETERS) == (0x1004, False))
+    check.expect("PARAMETERS at four taps a pass", block.read(PARAMETERS) == (0x1004, False))
+    check.expect("PARAMETERS at six taps a pass", AutonoePre(6).read(PARAMETERS) == (0x0B06, False))
     check.expect("unmapped read", block.read(0x010)[1])
     check.expect("tap write refused", block.write(0x804, 0)[1])
     block.write(CONTROL, 1)

@@ -22,6 +22,24 @@ def random_decisions(rng, levels=model.LEVELS):
             for _ in range(model.KEPT_DECISIONS)]
 
 
+def decisions_with_sums(rng, sums):
+    """Random decisions whose sums over burst symbols 0 to 511 are given."""
+    decisions = [[list(d[0]), list(d[1])] for d in random_decisions(rng)]
+    burst = range(model.LEAD_SYMBOLS, model.LEAD_SYMBOLS + model.BURST_SYMBOLS)
+    for polarization in range(2):
+        for part in range(2):
+            target = sums[polarization][part]
+            total = sum(decisions[m][polarization][part] for m in burst)
+            while total != target:
+                m = rng.choice(burst)
+                level = decisions[m][polarization][part]
+                step = 2 if total < target else -2
+                if -3 <= level + step <= 3:
+                    decisions[m][polarization][part] = level + step
+                    total += step
+    return [(tuple(d[0]), tuple(d[1])) for d in decisions]
+
+
 def decision_at(decisions, m):
     return decisions[m + model.LEAD_SYMBOLS]
 
@@ -136,12 +154,15 @@ def make_pool():
     add("outer taps only",
         channel_samples(rng, decisions, OUTER_CHANNEL, noise=1), decisions)
 
-    decisions = random_decisions(rng)
+    # Odd sample sums against decision sums of 256 and 0 put every bias
+    # product on a rounding half.
+    decisions = decisions_with_sums(rng, ((256, 0), (0, 256)))
     samples = [((0, 0), (0, 0))] * model.BURST_SYMBOLS
     samples[0] = ((127, -128), (-101, 77))
     samples[511] = ((-128, 127), (93, -66))
-    samples[256] = ((1, 0), (0, -1))
-    add("three single symbols at the burst edges and middle", samples, decisions)
+    samples[256] = ((0, 0), (1, 0))
+    add("three single symbols at the burst edges and middle, bias on rounding halves",
+        samples, decisions)
 
     decisions = random_decisions(rng, (1, 3))
     add("positive decisions only, offset",
