@@ -15,7 +15,6 @@ module autonoe_pre_tb;
   localparam logic [11:0] TAP_BASE = 12'h800;
   localparam logic [31:0] CONFIG_RESET = 32'h8000_0000;
   localparam logic [31:0] CONFIG_MASK = 32'h8FFF_03FF;
-  localparam logic [31:0] PARAMETERS_VALUE = 32'h0000_1004;
   localparam logic [31:0] RUN_BIT = 32'h1;
   localparam logic [31:0] IRQ_SWAP_BIT = 32'h2;
   localparam logic [31:0] IRQ_ERROR_BIT = 32'h4;
@@ -24,9 +23,10 @@ module autonoe_pre_tb;
   localparam int AUTO = -1;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime NEVER = 1.0e15;
+  localparam int TAPS = 64;
   localparam int BURST_CYCLES_LIMIT = 1040;
 
-  // tracked core state, each 0, 1 or UNKNOWN
+  // Tracked core state, each 0, 1 or UNKNOWN
   localparam int FF = 0;
   localparam int SE = 1;
   localparam int EN_SWAP = 2;
@@ -108,7 +108,7 @@ module autonoe_pre_tb;
     .pslverr (apb_pslverr)
   );
 
-  // Clocks
+  // Generate the clocks
   real period_ns = 0.941;
   bit  verbose = 0;
   realtime clk_period;
@@ -133,7 +133,7 @@ module autonoe_pre_tb;
     forever #(PCLK_PERIOD / 2.0) apb_pclk = ~apb_pclk;
   end
 
-  // Failure reporting
+  // Report failures
   int failures = 0;
   int checked_taps = 0;
   int checked_status = 0;
@@ -145,7 +145,7 @@ module autonoe_pre_tb;
     $error("%s", message);
   endfunction
 
-  // Expected results of the burst pool
+  // Load the expected burst results
   logic [31:0] pool_results [BURSTS * TAP_WORDS];
 
   initial begin
@@ -157,7 +157,7 @@ module autonoe_pre_tb;
     $readmemh("tests/cases/results.hex", pool_results);
   end
 
-  // Tracked state and the interrupt it predicts
+  // Track the core state and the interrupt it predicts
   int      term_value [TERMS] = '{default: UNKNOWN};
   realtime term_since [TERMS] = '{default: 0.0};
   int      irq_expect = 0;
@@ -188,7 +188,7 @@ module autonoe_pre_tb;
     end
   endfunction
 
-  // Value of a term that held since start, else UNKNOWN.
+  // Give a term's value if it held since start, else UNKNOWN
   function automatic int term_over(int term, realtime start);
     if (term_value[term] == UNKNOWN || term_since[term] > start)
       return UNKNOWN;
@@ -200,7 +200,16 @@ module autonoe_pre_tb;
       set_term(term, value);
   endfunction
 
-  // Configuration as the bench knows it
+  // Build configuration as PARAMETERS reports it. The taps per pass may be
+  // 3 to 6, so the bench takes them from the register, checks that the pass
+  // count follows, and bounds the burst time by the pass schedule.
+  logic [31:0] parameters_value = '0;
+  bit          parameters_known = 0;
+  int          taps_per_pass = 4;
+  int          passes = 16;
+  int          burst_cycles = BURST_CYCLES_LIMIT;
+
+  // Keep the configuration
   logic [31:0] config_value = CONFIG_RESET;
   bit          config_known = 1;
 
@@ -212,7 +221,7 @@ module autonoe_pre_tb;
     return int'(config_value[27:16]) + 1;
   endfunction
 
-  // Grant log and accumulation series
+  // Log grants and accumulation series
   int      grant_ids [$];
   longint  grant_edges [$];
   int      series_start [$];
@@ -279,7 +288,7 @@ module autonoe_pre_tb;
                      $signed(expected), $signed(value)));
   endfunction
 
-  // Core clock monitor
+  // Monitor the core clock domain
   longint  clk_edge = 0;
   bit      checking = 0;
   bit      rst_low_ring [8];
@@ -391,7 +400,7 @@ module autonoe_pre_tb;
     end
   endtask
 
-  // Check eq_request in every cycle where the specification fixes it.
+  // Check eq_request in every cycle where it is defined
   task automatic check_request();
     string reason = "";
     if (pin_low(clk_edge - 2))
@@ -450,12 +459,12 @@ module autonoe_pre_tb;
     end
     if (term_value[FF] == 0 && series_active() && !ff_clear_active) begin
       int last = series_start[series_start.size() - 1] + ff_watch * series_bursts[series_bursts.size() - 1] - 1;
-      if (last < grant_edges.size() && clk_edge >= grant_edges[last] + 1000)
+      if (last < grant_edges.size() && clk_edge >= grant_edges[last] + 64 * passes)
         set_term(FF, UNKNOWN);
     end
   end
 
-  // APB clock monitor
+  // Monitor the APB clock domain
   longint pclk_edge = 0;
   bit     preset_ring [8];
   longint preset_last_low = -100000;
@@ -477,7 +486,7 @@ module autonoe_pre_tb;
     end
   end
 
-  // APB accesses with their predicted outcome
+  // Predict the outcome of each access
   int      saved_terms [TERMS];
   int      series_candidate_start;
   int      series_candidate_base;
@@ -631,8 +640,8 @@ module autonoe_pre_tb;
       fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", read_data, config_value));
     else if (address == STATUS)
       check_status(read_data, start);
-    else if (address == PARAMETERS && read_data !== PARAMETERS_VALUE)
-      fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, PARAMETERS_VALUE));
+    else if (address == PARAMETERS && parameters_known && read_data !== parameters_value)
+      fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, parameters_value));
   endtask
 
   function automatic void check_field(string name, int term, logic value, realtime start);
@@ -821,7 +830,7 @@ module autonoe_pre_tb;
     wait_idle(400);
   endtask
 
-  // Poll STATUS until the swap count reaches target.
+  // Poll STATUS until the swap count reaches target
   task automatic wait_swap(int target, int timeout_cycles, output logic [31:0] status);
     longint deadline = clk_edge + timeout_cycles;
     do begin
@@ -903,7 +912,7 @@ module autonoe_pre_tb;
     equalizer.order = order;
   endtask
 
-  // Resets
+  // Apply the resets
   task automatic core_reset(int cycles);
     @(negedge clk);
     rst_n = 0;
@@ -944,11 +953,29 @@ module autonoe_pre_tb;
     $display("[%0.1f ns] APB reset of %0d cycles done", $realtime, cycles);
   endtask
 
-  // Wait for the first APB cycle after the last core reset ended.
+  // Wait for the first APB cycle after the last core reset
   task automatic after_core_reset();
     realtime rise = reset_rise[reset_rise.size() - 1];
     while ($realtime < rise + clk_period)
       @(posedge apb_pclk);
+  endtask
+
+  task automatic read_parameters();
+    logic [31:0] value;
+    bit error;
+    access(0, PARAMETERS, '0, 0, 0, value, error);
+    taps_per_pass = int'(value[3:0]);
+    passes = int'(value[15:8]);
+    if (taps_per_pass < 3 || taps_per_pass > 6 || passes != (TAPS + taps_per_pass - 1) / taps_per_pass
+        || value[31:16] !== 0 || value[7:4] !== 0) begin
+      fail($sformatf("PARAMETERS reads 0x%08h, not 3 to 6 taps per pass and their pass count", value));
+      return;
+    end
+    parameters_value = value;
+    parameters_known = 1;
+    burst_cycles = 64 * passes + 16;
+    $display("[%0.1f ns] %0d taps per pass, %0d passes, a burst within %0d cycles", $realtime,
+             taps_per_pass, passes, burst_cycles);
   endtask
 
   task automatic startup();
@@ -973,7 +1000,7 @@ module autonoe_pre_tb;
     @(posedge apb_pclk);
     apb_checking = 1;
     pclk_cycles(10);
-    read_reg(PARAMETERS, value, 0);
+    read_parameters();
     read_reg(CONFIG, value, 0);
     read_reg(CONTROL, value, 0);
     read_status(value);
@@ -982,7 +1009,7 @@ module autonoe_pre_tb;
     equalizer.enabled = 1;
   endtask
 
-  // Sustained-traffic figure from the grant log
+  // Report the sustained-traffic figure
   task automatic report_burst_cycles(int first);
     longint span;
     int intervals;
@@ -995,11 +1022,11 @@ module autonoe_pre_tb;
     span = grant_edges[grant_edges.size() - 1] - grant_edges[first];
     mean = int'((span + intervals / 2) / intervals);
     $display("FIGURE burst_cycles %0d", mean);
-    if (mean > BURST_CYCLES_LIMIT)
-      fail($sformatf("sustained traffic takes %0d cycles a burst, more than %0d", mean, BURST_CYCLES_LIMIT));
+    if (mean > burst_cycles)
+      fail($sformatf("sustained traffic takes %0d cycles a burst, more than %0d", mean, burst_cycles));
   endtask
 
-  // Traffic orders of the equalizer model
+  // Name the equalizer model's stream orders
   localparam int TOGETHER = 0;
   localparam int SAMPLES_FIRST = 1;
   localparam int DECISIONS_FIRST = 2;
@@ -1098,7 +1125,7 @@ module autonoe_pre_tb;
     return swap_bursts(swap, first, count);
   endfunction
 
-  // Lower bound of the mean swap interval from the STATUS reads.
+  // Bound the mean swap interval from the STATUS reads
   function automatic void check_swap_interval();
     int first_change = -1;
     int last_change = -1;
@@ -1125,11 +1152,11 @@ module autonoe_pre_tb;
             / (last_swap - first_swap) / clk_period;
     $display("[%0.1f ns] swaps %0d to %0d came at most %0.1f cycles apart on average",
              $realtime, first_swap, last_swap, bound);
-    if (bound > BURST_CYCLES_LIMIT)
-      fail($sformatf("swaps came more than %0d cycles apart (at least %0.1f)", BURST_CYCLES_LIMIT, bound));
+    if (bound > burst_cycles)
+      fail($sformatf("swaps came more than %0d cycles apart (at least %0.1f)", burst_cycles, bound));
   endfunction
 
-  // Single bursts at the corner delays
+  // Run single bursts at the corner delays
   task automatic test_delays();
     int delays [4] = '{0, 5, 48, 1023};
     int ids [4] = '{0, 6, 10, 7};
@@ -1148,7 +1175,7 @@ module autonoe_pre_tb;
     end
   endtask
 
-  // Sustained workload with four accumulations of eight bursts
+  // Run the sustained workload, four accumulations of eight bursts
   task automatic test_workload();
     logic [31:0] status;
     configure(77, 7, 1);
@@ -1170,7 +1197,7 @@ module autonoe_pre_tb;
     stop_run(IRQ_SWAP_BIT);
   endtask
 
-  // One burst an accumulation in hold mode, frozen set read in full
+  // Hold one-burst accumulations and read each frozen set in full
   task automatic test_count1_hold();
     logic [31:0] status;
     configure(3, 0, 1);
@@ -1202,7 +1229,7 @@ module autonoe_pre_tb;
     equalizer.enabled = 0;
   endtask
 
-  // One burst an accumulation without hold mode
+  // Swap one-burst accumulations freely
   task automatic test_count1_free();
     logic [31:0] status;
     int pairs;
@@ -1228,7 +1255,7 @@ module autonoe_pre_tb;
     stop_run(0);
   endtask
 
-  // Back-to-back bursts with different offsets
+  // Send back-to-back bursts with different offsets
   task automatic test_dc_offsets();
     int single [8] = '{2, 3, 9, 14, 12, 4, 1, 13};
     int paired [6] = '{3, 2, 14, 9, 4, 12};
@@ -1266,7 +1293,7 @@ module autonoe_pre_tb;
     stop_run(0);
   endtask
 
-  // Hold mode with four bursts an accumulation and slow reads
+  // Hold four-burst accumulations during slow reads
   task automatic test_hold_count();
     logic [31:0] status;
     configure(40, 3, 1);
@@ -1302,7 +1329,7 @@ module autonoe_pre_tb;
     stop_run(IRQ_SWAP_BIT);
   endtask
 
-  // Core reset alone in mid-traffic
+  // Reset the core alone in mid-traffic
   task automatic test_core_reset();
     logic [31:0] status;
     logic [31:0] value;
@@ -1317,7 +1344,7 @@ module autonoe_pre_tb;
     wait_swap(1, 8000, status);
     clear_status(32'h1);
 
-    // reset during a burst, with the equalizer sending on
+    // Reset during a burst, with the equalizer sending on
     wait_sending(20, 3000);
     errors_before = stream_errors;
     core_reset(20);
@@ -1326,7 +1353,7 @@ module autonoe_pre_tb;
     $display("[%0.1f ns] write in the first cycle after the reset ended %s", $realtime,
              error ? "was refused" : "was executed");
 
-    // set RUN again while eq_request must still stay low
+    // Set RUN again while eq_request must still stay low
     pclk_cycles(9);
     if (error)
       write_reg(CONFIG, wanted, 0);
@@ -1344,7 +1371,7 @@ module autonoe_pre_tb;
     wait_swap(1, 10000, status);
     read_frozen_all(1, 0);
 
-    // reset between bursts, with every register away from its reset value
+    // Reset between bursts, with every register away from its reset value
     equalizer.enabled = 0;
     wait_equalizer_idle(2000);
     wait_cycles(20);
@@ -1376,7 +1403,7 @@ module autonoe_pre_tb;
     stop_run(0);
   endtask
 
-  // APB reset alone in mid-traffic
+  // Reset the APB side alone in mid-traffic
   task automatic test_apb_reset();
     logic [31:0] status;
     logic [31:0] value;
@@ -1393,7 +1420,7 @@ module autonoe_pre_tb;
     if (irq !== 1)
       fail("irq low with FROZEN_FULL and IRQ_SWAP set");
 
-    // reset on a pending read, long enough for bursts to go on
+    // Reset on a pending read, long enough for bursts to go on
     grants_before = grant_ids.size();
     swaps_before = swap_seen;
     fork
@@ -1412,8 +1439,8 @@ module autonoe_pre_tb;
     if (irq !== 1)
       fail("irq did not return after the APB reset");
 
-    // one-cycle resets around the acknowledge of a read, each followed by
-    // a read in the first cycle after it
+    // Reset for one cycle around the acknowledge of a read, then read again
+    // in the first cycle after the reset
     for (int offset = 2; offset <= 6; offset++) begin
       fork
         access(0, CONFIG, '0, AUTO, 0, value, error);
@@ -1426,7 +1453,7 @@ module autonoe_pre_tb;
       pclk_cycles(4);
     end
 
-    // reset on a pending write, then a write in the first cycle after it
+    // Reset on a pending write, then write in the first cycle after it
     fork
       access(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT | IRQ_ERROR_BIT, AUTO, 0, value, error);
       begin
@@ -1451,7 +1478,7 @@ module autonoe_pre_tb;
     stop_run(IRQ_ERROR_BIT);
   endtask
 
-  // Short core resets on pending accesses
+  // Land short core resets on pending accesses
   task automatic test_short_resets();
     int lengths [3] = '{1, 10, 60};
     logic [31:0] value;
@@ -1488,7 +1515,7 @@ module autonoe_pre_tb;
         wait_cycles(600);
       end
 
-    // an access that starts while the core is in reset
+    // Start an access while the core is in reset
     fork
       core_reset(60);
       begin
@@ -1506,7 +1533,7 @@ module autonoe_pre_tb;
     stop_run(0);
   endtask
 
-  // Run control, register map, stream errors and the interrupt
+  // Check run control, the register map, stream errors and the interrupt
   task automatic test_control();
     logic [31:0] status;
     logic [31:0] value;
@@ -1514,7 +1541,7 @@ module autonoe_pre_tb;
     bit stopping;
     bit error;
 
-    // register map while idle
+    // Check the register map while idle
     read_reg(12'h00F, value, 0);
     write_reg(CONFIG, 32'hFFFF_FFFF, 0);
     read_reg(CONFIG, value, 0);
@@ -1532,14 +1559,14 @@ module autonoe_pre_tb;
     write_reg(12'h7F8, 32'h1, AUTO);
     read_reg(CONFIG, value, 0);
 
-    // grant while stopped
+    // Grant while stopped
     equalizer.grant_while_low = 1;
     wait_cycles(20);
     read_status(status);
     expect_bits(status, 32'h7, 32'h2, "after a grant while stopped");
     clear_status(32'h2);
 
-    // CONFIG refused while busy, RUN written twice
+    // Write CONFIG while busy and RUN twice
     configure(21, 1, 1);
     clear_status(32'h3);
     set_traffic(4, 9, 25, 25, STAGGERED);
@@ -1559,7 +1586,7 @@ module autonoe_pre_tb;
     read_frozen(swaps, 257, 257, 1, 0);
     read_frozen(swaps, 511, 511, 1, 0);
 
-    // stray beats between bursts, and W1C of each flag alone
+    // Send stray beats between bursts and clear each flag alone
     equalizer.stray_sample = 1;
     wait_cycles(20);
     read_status(status);
@@ -1579,7 +1606,7 @@ module autonoe_pre_tb;
     clear_status(32'h2);
     read_status(status);
 
-    // too many beats, a grant while eq_request is low, a beat with the grant
+    // Send too many beats, a grant while eq_request is low and a beat with the grant
     equalizer.order = SAMPLES_FIRST;
     equalizer.extra_sample = 1;
     queue_bursts('{5});
@@ -1605,7 +1632,7 @@ module autonoe_pre_tb;
     wait_swap(swaps, 8000, status);
     read_frozen_sample(swaps);
 
-    // interrupt enables
+    // Switch the interrupt enables
     write_reg(CONTROL, RUN_BIT | IRQ_SWAP_BIT | IRQ_ERROR_BIT, 0);
     pclk_cycles(6);
     if (irq !== 1)
@@ -1621,7 +1648,7 @@ module autonoe_pre_tb;
     if (irq !== 0)
       fail("irq high after FROZEN_FULL was cleared");
 
-    // stop while a burst is captured, refused writes while stopping
+    // Stop while a burst is captured, and write while stopping
     set_traffic(0, 0, 50, 50, SAMPLES_FIRST);
     read_status(status);
     queue_bursts('{0, 1, 2});
@@ -1653,7 +1680,7 @@ module autonoe_pre_tb;
     stop_run(0);
   endtask
 
-  // Random delays, counts, gaps, grant latencies and reads
+  // Mix random delays, counts, gaps, grant latencies and reads
   task automatic test_random();
     logic [31:0] status;
     int pairs;
@@ -1691,7 +1718,7 @@ module autonoe_pre_tb;
     end
   endtask
 
-  // Test selection and verdict
+  // Select the test and give the verdict
   string test_name = "workload";
   int    seed = 1;
   real   watchdog_us = 200.0;

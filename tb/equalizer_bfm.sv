@@ -26,7 +26,7 @@ module equalizer_bfm (
   logic [255:0] pool_samples [BURSTS * SAMPLE_BEATS];
   logic [63:0]  pool_decisions [BURSTS * DECISION_WORDS];
 
-  // settings, written by the test
+  // Settings, written by the test
   bit     enabled = 0;
   int     delay = 0;
   int     latency_min = 0;
@@ -36,7 +36,7 @@ module equalizer_bfm (
   int     order = TOGETHER;
   int     pending[$];
 
-  // one-shot faults
+  // One-shot faults
   bit stray_sample = 0;
   bit stray_decision = 0;
   bit extra_sample = 0;
@@ -44,7 +44,7 @@ module equalizer_bfm (
   bit grant_while_low = 0;
   bit beat_with_grant = 0;
 
-  // observation
+  // Observation
   int  burst_id = -1;
   bit  sending = 0;
   int  grants = 0;
