@@ -30,8 +30,9 @@ Runs named in the last column are runs of the testbench, chosen with
        burst's buffer in the last two cycles of the last pass. At six taps a
        pass the 11 passes take 704 cycles, and the last bank write comes at
        cycle 721.
-     - ``workload`` (``burst_cycles`` at most 1,040), ``count1_free`` (mean
-       swap interval at most 1,040 cycles)
+     - ``workload`` (``burst_cycles`` at most 64 cycles a pass plus 16, 720
+       at six taps), ``count1_free`` (mean swap interval within the same
+       bound)
    * - 2
      - A core reset of about 10 cycles met a pending APB write. The core left
        reset, saw the request still high and made the write, while the bridge
