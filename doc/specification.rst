@@ -7,8 +7,10 @@ equalizer's sliced 16QAM decisions, correlates the samples with the conjugate
 decisions over 64 tap delays (-16 to +47) for the four polarization pairs, and
 adds the results over 1 to 4,096 bursts. Firmware reads the estimate over APB,
 uses it to track PMD, filtering and PDL, and seeds the equalizer from it. The
-block is one flat ASAP7 macro clocked at 1.0625 GHz, with about 50,000 placed
-cells and eight SRAMs. The DSP carries two instances, one for each carrier.
+block is one flat ASAP7 macro clocked at 1.0625 GHz, with eight SRAMs and
+about 47,500 placed cells. The plan asked for about 50,000, and the figure is
+that of the trial placement at six taps a pass (see Sizing parameter). The DSP
+carries two instances, one for each carrier.
 
 What is seen at the ports and in the registers is specified in the
 Autonoe-PRE interface. This page describes the structure behind it, with its
@@ -26,11 +28,11 @@ A burst passes through the block in four steps.
    burst's sample and decision streams, which are written into the free
    sample buffer and decision buffer.
 #. When both streams are complete, the sequencer hands the buffer pair to the
-   correlation array. The array runs one pass for each group of four taps and
-   reads one sample word and one decision word each cycle.
-#. After each pass the bank writer subtracts the burst's bias term from every
-   pass result and adds the difference into the active set of the four tap
-   banks, with saturation.
+   correlation array. The array runs one pass for each group of six taps. It
+   reads one sample word each cycle and the decision words as it needs them.
+#. After each pass the bank writer doubles every pass result, subtracts the
+   burst's bias term and adds the difference into the active set of the four
+   tap banks, with saturation.
 #. After the last bank write of an accumulation the sequencer swaps the active
    and frozen sets and sets ``STATUS.FROZEN_FULL``, which can raise ``irq``.
    You read the frozen set over APB and then clear the flag.
@@ -52,29 +54,32 @@ Units
      - ``capture``
      - Request and grant, the 323 stream input registers (256 sample bits,
        64 decision bits, two valid bits and the grant), the 8-lane decision
-       rotator with its one-beat carry register, buffer writes, and the sample
-       and decision sums of each buffer pair
+       rotator with its one-beat carry register, the registered buffer word,
+       buffer writes, and the sample and code sums of each buffer pair
    * - Sequencer
      - ``sequencer``
      - Buffer ownership, pass and address schedule, burst count, set swap,
        hold mode and run control
    * - Correlation array
      - ``correlator``
-     - Operand stage, 128 complex products (8 symbol positions, 4 taps,
-       4 pairs), 32 reduction trees over the 8 positions and 32 pass
-       accumulators of 20 bits (4 taps, 4 pairs, real and imaginary part)
+     - Sample word register and the four-slot decision window, operand
+       stage, 192 complex code products (8 symbol positions, 6 taps,
+       4 pairs), 48 reduction trees over the 8 positions and 48 pass
+       accumulators of 20 bits (6 taps, 4 pairs, real and imaginary part)
    * - Bias
      - ``bias_unit``
-     - One multiplier shared by the 16 real products of a burst (4 pairs,
-       2 parts, 2 terms), the shift with round-half-up, and the bias terms
-       held with their burst's results
+     - One digit-serial multiplier shared by the 16 real products of a burst
+       (4 pairs, 2 parts, 2 terms), the constant part of the products, the
+       shift with round-half-up, and the bias terms of each buffer pair
    * - Bank writer
      - ``bank_writer``
-     - Four lanes, one for each bank, with bias subtraction, read-modify-write
-       of the bank and the sticky overflow flags
+     - Result registers with their burst's tags, a one-hot tap select, and
+       four lanes, one for each bank, with bias subtraction,
+       read-modify-write of the bank and the sticky overflow flags
    * - Saturating adder
      - ``saturating_adder``
-     - 32-bit signed add with clamp and overflow output, one in each lane
+     - 32-bit signed add with clamp and overflow output, two in each lane
+       (one for each part)
    * - Register file
      - ``registers``
      - Configuration, status, interrupt and tap read port, all on ``clk``
@@ -91,7 +96,38 @@ The top level is ``autonoe_pre``.
 Arithmetic
 ----------
 
-All quantities are two's complement.
+All quantities are two's complement unless they are marked unsigned.
+
+The array multiplies by the decision code, not by the level. A code
+:math:`c` (0 to 3) stands for the level :math:`2c - 3`, so for a sample
+:math:`s = s_I + j s_Q` and a decision :math:`d` with codes :math:`c_I` and
+:math:`c_Q`
+
+.. math::
+
+   \mathrm{Re}\left(s \, \overline{d}\right) = 2 \left(s_I c_I + s_Q c_Q\right) - 3 \left(s_I + s_Q\right)
+
+   \mathrm{Im}\left(s \, \overline{d}\right) = 2 \left(s_Q c_I + s_I (3 - c_Q)\right) - 3 \left(s_I + s_Q\right)
+
+Every product in the brackets is a sample component :math:`x` times an
+unsigned code of 0 to 3 (:math:`3 - c_Q` is one too), so it is 0, :math:`x`,
+:math:`2x` or :math:`3x` and is never negated. The array sums only the
+bracketed code products, and a pass accumulator ends a pass holding their sum
+:math:`A` over the burst. The constant part is the same for every tap of a pair,
+because every tap sums over the same 512 samples, and the bias unit takes it
+into the bias term. For each part of pair (a, b) at tap k
+
+.. math::
+
+   r_{ab}(k) = \sum_n s_a(n) \, \overline{d_b(n - k)} - B = 2A - 3 \left(S_I + S_Q\right) - B = 2A - B'
+
+with :math:`B` the bias term of the Autonoe-PRE interface, section Estimate,
+and :math:`B' = B + 3 (S_I + S_Q)`, where :math:`S_I` and :math:`S_Q` are the
+sample sums of polarization a. The bias unit forms :math:`B'` exactly. It
+starts the sum of each part at :math:`512 \cdot 3 (S_I + S_Q) + 256`, adds
+the products of the sample and level sums and shifts right by nine, and a
+multiple of 512 passes the shift unchanged. The bank writer adds
+:math:`2A - B'` into the tap accumulator.
 
 .. list-table::
    :header-rows: 1
@@ -103,48 +139,63 @@ All quantities are two's complement.
    * - Sample component
      - 8
      - Input format, -128 to 127
-   * - Decision level
-     - 2 (code)
-     - -3, -1, +1 or +3
-   * - Real product
+   * - Decision code
+     - 2, unsigned
+     - 0 to 3, for the levels -3, -1, +1 and +3
+   * - Code product
      - 10
-     - -128 x -3 = 384 and 127 x -3 = -381 lie within -512 to 511
-   * - Part of a complex product
-     - 11
-     - Two real products, at most 768 in magnitude
+     - 3 x -128 = -384 and 3 x 127 = 381 lie within -512 to 511
+   * - Sum of a lane pair (two positions, four code products)
+     - 12
+     - At most 4 x 384 = 1,536 in magnitude
    * - Sum over the 8 positions
      - 14
-     - 8 x 768 = 6,144
-   * - Pass accumulator
+     - 8 x 2 x 384 = 6,144
+   * - Pass accumulator A
      - 20
      - 64 words x 6,144 = 393,216, below 2\ :sup:`19` = 524,288
    * - Sample sum, for each polarization and component
      - 17
      - 512 x -128 = -65,536
-   * - Decision sum, for each polarization and dimension
-     - 12
+   * - Code sum, for each polarization and dimension
+     - 11, unsigned
      - 512 x 3 = 1,536
-   * - Bias product before the shift
+   * - Level sum, twice the code sum less 1,536
+     - 12
+     - -1,536 to 1,536
+   * - Product of the sample and level sums, each part
      - 29
      - 2 x 65,536 x 1,536 = 201,326,592, below 2\ :sup:`28`
-   * - Bias term after the shift
-     - 20
-     - 201,326,592 / 512 = 393,216
-   * - Pass result less its bias term
+   * - Part sum before the shift
+     - 30
+     - 201,326,592 + 512 x 393,216 + 256 = 402,653,440, below 2\ :sup:`29`
+   * - Bias term B' after the shift
      - 21
-     - 393,216 + 393,216 = 786,432
+     - 393,216 + 3 x 131,072 = 786,432, below 2\ :sup:`20`
+   * - Value added, 2A - B'
+     - 22
+     - 2 x 393,216 + 786,432 = 1,572,864, below 2\ :sup:`21`
    * - Tap accumulator
      - 32
      - Saturating at -2\ :sup:`31` and 2\ :sup:`31` - 1
 
-The sums cover burst symbols 0 to 511 only. Pair (a, b) uses the sample sum of
-polarization a and the decision sum of polarization b. The shift with
+The sums cover burst symbols 0 to 511 only. Pair (a, b) uses the sample sums of
+polarization a and the code sums of polarization b. The shift with
 round-half-up is ``(v + 256) >>> 9`` on each signed part.
+
+The bias unit has one multiplier of the 17-bit sample sum by a 5-bit signed
+digit. It takes the 12-bit level sum in three digits of four bits, the top
+one signed, and adds each digit product shifted by 0, 4 or 8 bits into the
+part sum. The 16 real products of a burst take 48 cycles. The terms are stored
+51 cycles after the first pass of the burst starts, and the first write-back
+of the burst uses them at cycle 73. The terms are kept for each buffer pair,
+and the bank writer selects them by the pair that its result registers carry,
+so the terms of a burst stay in place until its last write-back is done.
 
 Legal traffic cannot saturate a tap accumulator within 4,096 bursts. Take one
 dimension (I or Q) of the real part of pair (a, b) at tap k. Write ``c(n)``
 for the decision level of polarization b at burst symbol n - k, ``C`` for the
-sum of ``c(n)`` over the burst and ``D`` for the decision sum. That dimension
+sum of ``c(n)`` over the burst and ``D`` for the level sum. That dimension
 adds ``sum(s(n) * (c(n) - D/512))`` to the result. With every ``s(n)`` between
 -128 and 127 this is at most ``128 * sum(abs(c(n) - D/512))``, which is at most
 ``128 * (sum(abs(c(n) - C/512)) + abs(C - D))``. Levels between -3 and +3 lie
@@ -178,53 +229,78 @@ ceil(1,599 / 8) = 200 beats. The sample stream is 64 beats, burst symbols 0 to
 511 in words 0 to 63 of the sample buffer. Both fit well inside the 512 cycles
 that the equalizer is given for a burst.
 
+The rotated decision word is registered before it is written, and the code
+sums are taken from that register, so the rotator and the adders do not share
+a cycle. The code sums of a burst settle two cycles after its last beat, and
+the capture unit hands the buffer pair to the sequencer only then.
+
 Pass schedule
 -------------
 
 For sample symbol n and tap k the array uses decision buffer symbol
-n - k + 48. Pass p (0 to 15) covers taps -16 + 4p to -13 + 4p, and each pass
-reads the 64 sample words once, one a cycle. The decisions that sample word w
-needs in pass p span 11 symbols and lie in decision words w + q and w + q + 1,
-with q = 7 - floor(p / 2). Over a burst q runs from 7 down to 0, so the passes
-use decision words 0 to 71.
+n - k + 48. With six taps a pass there are 11 passes, and pass p (0 to 10)
+covers taps -16 + 6p to -11 + 6p. Each pass reads the 64 sample words once,
+one a cycle. The 11 passes cover taps -16 to +49. Taps +48 and +49 of the last
+pass lie outside the estimate, so the bank writer discards them and never
+writes them.
 
-Passes alternate direction. Even passes read the sample words from 0 up to 63,
-odd passes from 63 down to 0, so each pass starts at the word where the last
-one ended. The decision window is a register of four decision words, filled one
-read ahead. At each change of pass it already holds the words that the new pass
-needs first, and a pass needs at most 63 new decision reads in its 64 cycles.
-Only the first pass of a burst needs priming reads, and these are made from the
-next burst's decision buffer during the last pass of the current burst.
+The decisions that sample word w needs in pass p span 13 symbols (P + 7 for
+P taps a pass), decision buffer symbols 8w + 59 - 6p to 8w + 71 - 6p. They lie
+in two or three consecutive decision words, starting at word
+w + floor((59 - 6p) / 8). Over a burst the kept taps use decision words 0 to
+71.
 
-A burst takes 16 passes of 64 cycles, 1,024 cycles, plus 16 cycles at its end.
+Passes alternate direction. Even passes read the sample words from 0 up to 63
+and odd passes from 63 down to 0, so each pass of a burst starts at the word
+where the last one ended. The decision window is a register of four decision
+words, filled one read ahead from the burst's decision buffer with at most one
+read a cycle. A decision word goes into the slot given by its word address
+modulo four plus an offset, and the offset moves by two slots with every
+burst. At each change of pass the window already holds the words that the new
+pass needs first, so only the first pass of a burst needs priming reads.
+
+The last pass (pass 10) ascends and ends at sample word 63, while the first
+pass of the next burst starts at word 0 and needs decision words 7 and 8 of
+the next buffer pair. The sequencer reads these two words from the next
+burst's decision buffer in the last two cycles of the current last pass. The
+moved offset puts them into the two slots above the last word that the
+current burst needs, where they overwrite only words that the discarded taps
+use. The discarded taps take whatever their slots hold, which at word 0 of
+the last pass includes the slot of word -1, a word that does not exist. No
+buffer read is ever made for them, and their results never reach a bank.
+
+A burst takes 11 passes of 64 cycles, 704 cycles, and 17 cycles more at its
+end.
 
 .. list-table::
    :header-rows: 1
 
    * - End of a burst
      - Cycles
-   * - Pipeline fill to the pass accumulator (stages 0 to 6)
-     - 7
+   * - From the last address register to the pass accumulator (stages 0 to 6)
+     - 6
    * - Copy to the result registers
      - 1
-   * - Last write-back (4 taps, read then write)
-     - 8
+   * - Last write-back (the four kept taps of the last pass)
+     - 10
    * - Total
-     - 16
+     - 17
 
-The last bank write of a burst therefore comes 1,040 cycles after its first
-buffer read. A tap read that meets this write-back delays it by one cycle (see
-Pipeline). The passes of the next burst start right after the last pass of the
-current one, so with the equalizer granting at once the block accepts a burst
-every 1,024 cycles (0.96 us, about 1.04 million bursts a second). The
-specification's limit is a mean of 1,040 cycles between grants in sustained
-traffic.
+The last bank write of a burst therefore comes 721 cycles after the first
+cycle of its first pass, and tap reads never delay it. The passes of the next
+burst start right after the last pass of the current one, so with the
+equalizer granting at once the block accepts a burst every 704 cycles
+(0.66 us, about 1.5 million bursts a second). The specification's limit stays
+a mean of 1,040 cycles between grants in sustained traffic. That is the burst
+time that the plan derived at four taps a pass, 16 passes of 64 cycles and 16
+cycles for fill, copy and write-back. At six taps a burst completes with 319
+cycles to spare.
 
 Pipeline
 --------
 
-The path from buffer read to pass accumulator is seven stages long, the most
-that the 16 end cycles of a burst allow.
+The path from the address register to the pass accumulator takes six cycles,
+one less than the seven that the plan allowed.
 
 .. list-table::
    :header-rows: 1
@@ -233,41 +309,56 @@ that the 16 end cycles of a burst allow.
    * - Stage
      - Work
    * - 0
-     - Address and enable registered into the SRAMs
+     - The sequencer registers the buffer addresses and enables at the SRAM
+       pins, with the window slot of each decision read and the base slot
+       and lane offset of the sample word
    * - 1
-     - Read data registered beside the SRAM pins
+     - The macros read
    * - 2
-     - Operands: x and 3x of every sample lane, and the decision window
-       shifted and decoded into select and negate controls
+     - The sample word is registered beside the SRAM pins, and each decision
+       word goes into its window slot
    * - 3
-     - Products selected and conditionally negated, first compression
+     - Operands: x and 3x of every sample component. The 13-symbol span is
+       cut out of three window slots at the lane offset and decoded into
+       one-hot code lines, with one copy for each sample polarization
    * - 4
-     - Compression over the 8 positions
+     - The code lines select 0, x, 2x or 3x for every code product, and the
+       four code products of each lane pair are added to 12 bits
    * - 5
-     - Final add to 14 bits
+     - The four lane-pair sums are added to 14 bits
    * - 6
-     - Pass accumulator, a 20-bit add with its clear
+     - Pass accumulator, a 20-bit add that loads instead at the first word of
+       a pass
    * - After the pass
      - Copy into the result registers
 
 The pass accumulator is the only one-cycle loop. Every other stage is a plain
-register stage.
+register stage. Because a code product is only a selection among precomputed
+multiples, stage 4 holds no negation and no multiplier. The two copies of the
+code lines halve their fan-out into the products.
 
-At the end of each pass the accumulators are copied into result registers.
-The result registers carry the set bit, the first-burst flag and the bias
-terms of their burst, because the last write-back of a burst overlaps the
-first pass of the next, and by then the sequencer and the bias unit have moved
-on to the next buffer pair. The bias unit computes the terms from the sums of
-the buffer pair being correlated, so capture of the next burst cannot disturb
-them.
+At the end of each pass the accumulators are copied into the bank writer's
+result registers. These carry the tap base, set bit, first-burst flag,
+last-burst flag and buffer pair of their burst, because the last write-back
+of a burst overlaps the first pass of the next, and by then the sequencer has
+moved on to the next buffer pair.
 
-The bank writer needs two cycles a tap (read, then write) on each single-port
-bank, 8 cycles a pass. It runs in parallel with the next pass and leaves 56
-idle cycles a pass on every bank for tap reads. A tap read that arrives during
-a write-back is placed after the current tap's write, so it waits at most two
-cycles and delays the rest of that write-back by one cycle. APB accesses reach
-the core at least two ``apb_pclk`` periods (21 ``clk`` cycles) apart, so at
-most one read meets a write-back.
+The write-back of a pass takes 2P + 2 = 14 steps on each bank, and the four
+banks run in step. Tap i (0 to 5) of the pass is read in step 2i and written
+back in step 2i + 3. In between, the old value and :math:`2A - B'` are
+registered in step 2i + 1 and their saturating sum in step 2i + 2. The tap of
+each step comes from a one-hot select register of each bank that shifts once
+every two steps, so the selection of the 40-bit result is an AND-OR of six
+inputs driven from flops. The first burst of an accumulation skips the reads
+and adds to zero, but keeps the same schedule. Taps beyond +47 are neither
+read nor written.
+
+Each bank's single port is therefore busy for 12 cycles of a 64-cycle pass,
+two for each tap, and free in the other 52, which serve tap reads. The bank
+writer has priority. A tap read that meets a write-back waits for the next
+free cycle of its bank, which is step 1, step 12 or the end of the write-back,
+so it waits at most 2P - 2 = 10 cycles and never delays a bank write. Only
+one APB access is outstanding at a time, so at most one tap read waits.
 
 Memories
 --------
@@ -316,15 +407,15 @@ With ``CONFIG.HOLD`` set, which is its reset value, a swap that falls due while
 starts the first pass of a new accumulation only if the previous accumulation
 has swapped or the flag is clear, and it checks this before the pass starts.
 Without this check the first pass of the next accumulation, which can start at
-cycle 1,024 of the last burst and writes taps -16 to -13 without reading, could
+cycle 704 of the last burst and writes taps -16 to -11 without reading, could
 overwrite a finished set while its swap is held. Captured bursts wait in the
 two buffer pairs, and ``eq_request`` stays low once both are full, so no burst
-is lost and the count stays exact. A flag clear and a due swap in the same cycle clear the flag first
-and then swap.
+is lost and the count stays exact. A flag clear and a due swap in the same
+cycle clear the flag first and then swap.
 
 With ``CONFIG.HOLD`` clear the sets swap freely, and you compare
 ``STATUS.SWAP_COUNT`` before and after your reads. At a count of 1 a set then
-stays frozen for about 1,024 cycles (0.96 us), while reading it takes 512 APB
+stays frozen for about 704 cycles (0.66 us), while reading it takes 512 APB
 reads of at least 60 ns (about 31 us), so hold mode is the normal setting.
 
 Run control
@@ -338,9 +429,11 @@ it is set ends with ``apb_pslverr`` and changes nothing, so the delay and count
 never change during an accumulation. Clearing ``RUN`` lowers ``eq_request``. A
 burst that was already granted is captured to its end, and then every buffered
 burst and the partial accumulation are discarded. Passes already started
-finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL`` and
-``STATUS.SWAP_COUNT`` are kept. The register rules are given in the
-Autonoe-PRE interface, section Registers.
+finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL``
+and ``STATUS.SWAP_COUNT`` are kept. A swap that is held when ``RUN`` clears is
+dropped. Its finished set is discarded with the rest, and the next run starts
+in the same active set. The register rules are given in the Autonoe-PRE
+interface, section Registers.
 
 Resets
 ------
@@ -452,19 +545,28 @@ accumulators, the bank writer and the register file.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle, wider than tall, and is frozen at RTL
-freeze. Its core is sized so that the cells of the scan-inserted netlist and
-the eight macros fill 46% of it. With about 7,500 um\ :sup:`2` of cells and
+The outline is a 1.5:1 rectangle, wider than tall. The flow fixes it from the
+synthesized netlist, and it will be frozen at RTL freeze. Its core is sized so
+that the cells of the scan-inserted netlist and the eight macros fill 46% of
+it, with a margin of 1.08 um between core and outline. If that outline is too
+low for the tap bank column below the keep-out, the flow makes it taller and
+narrows the core to keep its area.
+
+The flow has not yet made the floorplan of the six-tap netlist, so the figures
+below are estimates from its trial synthesis. Its 6,970 um\ :sup:`2` of cells
+become about 7,600 um\ :sup:`2` with the scan flops, at the
+0.073 um\ :sup:`2` a flop that the scan flops added at four taps a pass. With
 5,279 um\ :sup:`2` of macros the core area is
-12,779 / 0.46 = 27,780 um\ :sup:`2`. A height H with width 1.5 H gives
-H = sqrt(27,780 / 1.5) = 136 um, so the core is about 204 x 136 um (estimate
-until the first synthesis).
+12,879 / 0.46 = 28,000 um\ :sup:`2`. A height H with width 1.5 H gives
+H = sqrt(28,000 / 1.5) = 136.6 um. On whole rows the core is then about
+205 x 136 um and the outline about 208 x 139 um (estimate). That outline is
+tall enough for the tap bank column, so the 46% rule alone sets it.
 
 A square keep-out for the die's thermal sensor and process monitor sits in the
 northeast corner of the outline. Its side is a quarter of the outline height,
-about 34 um. It holds no rows, cells or macros, and a routing blockage covers
-M1 to M3 inside it. It takes about 1,160 um\ :sup:`2`, which raises the density
-of the remaining core from 46% to about 48%.
+about 35 um (estimate). It holds no rows, cells or macros, and a routing
+blockage covers M1 to M3 inside it. It takes about 1,130 um\ :sup:`2` of the
+core, which raises the density of the rest from 46% to about 48%.
 
 Data flows from west to east.
 
@@ -512,21 +614,21 @@ bus at the south end. The orientations below follow from that.
      - R0
      - West
 
-The sample buffers leave a gap of 136 - 2 x 46.8 = 42.4 um between them. The
-abutted decision buffers need 2 x 21.6 = 43.2 um, 0.4 um more at each end
-(estimate). Every macro's pin edge faces an open channel except there, where
-the backs of the decision buffers face the innermost read pins of both sample
-buffers. At the 48 nm pin pitch of the abstract these are about eight pins of
-each buffer, 16 in all, and the channel between the west column and the
-decision column is made wide enough for them to escape north and south. The
-tap bank column is 4 x 21.6 + 3 x 4 = 98.4 um tall and fits in the roughly
-102 um below the keep-out (estimate).
+The sample buffers leave a gap of about 136.3 - 2 x 46.8 = 42.7 um between
+them. The abutted decision buffers need 2 x 21.6 = 43.2 um, about 0.25 um more
+at each end (estimate). Every macro's pin edge faces an open channel except
+there, where the backs of the decision buffers face the innermost read pins of
+both sample buffers. At the 48 nm pin pitch of the abstract these are about
+five pins of each buffer, ten in all, and the 8.1 um channel between the west
+column and the decision column lets them escape north and south. The tap bank
+column, with its channels on whole rows, is 4 x 21.6 + 3 x 4.05 = 98.55 um
+tall and fits in the roughly 103 um below the keep-out (estimate).
 
 The stream, handshake, clock and reset pins (326 in all) are on the west edge.
-Placed beside the 42.4 um capture band they are about 0.13 um apart, or 2.7
-tracks of M4 each. The APB, interrupt and scan pins (117 in all) are on the
-south edge. The flow places the macros by a script that finds them by name,
-and the placement regions follow the module hierarchy.
+Placed beside the capture band of about 42.7 um they are about 0.13 um apart,
+or 2.7 tracks of M4 each. The APB, interrupt and scan pins (117 in all) are on
+the south edge. The flow places the macros by a script that finds them by
+name, and the placement regions follow the module hierarchy.
 
 Power grid
 ----------
@@ -685,27 +787,60 @@ Sizing parameter
 ----------------
 
 ``TAPS_PER_PASS`` (P) sets most of the area. The correlation array scales with
-P and the burst time with ceil(64 / P). P is 4 in this plan and may be 3 to 6,
-chosen after trial synthesis to come nearest to 50,000 placed cells. Other
-values use the same schedule, with ceil(64 / P) passes and a decision window
-deep enough for the longest span. Taps beyond +47 in the last pass are
-discarded. At P = 3 and P = 6 the discarded taps read decision word -1
-(address 127), which is never written, and its data must not reach a kept
-result.
+P and the burst time with ceil(64 / P). The plan took P = 4 and allowed 3 to
+6, to be chosen after trial synthesis to come nearest to 50,000 placed cells.
+The block is built with P = 6. The trial synthesis below was made from the
+same RTL at each value, and the area is that of the standard cells before the
+scan flops go in.
 
 .. list-table::
    :header-rows: 1
 
    * - P
      - Passes
-     - Pass cycles
+     - Burst period (cycles)
+     - Cells
+     - Flops
+     - Cell area (um\ :sup:`2`)
      - Placed cells
+   * - 3
+     - 22
+     - 1,408
+     - 28,457
+     - 6,081
+     - 4,425
+     - Not placed
    * - 4
      - 16
      - 1,024
-     - To be filled from the first synthesis
+     - 33,529
+     - 6,929
+     - 5,253
+     - 35,286
+   * - 5
+     - 13
+     - 832
+     - 38,723
+     - 7,777
+     - 6,098
+     - Not placed
+   * - 6
+     - 11
+     - 704
+     - 44,448
+     - 8,625
+     - 6,970
+     - 47,469 (trial)
 
-``PARAMETERS`` reads back the built value.
+P = 3 misses the 1,040-cycle burst budget. At P = 4 the scan-inserted cells
+take 5,761 um\ :sup:`2`, less than the about 6,500 um\ :sup:`2` at which the
+46% rule gives an outline tall enough for the tap bank column below the
+keep-out, and the placed design has 35,286 cells. P = 5 synthesizes to fewer
+cells than P = 6 and lies further from 50,000. P = 6 comes nearest, with
+47,469 cells in a trial placement that had 14.4 ps of setup slack at SS with
+ideal clocks, so the planned size becomes about 47,500 placed cells.
+
+``PARAMETERS`` reads back the built value, 0x0000_0B06 (6 taps, 11 passes).
 
 Sign-off and verification
 -------------------------
@@ -716,15 +851,16 @@ The block is signed off with the installed sign-off command, configured in
 target is relaxed. The throughput figure is ``burst_cycles``, the mean number
 of cycles between grants in sustained traffic, which the workload run prints
 as ``FIGURE burst_cycles N``. The sign-off goal ``bench_burst_cycles`` holds it
-at 1,040 or less. Targets that are not met yet stand in ``signoff/pending``
-with their figures.
+at 1,040 or less, and the workload run measures 704. Targets that are not met
+yet stand in ``signoff/pending`` with their figures.
 
 The reference model (``model/autonoe_pre.py``) computes the estimate of a
 burst and the behaviour of the registers. ``model/make_cases.py`` uses it to
 generate the testbench's pool of bursts and their expected results in
 ``tests/cases/``. The self-checking testbench (``autonoe_pre_tb``) checks
-every tap and register it reads against those expectations. Each run is
-chosen with ``+test=NAME``.
+every tap and register it reads against those expectations. It takes the taps
+per pass from ``PARAMETERS`` and checks that the pass count follows. Each run
+is chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -737,13 +873,15 @@ chosen with ``+test=NAME``.
        orders, each frozen set read in full
    * - ``workload``
      - Sustained traffic, four accumulations of eight bursts, and the figure
-       ``burst_cycles``. It also gives the activity for the power check.
+       ``burst_cycles``, which must not exceed 64 cycles a pass plus 16 (720
+       at six taps). It also gives the activity for the power check.
    * - ``count1_hold``
      - One burst an accumulation in hold mode, with the whole frozen set read
        while later bursts wait, and every held swap checked
    * - ``count1_free``
-     - One burst an accumulation without hold mode, with reads bracketed by
-       the swap counter and swaps at most 1,040 cycles apart
+     - One burst an accumulation without hold mode, with reads of taps 44 to
+       47 and others bracketed by the swap counter, and a mean swap interval
+       within the burst bound of the ``workload`` run
    * - ``dc_offsets``
      - Back-to-back bursts with different sample offsets (DC), checking the
        bias of every tap
@@ -766,7 +904,7 @@ chosen with ``+test=NAME``.
        enables, and a stop during a burst followed by a restart
    * - ``random``
      - Random delays, counts, hold settings, stream gaps, grant latencies and
-       reads, against the model
+       reads, against the model, with seeds 1 and 2
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists, and measures coverage (90% of lines and branches) and mutants
