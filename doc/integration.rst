@@ -41,9 +41,11 @@ lists the targets.
 Outline and pins
 ----------------
 
-The outline is a 1.5:1 rectangle, wider than tall. Its size is fixed at RTL
-freeze. Until the flow has produced it, the specification's estimate is a core
-of about 204 x 136 um.
+The outline is a 1.5:1 rectangle, wider than tall. The flow fixes its size
+from the synthesized netlist, and it will be frozen at RTL freeze. Until the
+flow has made the floorplan of the six-tap netlist, the specification's
+estimate is an outline of about 208 x 139 um around a core of about
+205 x 136 um.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,7 @@ Keep-out
 --------
 
 A square in the northeast corner of the outline, a quarter of the outline
-height on a side (about 34 um, estimate), is reserved for the die's thermal
+height on a side (about 35 um, estimate), is reserved for the die's thermal
 sensor and process monitor. It holds no rows, cells or macros of the block,
 and the block has no wiring on M1 to M3 inside it. Each instance has its own
 keep-out. Because it sits at the corner of the outline, wiring to the sensor
