@@ -18,9 +18,7 @@ module apb_master (
   localparam int TIMEOUT_CYCLES = 64;
 
   int failures = 0;
-  int accesses = 0;
   int longest = 0;
-  bit busy = 0;
 
   initial begin
     psel = 0;
@@ -37,7 +35,6 @@ module apb_master (
                           input bit idle_after, output logic [31:0] read_data, output bit error,
                           output realtime start_time, output realtime end_time, output bit aborted);
     int cycles;
-    busy = 1;
     aborted = 0;
     error = 0;
     read_data = '0;
@@ -50,9 +47,12 @@ module apb_master (
     @(posedge pclk);
     start_time = $realtime;
     cycles = 1;
-    @(negedge pclk);
-    penable = 1;
-    forever begin
+    aborted = !presetn;
+    if (!aborted) begin
+      @(negedge pclk);
+      penable = 1;
+    end
+    while (!aborted) begin
       @(posedge pclk);
       cycles++;
       if (!presetn) begin
@@ -73,7 +73,6 @@ module apb_master (
       end
     end
     end_time = $realtime;
-    accesses++;
     if (!aborted && cycles > longest)
       longest = cycles;
     if (idle_after || aborted) begin
@@ -83,6 +82,5 @@ module apb_master (
       pwrite = 0;
       paddr = $urandom;
     end
-    busy = 0;
   endtask
 endmodule

@@ -149,7 +149,7 @@ module autonoe_pre_tb;
   logic [31:0] pool_results [BURSTS * TAP_WORDS];
 
   initial begin
-    int handle = $fopen("tests/cases/results.hex", "r");
+    automatic int handle = $fopen("tests/cases/results.hex", "r");
     if (handle == 0)
       fail("tests/cases/results.hex is missing");
     else
@@ -450,6 +450,8 @@ module autonoe_pre_tb;
     history_decision[slot] = eq_decision_valid;
     history_id[slot] = equalizer.burst_id;
     if (checking) begin
+      if ($isunknown(eq_request))
+        fail("eq_request is unknown");
       judge_stream(clk_edge - 2);
       check_request();
     end
@@ -458,7 +460,7 @@ module autonoe_pre_tb;
       set_term(SE, 1);
     end
     if (term_value[FF] == 0 && series_active() && !ff_clear_active) begin
-      int last = series_start[series_start.size() - 1] + ff_watch * series_bursts[series_bursts.size() - 1] - 1;
+      automatic int last = series_start[series_start.size() - 1] + ff_watch * series_bursts[series_bursts.size() - 1] - 1;
       if (last < grant_edges.size() && clk_edge >= grant_edges[last] + 64 * passes)
         set_term(FF, UNKNOWN);
     end
@@ -476,6 +478,10 @@ module autonoe_pre_tb;
     if (!apb_presetn)
       preset_last_low = pclk_edge;
     if (apb_checking) begin
+      if ($isunknown({apb_pready, apb_pslverr, irq}))
+        fail("apb_pready, apb_pslverr or irq is unknown");
+      if (apb_pready && !apb_pwrite && $isunknown(apb_prdata))
+        fail("apb_prdata is unknown in a read");
       if (pclk_edge > 2 && preset_ring[(pclk_edge - 2) % 8] && (apb_pready || apb_pslverr || irq))
         fail("apb_pready, apb_pslverr and irq must be low while the APB side is in reset");
       if (apb_pready && !(apb_psel && apb_penable) && pclk_edge > preset_last_low + 2)
@@ -1441,16 +1447,17 @@ module autonoe_pre_tb;
 
     // Reset for one cycle around the acknowledge of a read, then read again
     // in the first cycle after the reset
-    for (int offset = 2; offset <= 6; offset++) begin
+    for (int attempt = 0; attempt < 24; attempt++) begin
       fork
         access(0, CONFIG, '0, AUTO, 0, value, error);
         begin
-          pclk_cycles(offset);
+          pclk_cycles(1 + attempt % 6);
           apb_reset(1);
         end
       join
       read_reg(CONFIG, value, 0);
-      pclk_cycles(4);
+      pclk_cycles(1 + int'($urandom_range(4)));
+      wait_cycles(int'($urandom_range(9)));
     end
 
     // Reset on a pending write, then write in the first cycle after it
