@@ -52,10 +52,13 @@ set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect * (4.0 * $margin 
 # The tap bank column must fit between the core's south edge and the keep-out,
 # whose side grows with the outline. Where the outline is too low for that,
 # it grows, and the core takes the full height and keeps its area, so that
-# the room left over lies along the east edge.
+# the room left over lies along the east edge. The channels of 16 rows
+# (4.32 um) are the first over 4 um that keep the next bank's pins on the M4
+# tracks, and the column may start up to 7 rows above the core's edge to put
+# the first bank on track.
 set bank_master [$db findMaster fakeram7_128x64]
-set bank_channel [expr {15 * $row_height}] ;# 4.05 um, the 4 um channels on whole rows
-set column_height [expr {4 * [$bank_master getHeight] + 3 * $bank_channel}]
+set bank_channel [expr {16 * $row_height}]
+set column_height [expr {4 * [$bank_master getHeight] + 3 * $bank_channel + 7 * $row_height}]
 set column_die_height [expr {($margin + $column_height) / (1.0 - $::env(KEEPOUT_SHARE))}]
 if {$column_die_height > $die_height} {
     puts [format "floorplan: the outline grows from %.3f to %.3f um high to hold the tap bank column" \

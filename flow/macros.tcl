@@ -24,16 +24,60 @@ proc find_macro {name} {
     return [lindex $found 0]
 }
 
-# Put a macro's lower-left corner on the placement grid
-proc put_macro {name x y orient} {
+# Signal pin shapes of a placed macro, and those whose centre line misses
+# every track of their layer
+proc pin_tracks {inst} {
+    global track_lists
+    set block [ord::get_db_block]
+    set checked 0
+    set missed {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            set name [$layer getName]
+            if {![info exists track_lists($name)]} {
+                set grid [$block findTrackGrid $layer]
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set track_lists($name) [lsort -integer -unique [$grid getGridY]]
+                } else {
+                    set track_lists($name) [lsort -integer -unique [$grid getGridX]]
+                }
+            }
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set twice [expr {[$box yMin] + [$box yMax]}]
+            } else {
+                set twice [expr {[$box xMin] + [$box xMax]}]
+            }
+            incr checked
+            if {$twice % 2 != 0 || [lsearch -exact -integer -sorted $track_lists($name) [expr {$twice / 2}]] < 0} {
+                lappend missed [[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return [list $checked $missed]
+}
+
+# Put a macro's lower-left corner on the placement grid, then move it by the
+# first of the row steps that puts its pins on their tracks
+proc put_macro {name x y orient steps} {
     upvar core_x0 core_x0 core_y0 core_y0 site_width site_width row_height row_height um um
     set inst [find_macro $name]
     set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
     set y [expr {$core_y0 + [snap [expr {$y - $core_y0}] $row_height]}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$x * $um}] [expr {$y * $um}]] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-    puts [format "macros: %-22s %-5s at %9.3f %9.3f" $name $orient [expr {$x * $um}] [expr {$y * $um}]]
-    return $inst
+    foreach step $steps {
+        set step_y [expr {$y + $step * $row_height}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {$x * $um}] [expr {$step_y * $um}]] -orientation $orient -exact
+        if {[lindex [pin_tracks $inst] 1] eq {}} {
+            $inst setPlacementStatus FIRM
+            puts [format "macros: %-22s %-5s at %9.3f %9.3f, %+d rows onto the tracks" $name $orient [expr {$x * $um}] [expr {$step_y * $um}] $step]
+            return $inst
+        }
+    }
+    error "macros: no step of {$steps} rows puts the pins of $name on their tracks"
 }
 
 set sample_master [$db findMaster fakeram7_64x256]
@@ -42,35 +86,50 @@ set sample_height [$sample_master getHeight]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 
+# Rows meet the M4 tracks again every 8 rows, with a phase that depends on the
+# orientation, so a macro may move by up to 7 rows to get its pins on track.
+set rows_up {0 1 2 3 4 5 6 7}
+set rows_down {0 -1 -2 -3 -4 -5 -6 -7}
+set rows_near {0 1 -1 2 -2 3 -3 4}
+
 # West column: the sample buffers at the south and north edges, pins east.
 # R180 and MY put both read buses at the inner ends, next to the middle band.
-put_macro u_sample_buffer_0 $core_x0 $core_y0 R180
+set south_inst [put_macro u_sample_buffer_0 $core_x0 $core_y0 R180 $rows_up]
 set north_y [expr {$core_y0 + [snap [expr {$core_y1 - $core_y0 - $sample_height}] $row_height]}]
-put_macro u_sample_buffer_1 $core_x0 $north_y MY
+set north_inst [put_macro u_sample_buffer_1 $core_x0 $north_y MY $rows_down]
+set south_top [[$south_inst getBBox] yMax]
+set north_y [[$north_inst getBBox] yMin]
 
 # The capture band between them takes the stream pins
-set capture_band_low [expr {$core_y0 + $sample_height + $halo}]
+set capture_band_low [expr {$south_top + $halo}]
 set capture_band_high [expr {$north_y - $halo}]
 
-# Second column: the decision buffers abutted in the middle, backs to the
-# capture band. The channel before them lets the innermost read pins of both
-# sample buffers, which the stack faces, escape north and south.
+# Second column: the decision buffers abutted across the middle of the gap
+# between the sample buffers, backs to the capture band. The channel before
+# them lets the innermost read pins of both sample buffers, which the stack
+# faces, escape north and south. Both buffers are R180: a macro is a whole
+# number of M4 pitches tall, and R180 and MY need origins half a pitch apart,
+# so an abutted R180 and MY pair can never have both sets of pins on track.
 set escape_channel [expr {round(8.1 * $dbu)}]
 set decision_x [expr {$core_x0 + $sample_width + $escape_channel}]
-set middle [expr {$core_y0 + [snap [expr {($core_y1 - $core_y0) / 2}] $row_height]}]
-put_macro u_decision_buffer_0 $decision_x [expr {$middle - $bank_height}] R180
-put_macro u_decision_buffer_1 $decision_x $middle MY
+set middle [expr {($south_top + $north_y) / 2}]
+set lower_inst [put_macro u_decision_buffer_0 $decision_x [expr {$middle - $bank_height}] R180 $rows_near]
+put_macro u_decision_buffer_1 $decision_x [[$lower_inst getBBox] yMax] R180 0
 
-# East column below the keep-out: the tap banks, pins west, 4 um apart. The
-# top bank may touch the keep-out, which has no rows that a halo would guard.
+# East column below the keep-out: the tap banks, pins west. The channels of
+# 16 rows keep every bank on track once the first one is. The top bank may
+# touch the keep-out, which has no rows that a halo would guard.
 set bank_x [expr {$core_x1 - $bank_width}]
 set bank_pitch [expr {$bank_height + $bank_channel}]
-if {$core_y0 + $column_height > $keepout_y} {
-    error [format "macros: the tap bank column is %.2f um tall, and the outline leaves %.2f um below the keep-out" \
-        [expr {$column_height * $um}] [expr {($keepout_y - $core_y0) * $um}]]
+set inst [put_macro u_tap_bank_0 $bank_x $core_y0 R0 $rows_up]
+set bank_box(0) [$inst getBBox]
+set column_top [expr {[$bank_box(0) yMin] + 3 * $bank_pitch + $bank_height}]
+if {$column_top > $keepout_y} {
+    error [format "macros: the tap bank column reaches %.3f um, above the keep-out at %.3f um" \
+        [expr {$column_top * $um}] [expr {$keepout_y * $um}]]
 }
-for {set bank 0} {$bank < 4} {incr bank} {
-    set inst [put_macro u_tap_bank_$bank $bank_x [expr {$core_y0 + $bank * $bank_pitch}] R0]
+for {set bank 1} {$bank < 4} {incr bank} {
+    set inst [put_macro u_tap_bank_$bank $bank_x [expr {[$bank_box(0) yMin] + $bank * $bank_pitch}] R0 0]
     set bank_box($bank) [$inst getBBox]
 }
 
@@ -103,3 +162,14 @@ foreach inst $macros {
         }
     }
 }
+
+# Every signal pin of every macro on a track of its layer
+set pin_count 0
+foreach inst $macros {
+    lassign [pin_tracks $inst] checked missed
+    if {$missed ne {}} {
+        error "macros: [llength $missed] pins of [$inst getName] lie off their tracks, such as [lindex $missed 0]"
+    }
+    incr pin_count $checked
+}
+puts "macros: $pin_count signal pins of [llength $macros] macros on their tracks"

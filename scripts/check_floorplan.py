@@ -18,7 +18,7 @@ ORIENTATIONS = {
     "u_sample_buffer_0": ("S", "east"),
     "u_sample_buffer_1": ("FN", "east"),
     "u_decision_buffer_0": ("S", "east"),
-    "u_decision_buffer_1": ("FN", "east"),
+    "u_decision_buffer_1": ("S", "east"),
     "u_tap_bank_0": ("N", "west"),
     "u_tap_bank_1": ("N", "west"),
     "u_tap_bank_2": ("N", "west"),
@@ -45,6 +45,10 @@ class Def:
             name, site, x, y, columns, lines, step = row.group(1), row.group(2), int(row.group(3)), int(row.group(4)), int(row.group(5)), int(row.group(6)), int(row.group(7))
             width, height = (round(v * self.dbu) for v in sites[site])
             self.rows.append((name, (x, y, x + columns * width, y + lines * height), width, height))
+        self.tracks = {}
+        for track in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+)(?: MASK \d+(?: SAMEMASK)?)? LAYER (\S+)", text, re.M):
+            axis, start, count, step, layer = track.group(1), int(track.group(2)), int(track.group(3)), int(track.group(4)), track.group(5)
+            self.tracks.setdefault((layer, axis), set()).update(range(start, start + count * step, step))
         self.components = {}
         for item in self.section(text, "COMPONENTS"):
             head = re.match(r"- (\S+) (\S+)", item)
@@ -88,11 +92,17 @@ def unescape(name):
 def read_lefs(paths):
     sizes = {}
     pins = {}
+    shapes = {}
     sites = {}
     outputs = {}
+    directions = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
+        for layer in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.M | re.S):
+            direction = re.search(r"DIRECTION (HORIZONTAL|VERTICAL)", layer.group(2))
+            if direction:
+                directions[layer.group(1)] = direction.group(1)
         for site in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.M | re.S):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", site.group(2))
             sites[site.group(1)] = (float(size.group(1)), float(size.group(2)))
@@ -102,17 +112,20 @@ def read_lefs(paths):
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
             centres = []
+            shapes[name] = []
             outputs[name] = set()
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
                     continue
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs[name].add(pin.group(1))
-                for rect in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2)):
-                    x0, y0, x1, y1 = (float(v) for v in rect)
-                    centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+                for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT [^;]*;)+)", pin.group(2)):
+                    for rect in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", rects):
+                        x0, y0, x1, y1 = (float(v) for v in rect)
+                        centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+                        shapes[name].append((pin.group(1), layer, (x0, y0, x1, y1)))
             pins[name] = centres
-    return sizes, pins, sites, outputs
+    return sizes, pins, shapes, directions, sites, outputs
 
 
 def read_settings(path):
@@ -182,7 +195,7 @@ def main():
     args = parser.parse_args()
 
     check = Checker()
-    sizes, macro_pins, sites, outputs = read_lefs(args.lef)
+    sizes, macro_pins, pin_shapes, directions, sites, outputs = read_lefs(args.lef)
     settings = read_settings(args.settings)
     print(f"check_floorplan: reading {args.scan}")
     start = Def(args.scan, sites)
@@ -299,6 +312,17 @@ def main():
         xs = [transform(p, place[3], w, h)[0] for p in macro_pins[master]]
         side_found = "west" if max(xs) < w / 2 else "east" if min(xs) > w / 2 else "both"
         check.expect(side_found == edge, f"{short} pins face {side_found} (wanted {edge})")
+        off_track = []
+        for pin, layer, rect in pin_shapes[master]:
+            corners = [transform(point, place[3], w, h) for point in ((rect[0], rect[1]), (rect[2], rect[3]))]
+            if directions.get(layer) == "HORIZONTAL":
+                twice, tracks = round(2 * int(place[2]) + sum(c[1] for c in corners) * dbu), placed.tracks.get((layer, "Y"), set())
+            else:
+                twice, tracks = round(2 * int(place[1]) + sum(c[0] for c in corners) * dbu), placed.tracks.get((layer, "X"), set())
+            if twice % 2 or twice // 2 not in tracks:
+                off_track.append(pin)
+        check.expect(pin_shapes[master] and not off_track,
+                     f"{short} {len(pin_shapes[master]) - len(off_track)} of {len(pin_shapes[master])} signal pins on their tracks{': off ' + ' '.join(off_track[:3]) if off_track else ''}")
         strip_um = round(OPEN_STRIP_UM * dbu)
         strip = (box[2], box[1], box[2] + strip_um, box[3]) if edge == "east" else (box[0] - strip_um, box[1], box[0], box[3])
         blocked = [other for other, obox in boxes.items() if other != name and overlap(strip, obox) > 0]
