@@ -19,14 +19,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M8 runs along the rails, and a rail under a strap of its own net gets no via
 # to it, while one under the other net's strap loses its stack to M9. The M8
-# straps therefore lie midway between two rails and are narrow enough to let
-# both rails' stacks pass.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 5.4 -offset 2.795 -spacing 2.62
+# straps therefore lie midway between two rails, 135 nm from each, and are
+# narrow enough to let both rails' stacks pass. The offset places a strap's
+# centre line, not its edge.
+add_pdn_stripe -grid core -layer M8 -width 0.06 -pitch 5.4 -offset 2.835 -spacing 2.64
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
 
-# Default via arrays between the thick layers break the cut spacing.
+# Default via arrays between the thick layers break the cut spacing, so every
+# V8 array takes a 114 nm pitch. The stacks' M8 landings are kept to the
+# minimum width, which leaves 85 nm to the straps beside them.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -min_width_layers M8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the M8 straps
