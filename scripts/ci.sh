@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=""
+
+run_step() {
+    local name="$1"
+    shift
+    echo "ci: $name"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED after $((SECONDS - started)) s"
+    fi
+}
+
+# check that a sign-off run ends without FAIL
+signoff_verdict() {
+    local log="$1"
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+run_step function signoff_verdict build/ci/function.log signoff/autonoe_pre.toml \
+    --only lock,design,bench,mutants --out build/ci/function -j "$threads"
+run_step formal make formal
+run_step placement make place THREADS="$threads"
+run_step floorplan_check make check THREADS="$threads"
+run_step equivalence make equiv THREADS="$threads"
+run_step early make early THREADS="$threads"
+
+[ -z "$failures" ] || echo "ci: failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
