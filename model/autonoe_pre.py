@@ -15,7 +15,7 @@ TAPS = 64
 PAIRS = 4
 MAX_DELAY = 1023
 MAX_COUNT = 4095
-TAPS_PER_PASS = 4
+TAPS_PER_PASS = 6
 PASS_SIZES = (4, 6)
 WORD_MASK_32 = 0xFFFFFFFF
 
@@ -455,8 +455,7 @@ class AutonoePre:
         return None, True
 
     def stop(self):
-        if self.swap_due:
-            raise ModelError("a stop while a swap is held is not specified")
+        self.swap_due = False
         self.run = False
         self.buffers = []
         self.bursts_done = 0
@@ -644,15 +643,30 @@ def self_check():
         check.expect(f"count {count + 1}: clear runs the held swap",
                      block.status() >> 16 == 2 and block.frozen_full)
 
+    print("stop with a held swap")
+    block.reset_core()
+    block.write(CONTROL, 1)
+    while block.request or block.can_process():
+        if block.request:
+            block.grant(sample_beats, decision_stream(codes, 0))
+        else:
+            block.process()
+    frozen = [list(taps) for taps in block.frozen_taps()]
+    block.write(CONTROL, 0)
+    check.expect("stop drops the held swap", block.status() == 0x10001)
+    check.expect("stop keeps the frozen set", block.frozen_taps() == frozen)
+
     print("registers")
     block.reset_core()
     check.expect("CONFIG reset", block.read(CONFIG) == (CONFIG_RESET, False))
     check.expect("CONFIG reserved bits", block.write(CONFIG, WORD_MASK_32) == (None, False)
                  and block.read(CONFIG)[0] == CONFIG_MASK)
-    check.expect("PARAMETERS at four taps a pass", block.read(PARAMETERS) == (0x1004, False))
-    check.expect("PARAMETERS at six taps a pass", AutonoePre(6).read(PARAMETERS) == (0x0B06, False))
+    check.expect("PARAMETERS as built", block.read(PARAMETERS) == (0x0B06, False))
+    check.expect("PARAMETERS at four taps a pass", AutonoePre(4).read(PARAMETERS) == (0x1004, False))
     check.expect("unmapped read", block.read(0x010)[1])
     check.expect("tap write refused", block.write(0x804, 0)[1])
+    check.expect("PARAMETERS write ignored", block.write(PARAMETERS, 0) == (None, False)
+                 and block.read(PARAMETERS)[0] == 0x0B06)
     block.write(CONTROL, 1)
     check.expect("CONFIG write while busy refused", block.write(CONFIG, 0)[1]
                  and block.read(CONFIG)[0] == CONFIG_MASK)
