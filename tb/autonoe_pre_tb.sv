@@ -23,7 +23,6 @@ module autonoe_pre_tb;
   localparam int AUTO = -1;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime NEVER = 1.0e15;
-  localparam int TAPS = 64;
   localparam int BURST_CYCLES_LIMIT = 1040;
 
   // Tracked core state, each 0, 1 or UNKNOWN
@@ -200,14 +199,10 @@ module autonoe_pre_tb;
       set_term(term, value);
   endfunction
 
-  // Build configuration as PARAMETERS reports it. The taps per pass may be
-  // 3 to 6, so the bench takes them from the register, checks that the pass
-  // count follows, and bounds the burst time by the pass schedule.
-  logic [31:0] parameters_value = '0;
-  bit          parameters_known = 0;
-  int          taps_per_pass = 4;
-  int          passes = 16;
-  int          burst_cycles = BURST_CYCLES_LIMIT;
+  // Build configuration, six taps a pass
+  localparam logic [31:0] PARAMETERS_VALUE = 32'h0000_0B06;
+  localparam int PASSES = 11;
+  localparam int BURST_CYCLES = 64 * PASSES;
 
   // Keep the configuration
   logic [31:0] config_value = CONFIG_RESET;
@@ -461,7 +456,7 @@ module autonoe_pre_tb;
     end
     if (term_value[FF] == 0 && series_active() && !ff_clear_active) begin
       automatic int last = series_start[series_start.size() - 1] + ff_watch * series_bursts[series_bursts.size() - 1] - 1;
-      if (last < grant_edges.size() && clk_edge >= grant_edges[last] + 64 * passes)
+      if (last < grant_edges.size() && clk_edge >= grant_edges[last] + BURST_CYCLES)
         set_term(FF, UNKNOWN);
     end
   end
@@ -513,17 +508,18 @@ module autonoe_pre_tb;
         return term_value[BUSY];
       return UNKNOWN;
     end
-    if (address == PARAMETERS)
-      return UNKNOWN;
     return 0;
   endfunction
 
-  // Outcome rule of the core resets: 0 none, 1 must end with the error,
-  // UNKNOWN may end with it.
+  // Give the outcome rule of the core resets: 0 none, 1 must end with the
+  // error, UNKNOWN may end with it. An access waiting when a reset starts
+  // may still end without the error if its acknowledge crossed first.
   function automatic int reset_rule(realtime start, realtime finish);
     for (int r = 0; r < reset_fall.size(); r++) begin
       realtime fall = reset_fall[r];
       realtime rise = r < reset_rise.size() ? reset_rise[r] : NEVER;
+      if (start >= fall + 2 * clk_period && start <= rise)
+        return 1;
       if (start <= rise + 2 * clk_period && finish >= fall) begin
         if (finish > fall + 3 * PCLK_PERIOD + 4 * clk_period)
           return 1;
@@ -646,8 +642,8 @@ module autonoe_pre_tb;
       fail($sformatf("CONFIG reads 0x%08h, expected 0x%08h", read_data, config_value));
     else if (address == STATUS)
       check_status(read_data, start);
-    else if (address == PARAMETERS && parameters_known && read_data !== parameters_value)
-      fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, parameters_value));
+    else if (address == PARAMETERS && read_data !== PARAMETERS_VALUE)
+      fail($sformatf("PARAMETERS reads 0x%08h, expected 0x%08h", read_data, PARAMETERS_VALUE));
   endtask
 
   function automatic void check_field(string name, int term, logic value, realtime start);
@@ -966,24 +962,6 @@ module autonoe_pre_tb;
       @(posedge apb_pclk);
   endtask
 
-  task automatic read_parameters();
-    logic [31:0] value;
-    bit error;
-    access(0, PARAMETERS, '0, 0, 0, value, error);
-    taps_per_pass = int'(value[3:0]);
-    passes = int'(value[15:8]);
-    if (taps_per_pass < 3 || taps_per_pass > 6 || passes != (TAPS + taps_per_pass - 1) / taps_per_pass
-        || value[31:16] !== 0 || value[7:4] !== 0) begin
-      fail($sformatf("PARAMETERS reads 0x%08h, not 3 to 6 taps per pass and their pass count", value));
-      return;
-    end
-    parameters_value = value;
-    parameters_known = 1;
-    burst_cycles = 64 * passes + 16;
-    $display("[%0.1f ns] %0d taps per pass, %0d passes, a burst within %0d cycles", $realtime,
-             taps_per_pass, passes, burst_cycles);
-  endtask
-
   task automatic startup();
     logic [31:0] value;
     set_core_terms(UNKNOWN);
@@ -1006,7 +984,7 @@ module autonoe_pre_tb;
     @(posedge apb_pclk);
     apb_checking = 1;
     pclk_cycles(10);
-    read_parameters();
+    read_reg(PARAMETERS, value, 0);
     read_reg(CONFIG, value, 0);
     read_reg(CONTROL, value, 0);
     read_status(value);
@@ -1019,17 +997,20 @@ module autonoe_pre_tb;
   task automatic report_burst_cycles(int first);
     longint span;
     int intervals;
-    int mean;
+    real mean;
     intervals = grant_edges.size() - 1 - first;
     if (intervals < 8) begin
       fail($sformatf("only %0d grant intervals for the throughput figure", intervals));
       return;
     end
     span = grant_edges[grant_edges.size() - 1] - grant_edges[first];
-    mean = int'((span + intervals / 2) / intervals);
-    $display("FIGURE burst_cycles %0d", mean);
-    if (mean > burst_cycles)
-      fail($sformatf("sustained traffic takes %0d cycles a burst, more than %0d", mean, burst_cycles));
+    mean = real'(span) / intervals;
+    $display("[%0.1f ns] %0d grant intervals, mean %0.2f cycles", $realtime, intervals, mean);
+    $display("FIGURE burst_cycles %0d", int'(mean));
+    if (mean > BURST_CYCLES)
+      fail($sformatf("sustained traffic takes %0.2f cycles a burst, more than %0d", mean, BURST_CYCLES));
+    if (mean > BURST_CYCLES_LIMIT)
+      fail($sformatf("sustained traffic takes %0.2f cycles a burst, more than %0d", mean, BURST_CYCLES_LIMIT));
   endtask
 
   // Name the equalizer model's stream orders
@@ -1158,8 +1139,8 @@ module autonoe_pre_tb;
             / (last_swap - first_swap) / clk_period;
     $display("[%0.1f ns] swaps %0d to %0d came at most %0.1f cycles apart on average",
              $realtime, first_swap, last_swap, bound);
-    if (bound > burst_cycles)
-      fail($sformatf("swaps came more than %0d cycles apart (at least %0.1f)", burst_cycles, bound));
+    if (bound > BURST_CYCLES)
+      fail($sformatf("swaps came more than %0d cycles apart (at least %0.1f)", BURST_CYCLES, bound));
   endfunction
 
   // Run single bursts at the corner delays
@@ -1181,15 +1162,15 @@ module autonoe_pre_tb;
     end
   endtask
 
-  // Run the sustained workload, four accumulations of eight bursts
+  // Run the sustained workload, five accumulations of eight bursts
   task automatic test_workload();
     logic [31:0] status;
     configure(77, 7, 1);
     clear_status(32'h3);
     set_traffic(0, 0, 0, 0, TOGETHER);
-    queue_pool(32, 3);
+    queue_pool(40, 3);
     start_run(IRQ_SWAP_BIT);
-    for (int a = 1; a <= 4; a++) begin
+    for (int a = 1; a <= 5; a++) begin
       wait_irq(2000);
       read_status(status);
       expect_bits(status, 32'hFFFF_000F, swap_field(a) | 32'h5, "when irq rose");
@@ -1198,7 +1179,7 @@ module autonoe_pre_tb;
       $display("[%0.1f ns] accumulation %0d checked", $realtime, a);
     end
     wait_equalizer_idle(2000);
-    expect_grants(32, "in the workload");
+    expect_grants(40, "in the workload");
     report_burst_cycles(2);
     stop_run(IRQ_SWAP_BIT);
   endtask
@@ -1232,7 +1213,20 @@ module autonoe_pre_tb;
       expect_bits(status, 32'hFFFF_000F, swap_field(round + 1) | 32'hD, "after the held swap");
       expect_grants(4 + round, "after the held swap");
     end
+
+    // Stop with a swap held: it is dropped and the frozen set stays
     equalizer.enabled = 0;
+    wait_equalizer_idle(2000);
+    stop_run(0);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(4) | 32'h1, "after a stop with a held swap");
+    read_frozen_sample(4);
+    clear_status(32'h1);
+    equalizer.enabled = 1;
+    start_run(0);
+    wait_swap(5, 4000, status);
+    read_frozen_sample(5);
+    stop_run(0);
   endtask
 
   // Swap one-burst accumulations freely
@@ -1558,7 +1552,10 @@ module autonoe_pre_tb;
     read_reg(CONTROL, value, 0);
     write_reg(CONTROL, 32'h0, 0);
     write_reg(STATUS, 32'h0, 0);
+    write_reg(STATUS, 32'hFFFF_FFFC, 0);
     read_status(status);
+    write_reg(PARAMETERS, 32'h0, 0);
+    read_reg(PARAMETERS, value, 0);
     read_reg(12'h010, value, AUTO);
     read_reg(12'h100, value, AUTO);
     read_reg(12'h7FC, value, AUTO);
