@@ -125,9 +125,9 @@ with :math:`B` the bias term of the Autonoe-PRE interface, section Estimate,
 and :math:`B' = B + 3 (S_I + S_Q)`, where :math:`S_I` and :math:`S_Q` are the
 sample sums of polarization a. The bias unit forms :math:`B'` exactly. It
 starts the sum of each part at :math:`512 \cdot 3 (S_I + S_Q) + 256`, adds
-the products of the sample and level sums and shifts right by nine, and a
-multiple of 512 passes the shift unchanged. The bank writer adds
-:math:`2A - B'` into the tap accumulator.
+the two products of the sample and level sums that the part needs and shifts
+right by nine, and a multiple of 512 passes the shift unchanged. The bank
+writer adds :math:`2A - B'` into the tap accumulator.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +186,19 @@ round-half-up is ``(v + 256) >>> 9`` on each signed part.
 The bias unit has one multiplier of the 17-bit sample sum by a 5-bit signed
 digit. It takes the 12-bit level sum in three digits of four bits, the top
 one signed, and adds each digit product shifted by 0, 4 or 8 bits into the
-part sum. The 16 real products of a burst take 48 cycles. The terms are stored
-51 cycles after the first pass of the burst starts, and the first write-back
-of the burst uses them at cycle 73. The terms are kept for each buffer pair,
-and the bank writer selects them by the pair that its result registers carry,
-so the terms of a burst stay in place until its last write-back is done.
+part sum. With :math:`D_I` and :math:`D_Q` the level sums of polarization b,
+the real part sums :math:`S_I D_I + S_Q D_Q` and the imaginary part
+:math:`S_Q D_I - S_I D_Q`. The unit makes that minus sign on the level side,
+and negates :math:`D_Q` before it takes the digits. A level sum lies between
+-1,536 and 1,536, so its negation fits the same 12 bits. The sample sum is
+never negated, because it reaches -65,536 when every sample is -128, and its
+negation would not fit 17 bits.
+
+The 16 real products of a burst take 48 cycles. The terms are stored 51
+cycles after the first pass of the burst starts, and the first write-back of
+the burst uses them at cycle 73. The terms are kept for each buffer pair, and
+the bank writer selects them by the pair that its result registers carry, so
+the terms of a burst stay in place until its last write-back is done.
 
 Legal traffic cannot saturate a tap accumulator within 4,096 bursts. Take one
 dimension (I or Q) of the real part of pair (a, b) at tap k. Write ``c(n)``
@@ -269,8 +277,7 @@ use. The discarded taps take whatever their slots hold, which at word 0 of
 the last pass includes the slot of word -1, a word that does not exist. No
 buffer read is ever made for them, and their results never reach a bank.
 
-A burst takes 11 passes of 64 cycles, 704 cycles, and 17 cycles more at its
-end.
+A burst takes 64 cycles for each pass and 17 cycles more at its end.
 
 .. list-table::
    :header-rows: 1
@@ -286,15 +293,19 @@ end.
    * - Total
      - 17
 
-The last bank write of a burst therefore comes 721 cycles after the first
-cycle of its first pass, and tap reads never delay it. The passes of the next
-burst start right after the last pass of the current one, so with the
-equalizer granting at once the block accepts a burst every 704 cycles
-(0.66 us, about 1.5 million bursts a second). The specification's limit stays
-a mean of 1,040 cycles between grants in sustained traffic. That is the burst
-time that the plan derived at four taps a pass, 16 passes of 64 cycles and 16
-cycles for fill, copy and write-back. At six taps a burst completes with 319
-cycles to spare.
+At six taps a pass the last bank write of a burst therefore comes
+11 x 64 + 17 = 721 cycles after the first cycle of its first pass, and tap
+reads never delay it. The passes of the next burst start right after the last
+pass of the current one, so with the equalizer granting at once the block
+accepts a burst every 704 cycles (0.66 us, about 1.5 million bursts a
+second).
+
+The specification's limit stays a mean of 1,040 cycles between grants in
+sustained traffic, and a burst must complete within that time. At six taps a
+pass it completes with 319 cycles to spare. Note that four taps a pass with
+this pipeline would take 16 x 64 + 17 = 1,041 cycles and miss the budget by
+one cycle. That is one more reason, besides its size, that four taps a pass
+is not built.
 
 Pipeline
 --------
@@ -432,8 +443,16 @@ burst and the partial accumulation are discarded. Passes already started
 finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL``
 and ``STATUS.SWAP_COUNT`` are kept. A swap that is held when ``RUN`` clears is
 dropped. Its finished set is discarded with the rest, and the next run starts
-in the same active set. The register rules are given in the Autonoe-PRE
-interface, section Registers.
+in the same active set.
+
+The sequencer marks a swap due only while ``RUN`` is set, so an accumulation
+whose last bank write comes after the stop never swaps, and its swap is
+dropped like a held one. A stop also clears the sequencer's count of
+accumulations that wait for their swap. After a stop in hold mode the next run
+therefore starts at once in the set that is not frozen, even while
+``STATUS.FROZEN_FULL`` is still set, because the discarded accumulation needs
+no swap. The register rules are given in the Autonoe-PRE interface, section
+Registers.
 
 Resets
 ------
@@ -548,9 +567,14 @@ Floorplan
 The outline is a 1.5:1 rectangle, wider than tall. The flow fixes it from the
 synthesized netlist, and it will be frozen at RTL freeze. Its core is sized so
 that the cells of the scan-inserted netlist and the eight macros fill 46% of
-it, with a margin of 1.08 um between core and outline. If that outline is too
-low for the tap bank column below the keep-out, the flow makes it taller and
-narrows the core to keep its area.
+it, with a margin of 1.08 um between core and outline.
+
+The tap bank column must fit between the south edge of the core and the
+keep-out. If the outline that the 46% rule gives is too low for it, the flow
+makes the outline taller, still at 1.5:1, and the core takes the full height
+at the same area. The core is then narrower than the outline's shape, and the
+room left over lies along the east edge. This fallback acts only while the
+scan-inserted cells take less than about 7,230 um\ :sup:`2` (derived below).
 
 The flow has not yet made the floorplan of the six-tap netlist, so the figures
 below are estimates from its trial synthesis. Its 6,970 um\ :sup:`2` of cells
@@ -559,8 +583,10 @@ become about 7,600 um\ :sup:`2` with the scan flops, at the
 5,279 um\ :sup:`2` of macros the core area is
 12,879 / 0.46 = 28,000 um\ :sup:`2`. A height H with width 1.5 H gives
 H = sqrt(28,000 / 1.5) = 136.6 um. On whole rows the core is then about
-205 x 136 um and the outline about 208 x 139 um (estimate). That outline is
-tall enough for the tap bank column, so the 46% rule alone sets it.
+205 x 136 um and the outline about 208 x 139 um (estimate). At six taps a
+pass the fallback does not act, since about 7,600 um\ :sup:`2` of cells lie
+above the 7,230 um\ :sup:`2` at which it would. The 46% rule alone sets the
+outline, and core and outline keep the 1.5:1 shape.
 
 A square keep-out for the die's thermal sensor and process monitor sits in the
 northeast corner of the outline. Its side is a quarter of the outline height,
@@ -590,13 +616,17 @@ Data flows from west to east.
    * - East of the array
      - Pass accumulators, result registers, bias unit and bank writer
    * - East column, below the keep-out
-     - ``u_tap_bank_0`` to ``u_tap_bank_3``, pins facing west, 4 um channels
-       between them
+     - ``u_tap_bank_0`` to ``u_tap_bank_3``, pins facing west, 4.32 um
+       channels between them
    * - South, east of center
      - APB bridge and register file, beside the APB pins
 
 The fakeram abstracts have their pins on the west edge in R0, with the read
-bus at the south end. The orientations below follow from that.
+bus at the south end. The orientations below follow from that. A macro is a
+whole number of M4 pitches tall, and R180 and MY need origins half a pitch
+apart, so an abutted R180 and MY pair can never have the pins of both macros
+on the M4 tracks. Both decision buffers are therefore R180. The flow moves
+each macro by up to 7 rows from its place to put its pins on track.
 
 .. list-table::
    :header-rows: 1
@@ -604,10 +634,11 @@ bus at the south end. The orientations below follow from that.
    * - Instance
      - Orientation
      - Pin edge
-   * - ``u_sample_buffer_0``, ``u_decision_buffer_0``
+   * - ``u_sample_buffer_0``, ``u_decision_buffer_0``,
+       ``u_decision_buffer_1``
      - R180
      - East, read bus at the north end
-   * - ``u_sample_buffer_1``, ``u_decision_buffer_1``
+   * - ``u_sample_buffer_1``
      - MY
      - East, read bus at the south end
    * - ``u_tap_bank_0`` to ``u_tap_bank_3``
@@ -620,9 +651,19 @@ at each end (estimate). Every macro's pin edge faces an open channel except
 there, where the backs of the decision buffers face the innermost read pins of
 both sample buffers. At the 48 nm pin pitch of the abstract these are about
 five pins of each buffer, ten in all, and the 8.1 um channel between the west
-column and the decision column lets them escape north and south. The tap bank
-column, with its channels on whole rows, is 4 x 21.6 + 3 x 4.05 = 98.55 um
-tall and fits in the roughly 103 um below the keep-out (estimate).
+column and the decision column lets them escape north and south.
+
+The channels between the tap banks are 16 rows (4.32 um) high, the first
+whole number of rows over 4 um that keeps the next bank's pins on the M4
+tracks. The first bank may sit up to 7 rows (1.89 um) above the core's edge
+to put its own pins on track. The column therefore needs
+4 x 21.6 + 3 x 4.32 + 1.89 = 101.25 um, and it fits in the roughly 103 um
+below the keep-out of the estimated outline. Because the keep-out takes a
+quarter of the outline height, the column fits from an outline height of
+(101.25 + 1.08) / 0.75 = 136.44 um. On that outline the core is
+(1.5 x 136.44 - 2.16) x (136.44 - 2.16) = 27,190 um\ :sup:`2`, which the 46%
+rule gives for 0.46 x 27,190 - 5,279 = 7,230 um\ :sup:`2` of cells. Below
+that cell area the fallback grows the outline.
 
 The stream, handshake, clock and reset pins (326 in all) are on the west edge.
 Placed beside the capture band of about 42.7 um they are about 0.13 um apart,
@@ -642,9 +683,11 @@ are its M9 straps.
 The static drop must stay within 3% of the supply on each rail, with 3.0 mW
 for each 64x256 SRAM and 1.5 mW for each 128x64 SRAM at full load, 15 mW in
 all (estimate). The logic's power comes from the sign-off power check on the
-workload's activity. The block sits inside the DSP's grid, and the drops of
-the two levels add. The 3% is this block's share, and the chip level budgets
-its own drop on top of it.
+workload's activity. The block is the project's only level, and its 3% is
+measured from its own M9 supply pins, as the specification's limits state.
+The drops of the block and of the DSP's grid add at the cells, so the
+Autonoe-PRE integration notes hold the DSP's grid, up to the block's M9 pins,
+to 3% less the block's static drop as the sign-off IR check measures it.
 
 Timing
 ------
@@ -675,6 +718,17 @@ Port budgets
 A budget is the time that the outside takes of the port's clock period. Every
 input with a budget is registered at its pin, and every output comes from a
 register.
+
+The constraints take every port delay from the mean clock arrival at the
+block's registers. Before the clock tree is built the clocks are ideal and
+that arrival is zero. Once the tree is built, the sign-off command's helper
+``at_mean_arrival``, which the constraints call, adds the clock's mean
+insertion delay as the reference, at every corner. A port register therefore
+launches or captures at about the time from which its budget counts, and the
+insertion delay is never taken out of the time left inside the block. This
+holds only for port registers that are clocked near the mean. Every register
+on a port path must be clocked within 30 ps or 5% of the period of the mean
+arrival, at every corner, and the sign-off clocks check judges that.
 
 .. list-table::
    :header-rows: 1
@@ -736,17 +790,17 @@ register.
      - func
      - ``clk``
      - Input 376 ps
-     - Same abutted neighbours as the equalizer ports
+     - The core clock's input budget
    * - ``scan_out[14:0]``
      - func
      - ``clk``
      - Output 424 ps
-     - Same abutted neighbours as the equalizer ports
+     - The core clock's output budget
    * - ``scan_in[15]``, ``scan_out[15]``
      - func
      - ``apb_pclk``
      - In and out 5.0 ns
-     - Same neighbours as the APB ports
+     - The APB budgets
    * - ``clk``, ``apb_pclk``
      - shift
      -
@@ -771,17 +825,27 @@ register.
 Inside the block an equalizer input then has 941 - 376 - 28 - 26 - 30 = 481 ps
 from its pin to its register, the last 30 ps allowing for the port register's
 offset from the mean clock arrival. ``eq_request`` has
-941 - 424 - 28 - 70 - 30 = 389 ps from its register to the pin. The reset is
-registered at its pin like every other input, and its fan-out tree to the core
-flops gets the next full cycle.
+941 - 424 - 28 - 70 - 30 = 389 ps from its register to the pin. Because both
+budgets count from the mean arrival, neither figure loses the clock insertion
+delay. An input's minimum delay of 0 also counts from the mean arrival, so a
+port register that is clocked after the mean needs that much delay from its
+pin, which the hold check at both corners covers. The reset is registered at
+its pin like every other input, and its fan-out tree to the core flops gets
+the next full cycle.
+
+In functional mode the scan ports of chains 0 to 14 carry the core clock's
+port budgets, so that they never limit the core clock. Chain 15 is on
+``apb_pclk`` and takes the APB budgets.
 
 Every data input is driven by a BUFx4_ASAP7_75t_R, a mid-size buffer, and the
 clock inputs by a BUFx8_ASAP7_75t_R. ``eq_request`` and ``scan_out`` drive
 4 fF. That is one register input of the abutting block (about 0.6 fF) and
 about 20 um of wire at about 0.17 fF/um, which comes to
-0.6 + 20 x 0.17 = 4.0 fF. The ``apb_*`` outputs and ``irq`` drive 8 fF,
-because the APB fabric's route is longer. That covers one register input and
-about (8 - 0.6) / 0.17 = 43 um of wire.
+0.6 + 20 x 0.17 = 4.0 fF. On ``scan_out`` the load stands for the DSP's scan
+network, which collects the chains at the south edge through a short abutted
+connection. The ``apb_*`` outputs and ``irq`` drive 8 fF, because the APB
+fabric's route is longer. That covers one register input and about
+(8 - 0.6) / 0.17 = 43 um of wire.
 
 Sizing parameter
 ----------------
@@ -798,7 +862,8 @@ scan flops go in.
 
    * - P
      - Passes
-     - Burst period (cycles)
+     - Cycles between bursts
+     - Burst time (cycles)
      - Cells
      - Flops
      - Cell area (um\ :sup:`2`)
@@ -806,6 +871,7 @@ scan flops go in.
    * - 3
      - 22
      - 1,408
+     - Over 1,408
      - 28,457
      - 6,081
      - 4,425
@@ -813,6 +879,7 @@ scan flops go in.
    * - 4
      - 16
      - 1,024
+     - 1,041
      - 33,529
      - 6,929
      - 5,253
@@ -820,6 +887,7 @@ scan flops go in.
    * - 5
      - 13
      - 832
+     - 849
      - 38,723
      - 7,777
      - 6,098
@@ -827,18 +895,29 @@ scan flops go in.
    * - 6
      - 11
      - 704
+     - 721
      - 44,448
      - 8,625
      - 6,970
      - 47,469 (trial)
 
-P = 3 misses the 1,040-cycle burst budget. At P = 4 the scan-inserted cells
-take 5,761 um\ :sup:`2`, less than the about 6,500 um\ :sup:`2` at which the
-46% rule gives an outline tall enough for the tap bank column below the
-keep-out, and the placed design has 35,286 cells. P = 5 synthesizes to fewer
-cells than P = 6 and lies further from 50,000. P = 6 comes nearest, with
-47,469 cells in a trial placement that had 14.4 ps of setup slack at SS with
-ideal clocks, so the planned size becomes about 47,500 placed cells.
+The burst time is 64 cycles a pass and 17 more wherever the last pass keeps
+four taps, as it does for P = 4 to 6 (see Pass schedule). P = 3 misses the
+1,040-cycle budget by far, and P = 4 misses it by one cycle. At P = 4 the
+scan-inserted cells take 5,761 um\ :sup:`2`, less than the about
+7,230 um\ :sup:`2` below which the floorplan's fallback grows the outline,
+and the placed design has 35,286 cells. P = 5 synthesizes to fewer cells than
+P = 6 and lies further from 50,000. P = 6 comes nearest, with 47,469 cells in
+a trial placement, so the planned size becomes about 47,500 placed cells.
+
+That trial placement had 14.4 ps of setup slack at SS with ideal clocks,
+which does not cover the 70 ps that the register-stage budget sets aside for
+skew and the clock derate (see Timing). The choice of P = 6 is therefore
+judged on propagated clocks. A routed and extracted trial at six taps a pass,
+with the scan flops, the clock tree, 5% OCV and 28 ps of setup uncertainty,
+had +3.1 ps of setup slack at SS in a timing session that held the SS view
+alone. The flow's own figures will be recorded in ``runs/``, and the sign-off
+slack check judges the built block at both corners.
 
 ``PARAMETERS`` reads back the built value, 0x0000_0B06 (6 taps, 11 passes).
 
@@ -873,8 +952,9 @@ is chosen with ``+test=NAME``.
        orders, each frozen set read in full
    * - ``workload``
      - Sustained traffic, four accumulations of eight bursts, and the figure
-       ``burst_cycles``, which must not exceed 64 cycles a pass plus 16 (720
-       at six taps). It also gives the activity for the power check.
+       ``burst_cycles``, which must not exceed the 64 cycles of each pass
+       (704 at six taps) nor the specification's 1,040. It also gives the
+       activity for the power check.
    * - ``count1_hold``
      - One burst an accumulation in hold mode, with the whole frozen set read
        while later bursts wait, and every held swap checked
@@ -883,8 +963,8 @@ is chosen with ``+test=NAME``.
        47 and others bracketed by the swap counter, and a mean swap interval
        within the burst bound of the ``workload`` run
    * - ``dc_offsets``
-     - Back-to-back bursts with different sample offsets (DC), checking the
-       bias of every tap
+     - Back-to-back bursts with different sample offsets (DC), among them
+       one with every sample at -128, checking the bias of every tap
    * - ``hold_count``
      - Hold mode with four bursts an accumulation, both sets and both buffer
        pairs full while a swap is held, and slow reads of the frozen set
