@@ -194,8 +194,11 @@ burst.
 ``eq_request`` falls in the second cycle after a grant and rises again only
 after both streams of that burst are complete, so beats of two bursts never
 interleave. A grant that arrives while ``eq_request`` is low (at the pins) is
-ignored. A beat outside a granted burst, or beyond the lengths above, is
-dropped. Each of these cases sets ``STATUS.STREAM_ERROR``.
+ignored. A grant that arrives while a burst is being captured is ignored too,
+including a second grant in the cycle right after a grant, when
+``eq_request`` is still high at the pins. A beat outside a granted burst, or
+beyond the lengths above, is dropped. Each of these cases sets
+``STATUS.STREAM_ERROR``.
 
 Decision alignment
 ~~~~~~~~~~~~~~~~~~
@@ -266,8 +269,9 @@ Throughput
 ~~~~~~~~~~
 
 The block is built with six taps a pass (``PARAMETERS``), so a burst runs 11
-passes of 64 cycles, 704 cycles. Its last bank write comes 721 cycles after
-the first cycle of its first pass, and capture of the next burst overlaps it.
+passes of 64 cycles, 704 cycles. Its last bank write comes 17 cycles after the
+passes, 11 x 64 + 17 = 721 cycles after the first cycle of its first pass,
+and capture of the next burst overlaps it.
 In sustained traffic, with the equalizer granting at once and sending without
 pauses, the block accepts one burst every 704 cycles, and the mean number of
 cycles between grants must not exceed 1,040.
@@ -343,6 +347,13 @@ and the accumulation finished, so ``STATUS.HOLDING`` is set), the held swap is
 dropped. The finished set is discarded with the rest, ``STATUS.HOLDING``
 clears and ``STATUS.SWAP_COUNT`` does not change. The next run starts in the
 same active set, and the frozen set is kept.
+
+An accumulation whose last bank write comes after ``RUN`` clears does not
+swap either. Its swap is dropped like a held swap, and the frozen set,
+``STATUS.FROZEN_FULL`` and ``STATUS.SWAP_COUNT`` are kept. A run started after
+a stop in hold mode does not wait for ``STATUS.FROZEN_FULL`` to be cleared,
+because the discarded accumulation needs no swap. Its first accumulation
+starts in the set that is not frozen.
 
 ``CONFIG``
 ~~~~~~~~~~
