@@ -66,9 +66,11 @@ outputs. The stream pins sit in the middle band of the west edge, beside the
 capture registers.
 
 The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. Connect them
-to the DSP's grid along their length. Inside the block the static drop stays
-within 3% of the supply on each rail, which is this block's share. The drops
-of the two levels add, so budget the chip's own drop on top of it. The eight
+to the DSP's grid along their length. The specification's 3% static drop on
+each rail counts from the cells to these pins, and the block's own drop is
+measured by the sign-off run (see the README). The drop of the DSP's grid, up
+to the block's M9 pins, adds to it at the cells, so you must keep that drop
+within 3% of the supply less the block's measured static drop. The eight
 SRAMs take 15 mW an instance at full load (estimate). The logic's power will
 come from the sign-off power check, which has not run yet.
 
@@ -113,11 +115,14 @@ grants again.
 The equalizer abuts the block, and each path between them splits the period.
 Its outputs (the streams and ``eq_grant``) get 376 ps to reach the block's
 pins, and ``eq_request`` leaves 424 ps for the wire and the equalizer's
-register. Both
-figures count from the mean clock arrival at the port registers, so the clock
-tree must bring ``clk`` to the port registers of both blocks together. The
-APB fabric gets 5.0 ns of the ``apb_pclk`` period each way. The loads are 4 fF
-on ``eq_request`` and 8 fF on the ``apb_*`` outputs and ``irq``.
+register. Both figures count from the mean clock arrival at the block's
+registers, and the block's port registers are clocked within 30 ps or 5% of
+the period of that mean, so the clock insertion delay inside the block is
+already allowed for. Time the paths between the two blocks from the same mean
+arrival, so that the clock tree brings ``clk`` to the port registers of both
+blocks together. The APB fabric gets 5.0 ns of the ``apb_pclk`` period each
+way. The loads are 4 fF on ``eq_request`` and 8 fF on the ``apb_*`` outputs
+and ``irq``.
 
 Scan
 ----
@@ -126,10 +131,12 @@ The block has 16 scan chains. Chains 0 to 14 hold the ``clk`` flops and chain
 15 the ``apb_pclk`` flops. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]``. For shift, hold ``scan_en`` high and run both clocks at
 5.0 ns (200 MHz). The tester's and chip's scan routing get 2.0 ns of that each
-way, and ``scan_out`` drives 4 fF. In functional operation ``scan_en`` must be
-held low. The scan ports of chains 0 to 14 then keep the budgets of the
-equalizer ports (376 ps in, 424 ps out), and those of chain 15 the APB
-budgets.
+way. In functional operation ``scan_en`` must be held low. The scan ports of
+chains 0 to 14 then carry the core clock's port budgets (376 ps in, 424 ps
+out), so that they never limit the core clock, and those of chain 15 the APB
+budgets. ``scan_out`` drives 4 fF, which stands for the DSP's scan network
+collecting the chains at the south edge through a short abutted
+connection.
 
 Every scan flop has only an inverted output, so a chain inverts the data once
 for every flop it passes. A pattern comes out of a chain inverted if the chain
