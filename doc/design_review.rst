@@ -6,10 +6,11 @@ The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
 the run control, reset and hold rules in the Autonoe-PRE interface. The
-specification and the interface contain every fix.
+specification, the interface and the integration notes contain every fix.
 
 Runs named in the last column are runs of the testbench, chosen with
-``+test=NAME``. The other covers are flow checks or the formal proof.
+``+test=NAME``. The other covers are checks of the sign-off command, flow
+checks or the formal proof.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,8 @@ Runs named in the last column are runs of the testbench, chosen with
        burst's buffer in the last two cycles of the last pass. At six taps a
        pass the 11 passes take 704 cycles, and the last bank write comes at
        cycle 721.
-     - ``workload`` (``burst_cycles`` at most 64 cycles a pass plus 16, 720
-       at six taps), ``count1_free`` (mean swap interval within the same
-       bound)
+     - ``workload`` (``burst_cycles`` at most 64 cycles a pass, 704 at six
+       taps), ``count1_free`` (mean swap interval within the same bound)
    * - 2
      - A core reset of about 10 cycles met a pending APB write. The core left
        reset, saw the request still high and made the write, while the bridge
@@ -161,3 +161,108 @@ Runs named in the last column are runs of the testbench, chosen with
        registers carry the pair of their burst, which selects its terms until
        its last write-back has finished.
      - ``dc_offsets``
+
+Review of the changed architecture
+----------------------------------
+
+The architecture then changed. The array forms code products and leaves
+their constant part to the bias term, it runs six taps a pass with a
+four-slot decision window, the bias multiplier is digit-serial, and the block
+gained run control and a quiet time after a core reset. The specification and
+the interface were reviewed again in the same way, and rows 16 to 24 give the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 16
+     - Six taps a pass were chosen on a trial placement with 14.4 ps of setup
+       slack at ideal clocks. The 70 ps that the register-stage budget keeps
+       for skew and the clock derate would make that slack negative.
+     - Serious
+     - No design change. The choice is judged on propagated clocks. A routed
+       and extracted trial at six taps, with scan flops, the clock tree, 5%
+       OCV and 28 ps of uncertainty, had +3.1 ps of setup slack at SS in a
+       session with the SS view alone.
+     - Sign-off slack check, and the flow's figures in ``runs/``
+   * - 17
+     - An output register clocked about 300 ps after the clock pin would lose
+       that insertion delay from its 389 ps to the pin, since the port budgets
+       seemed to leave it out.
+     - Serious
+     - The specification states that every port delay counts from the mean
+       clock arrival at the block's registers, which the sign-off command's
+       helper adds at every corner once the tree is built. Port registers
+       must be clocked within 30 ps or 5% of the period of that mean.
+     - Sign-off checks ``sdc`` and ``clocks`` (port skew), and the slack
+       check at both corners, input hold included
+   * - 18
+     - The 3% static drop was called this block's share, with the chip's drop
+       budgeted on top. Two drops that add at the cells cannot both take the
+       whole 3%.
+     - Serious
+     - The project has one level, and its 3% is measured from the block's
+       own M9 pins. The Autonoe-PRE integration notes hold the DSP's grid,
+       up to those pins, to 3% less the block's measured drop.
+     - Sign-off ``ir`` check
+   * - 19
+     - When the tap bank column does not fit below the keep-out, the
+       floorplan's fallback makes the outline taller and the core narrower,
+       which changes the core's shape.
+     - Minor
+     - The fallback keeps the outline at 1.5:1. With the column of
+       101.25 um it acts only below about 7,230 um\ :sup:`2` of
+       scan-inserted cells, and six taps take about 7,600 um\ :sup:`2`, so
+       it does not act.
+     - Floorplan check (aspect and utilization)
+   * - 20
+     - The functional budgets of the scan ports were justified by the
+       abutted neighbour on the west edge, while the scan pins are on the
+       south edge.
+     - Minor
+     - Reason restated. The scan ports of chains 0 to 14 carry the core
+       clock's budgets so that they never limit it, and their load stands
+       for the DSP's scan network at the south edge. Chain 15 takes the APB
+       budgets.
+     - Sign-off checks ``sdc`` and ``electrical``
+   * - 21
+     - Run control left two outcomes open: a stop before the last bank write
+       of an accumulation, and a restart after a stop in hold mode while
+       ``STATUS.FROZEN_FULL`` is still set.
+     - Minor
+     - The interface states the built behaviour. The late accumulation does
+       not swap, and the frozen set, ``STATUS.FROZEN_FULL`` and
+       ``STATUS.SWAP_COUNT`` are kept. The restart does not wait for the flag
+       and runs in the set that is not frozen.
+     - ``control``
+   * - 22
+     - A second grant in the cycle after a grant, while ``eq_request`` is
+       still high at the pins, had no stated outcome.
+     - Minor
+     - The interface states that any grant during the capture of a burst is
+       ignored and sets ``STATUS.STREAM_ERROR``.
+     - ``control``
+   * - 23
+     - The bias unit was described as only adding, while the imaginary part
+       needs a difference. Negating the 17-bit sample sum would overflow at
+       -65,536.
+     - Minor
+     - The specification states that the unit negates the 12-bit level sum,
+       which fits -1,536 to 1,536 either way, and never the sample sum.
+     - ``dc_offsets``, whose bursts include the full-scale cases of the pool
+       (every sample at -128)
+   * - 24
+     - The end of a burst takes 17 cycles (6 + 1 + 10), not 16. At four taps
+       a pass this pipeline would finish at 1,024 + 17 = 1,041 cycles, one
+       over the budget of 1,040.
+     - Minor
+     - The burst time is stated as 64 cycles a pass plus 17. Six taps finish
+       at cycle 721, 319 inside the budget, and the specification notes that
+       four taps would miss it by one cycle.
+     - ``workload`` (``burst_cycles`` 704), ``count1_free``
