@@ -937,9 +937,8 @@ The reference model (``model/autonoe_pre.py``) computes the estimate of a
 burst and the behaviour of the registers. ``model/make_cases.py`` uses it to
 generate the testbench's pool of bursts and their expected results in
 ``tests/cases/``. The self-checking testbench (``autonoe_pre_tb``) checks
-every tap and register it reads against those expectations. It takes the taps
-per pass from ``PARAMETERS`` and checks that the pass count follows. Each run
-is chosen with ``+test=NAME``.
+every tap and register it reads against those expectations, and it expects
+``PARAMETERS`` to read 0x0000_0B06. Each run is chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -951,7 +950,7 @@ is chosen with ``+test=NAME``.
      - Single bursts at delays of 0, 5, 48 and 1,023 with different stream
        orders, each frozen set read in full
    * - ``workload``
-     - Sustained traffic, four accumulations of eight bursts, and the figure
+     - Sustained traffic, five accumulations of eight bursts, and the figure
        ``burst_cycles``, which must not exceed the 64 cycles of each pass
        (704 at six taps) nor the specification's 1,040. It also gives the
        activity for the power check.
