@@ -352,9 +352,9 @@ module autonoe_pre_tb;
       return;
 
     if (history_grant[slot]) begin
-      if (history_request[slot]) begin
-        if (burst_open)
-          fail("equalizer model granted during an open burst");
+      if (burst_open) begin
+        stream_error_event(fuzzy, "grant during a capture");
+      end else if (history_request[slot]) begin
         if (verbose)
           $display("[%0.1f ns] edge %0d grant of burst %0d", $realtime, x, history_id[slot]);
         grant_ids.push_back(history_id[slot]);
@@ -1221,11 +1221,24 @@ module autonoe_pre_tb;
     read_status(status);
     expect_bits(status, 32'hFFFF_000F, swap_field(4) | 32'h1, "after a stop with a held swap");
     read_frozen_sample(4);
-    clear_status(32'h1);
+
+    // Restart without clearing FROZEN_FULL: the first accumulation runs and
+    // its swap is held
     equalizer.enabled = 1;
     start_run(0);
+    wait_cycles(2500);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_000F, swap_field(4) | 32'hD, "after a restart with FROZEN_FULL set");
+    expect_grants(4 + 3 + 3, "after a restart with FROZEN_FULL set");
+    read_frozen_sample(4);
+    clear_status(32'h1);
     wait_swap(5, 4000, status);
     read_frozen_sample(5);
+    equalizer.enabled = 0;
+    wait_equalizer_idle(2000);
+    wait_cycles(2500);
+    clear_status(32'h1);
+    wait_cycles(1500);
     stop_run(0);
   endtask
 
@@ -1625,12 +1638,13 @@ module autonoe_pre_tb;
     equalizer.order = DECISIONS_FIRST;
     equalizer.extra_decision = 1;
     equalizer.beat_with_grant = 1;
+    equalizer.double_grant = 1;
     queue_bursts('{9});
     wait_grants(grant_ids.size() + 1, 3000);
     wait_equalizer_idle(1000);
     wait_cycles(10);
     read_status(status);
-    expect_bits(status, 32'h2, 32'h2, "after an extra decision beat and a beat with the grant");
+    expect_bits(status, 32'h2, 32'h2, "after an extra decision beat, a beat with the grant and a second grant");
     clear_status(32'h2);
     swaps++;
     wait_swap(swaps, 8000, status);

@@ -43,6 +43,7 @@ module equalizer_bfm (
   bit extra_decision = 0;
   bit grant_while_low = 0;
   bit beat_with_grant = 0;
+  bit double_grant = 0;
 
   // Observation
   int  burst_id = -1;
@@ -194,6 +195,10 @@ module equalizer_bfm (
       end
 
       if (sending) begin
+        if (double_grant && elapsed == 0) begin
+          eq_grant = 1;
+          double_grant = 0;
+        end
         send_cycle();
       end else if (enabled && pending.size() > 0) begin
         if (!armed) begin
