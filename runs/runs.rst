@@ -33,3 +33,11 @@ the typical-only SRAM views are estimates.
      - 0 (trial global route)
      - not run
      - 5,923
+   * - `First route <first_route.rst>`_
+     - GDS
+     - +2.6 (global route)
+     - 0
+     - +9.3 (FF, global route)
+     - 0 (adjustment 0)
+     - 1 router marker
+     - 7,601 (synthesized, with scan flops)

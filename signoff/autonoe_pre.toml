@@ -120,3 +120,16 @@ scheme = "qualified"
 from = ["u_registers.response_data", "u_registers.response_error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
 reason = "the bridge loads the response only after the synchronized acknowledge, and the register file holds it until the next request"
+
+# Scan chains, stitched by location after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location on the placed design, after synthesis"
+
+# Byte address bits and reserved write-data bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "APB addresses are word aligned, so bits 1:0 are ignored, and reserved register bits ignore writes"
