@@ -198,7 +198,7 @@ result.
      - Serious
      - The specification states that every port delay counts from the mean
        clock arrival at the block's registers, which the sign-off command's
-       helper adds at every corner once the tree is built. Port registers
+       procedure adds at every corner once the tree is built. Port registers
        must be clocked within 30 ps or 5% of the period of that mean.
      - Sign-off checks ``sdc`` and ``clocks`` (port skew), and the slack
        check at both corners, input hold included

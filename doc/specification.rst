@@ -721,7 +721,7 @@ register.
 
 The constraints take every port delay from the mean clock arrival at the
 block's registers. Before the clock tree is built the clocks are ideal and
-that arrival is zero. Once the tree is built, the sign-off command's helper
+that arrival is zero. Once the tree is built, the sign-off command's procedure
 ``at_mean_arrival``, which the constraints call, adds the clock's mean
 insertion delay as the reference, at every corner. A port register therefore
 launches or captures at about the time from which its budget counts, and the
