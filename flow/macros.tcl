@@ -104,17 +104,23 @@ set north_y [[$north_inst getBBox] yMin]
 set capture_band_low [expr {$south_top + $halo}]
 set capture_band_high [expr {$north_y - $halo}]
 
-# Second column: the decision buffers abutted across the middle of the gap
+# Second column: the decision buffers stacked across the middle of the gap
 # between the sample buffers, backs to the capture band. The channel before
 # them lets the innermost read pins of both sample buffers, which the stack
 # faces, escape north and south. Both buffers are R180: a macro is a whole
 # number of M4 pitches tall, and R180 and MY need origins half a pitch apart,
-# so an abutted R180 and MY pair can never have both sets of pins on track.
+# so an R180 and MY pair can never have both sets of pins on track.
 set escape_channel [expr {round(8.1 * $dbu)}]
 set decision_x [expr {$core_x0 + $sample_width + $escape_channel}]
 set middle [expr {($south_top + $north_y) / 2}]
-set lower_inst [put_macro u_decision_buffer_0 $decision_x [expr {$middle - $bank_height}] R180 $rows_near]
-put_macro u_decision_buffer_1 $decision_x [[$lower_inst getBBox] yMax] R180 0
+
+# Leave eight rows (2.16 um) between the two buffers. Abutted, the end pin of
+# the lower one lies 48 nm from the upper one's M4 obstruction, below the M4
+# spacing, and the router cannot clear it. Both halos cover the gap.
+set stack_gap [expr {8 * $row_height}]
+set lower_y [expr {$middle - $bank_height - $stack_gap / 2}]
+set lower_inst [put_macro u_decision_buffer_0 $decision_x $lower_y R180 $rows_near]
+put_macro u_decision_buffer_1 $decision_x [expr {[[$lower_inst getBBox] yMax] + $stack_gap}] R180 0
 
 # East column below the keep-out: the tap banks, pins west. The channels of
 # 16 rows keep every bank on track once the first one is. The top bank may
