@@ -115,6 +115,25 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 # Scan chains, clock tree, routing, final layout and views
 include flow/backend.mk
 
+# Whole sign-off: every stage, the hand-off views, the project's own checks and
+# the sign-off command, which goes on after a failed own check so that every
+# miss of a run is known. Only the verdict SIGNOFF PASS passes; OPEN, with
+# every miss on the pending list, still fails here.
+SIGNOFF_DIR := build/signoff/whole
+SIGNOFF_THREADS := 4
+OWN_CHECKS := check chains scan_shift reset_x vt_share overflow
+
+.PHONY: signoff
+signoff: finish views
+	@mkdir -p $(dir $(SIGNOFF_DIR)); failed=""; \
+	for target in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) | tee $(SIGNOFF_DIR).log; \
+	tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every own check and the sign-off command passed"
+
 # Proof of the saturating adder
 formal:
 	$(MAKE) -C tests/formal prove

@@ -36,7 +36,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 run_step function signoff_verdict build/ci/function.log signoff/autonoe_pre.toml \
-    --only lock,design,bench,mutants --out build/ci/function -j "$threads"
+    --only lock,design,bench,mutants,coverage --out build/ci/function -j "$threads"
 run_step formal make formal
 run_step placement make place THREADS="$threads"
 run_step floorplan_check make check THREADS="$threads"
