@@ -79,13 +79,14 @@ checks or the formal proof.
      - Figure corrected in the plan.
      - None needed, since no function changes
    * - 7
-     - The abutted decision buffers are 43.2 um tall and the gap between the
+     - The two decision buffers are 43.2 um tall and the gap between the
        sample buffers is 136 - 2 x 46.8 = 42.4 um. The backs of the decision
        buffers face a few read pins at the inner end of each sample buffer.
      - Minor
-     - The decision buffers abut, and the channel between the west column and
-       the decision column is wide enough for those pins to escape north and
-       south.
+     - The channel between the west column and the decision column is wide
+       enough for those pins to escape north and south. The decision buffers
+       were first abutted; they now stand 2.16 um apart, since the abutted
+       pair left one M4 spacing violation at the lower buffer's end pin.
      - Floorplan check in CI, zero global-route overflow around the west
        macros
    * - 8

@@ -142,6 +142,14 @@ $(VIEWS_DIR)/chains.json: $(CHAINS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# Routed layout picture for the run records
+ROUTED_PICTURE := runs/$(DESIGN)_routed.png
+.PHONY: routed_picture
+routed_picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@DEF=$(FINAL_DEF) PNG=$@ $(call picture_command,flow/picture.tcl,$(FINAL_DIR)/picture.log,$@)
+
 # The project's own checks
 backend_checks: chains scan_shift reset_x vt_share overflow
 
