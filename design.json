@@ -46,8 +46,8 @@
       "+test=apb_reset",
       "+test=short_resets",
       "+test=control",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random",
+      "+test=slow_core +period_ns=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,20 @@ module apb_master (
   int failures = 0;
   int longest = 0;
 
+  // The bench may raise the time-out when the core clock runs slow.
+  int timeout_cycles = TIMEOUT_CYCLES;
+
+  // back_to_back tells whether the last transfer's setup phase came in the
+  // cycle right after the previous transfer's end, with no idle cycle:
+  // its setup edge is the first rising edge after the previous end. The
+  // falling edges are counted, since the rising ones would race the task.
+  bit     back_to_back = 0;
+  longint falling_edges = 0;
+  longint last_end_edge = -10;
+
+  always @(negedge pclk)
+    falling_edges++;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -46,6 +60,7 @@ module apb_master (
     pwdata = write ? data : $urandom;
     @(posedge pclk);
     start_time = $realtime;
+    back_to_back = falling_edges == last_end_edge + 1;
     cycles = 1;
     aborted = !presetn;
     if (!aborted) begin
@@ -64,7 +79,7 @@ module apb_master (
         error = pslverr;
         break;
       end
-      if (cycles > TIMEOUT_CYCLES) begin
+      if (cycles > timeout_cycles) begin
         failures++;
         $display("BENCH FAIL: APB access to 0x%03h got no pready in %0d cycles", address, cycles);
         $error("APB time-out");
@@ -73,6 +88,7 @@ module apb_master (
       end
     end
     end_time = $realtime;
+    last_end_edge = aborted ? -10 : falling_edges;
     if (!aborted && cycles > longest)
       longest = cycles;
     if (idle_after || aborted) begin

@@ -107,7 +107,8 @@ module autonoe_pre_tb;
     .pslverr (apb_pslverr)
   );
 
-  // Generate the clocks
+  // Generate the clocks. Each clk cycle takes the period in force at its
+  // start, so a test can change it (set_clk_period).
   real period_ns = 0.941;
   bit  verbose = 0;
   realtime clk_period;
@@ -117,10 +118,10 @@ module autonoe_pre_tb;
     int low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_period = period_ns;
-    low_ps = int'(period_ns * 1000.0);
-    high_ps = low_ps / 2;
-    low_ps = low_ps - high_ps;
     forever begin
+      low_ps = int'(period_ns * 1000.0);
+      high_ps = low_ps / 2;
+      low_ps = low_ps - high_ps;
       #(low_ps / 1000.0) clk = 1;
       #(high_ps / 1000.0) clk = 0;
     end
@@ -137,6 +138,7 @@ module autonoe_pre_tb;
   int checked_taps = 0;
   int checked_status = 0;
   int checked_access = 0;
+  int undefined_tap_reads = 0;
 
   function automatic void fail(string message);
     failures++;
@@ -467,6 +469,13 @@ module autonoe_pre_tb;
   longint preset_last_low = -100000;
   bit     apb_checking = 0;
 
+  // A tap word has no defined value until the first swap after a core reset.
+  // Until a STATUS read has shown that swap, a tap read is checked for its
+  // outcome and not for its data.
+  function automatic bit tap_value_undefined(logic [11:0] address);
+    return address >= TAP_BASE && swap_seen == 0;
+  endfunction
+
   always @(posedge apb_pclk) begin
     pclk_edge++;
     preset_ring[pclk_edge % 8] = !apb_presetn;
@@ -475,17 +484,76 @@ module autonoe_pre_tb;
     if (apb_checking) begin
       if ($isunknown({apb_pready, apb_pslverr, irq}))
         fail("apb_pready, apb_pslverr or irq is unknown");
-      if (apb_pready && !apb_pwrite && $isunknown(apb_prdata))
+      if (apb_pready && !apb_pwrite && $isunknown(apb_prdata) && !tap_value_undefined(apb_paddr))
         fail("apb_prdata is unknown in a read");
       if (pclk_edge > 2 && preset_ring[(pclk_edge - 2) % 8] && (apb_pready || apb_pslverr || irq))
         fail("apb_pready, apb_pslverr and irq must be low while the APB side is in reset");
       if (apb_pready && !(apb_psel && apb_penable) && pclk_edge > preset_last_low + 2)
         fail("apb_pready high outside an access phase");
       if (pclk_edge > preset_last_low + 4 && irq_expect != UNKNOWN
-          && $realtime - irq_since >= 4.2 * PCLK_PERIOD && irq !== irq_expect[0])
+          && $realtime - irq_since >= irq_grace() && irq !== irq_expect[0])
         fail($sformatf("irq is %b, expected %0d", irq, irq_expect));
     end
   end
+
+  // Time bounds that scale with the clk period. At the functional period
+  // each gives the fixed figure that the bench has always used.
+  //
+  // irq follows the status through the core's interrupt level register
+  // (one clk cycle, plus one for the bench's view of the status) and the
+  // two-flop synchronizer, whose last flop drives irq (up to three apb_pclk
+  // cycles with the alignment): 3.2 apb_pclk cycles and two clk cycles, or
+  // the bench's 4.2 apb_pclk cycles where those are more.
+  function automatic realtime irq_grace();
+    realtime grace = 3.2 * PCLK_PERIOD + 2 * clk_period;
+    return grace > 4.2 * PCLK_PERIOD ? grace : 4.2 * PCLK_PERIOD;
+  endfunction
+
+  // An access that starts this long after a core reset ends may still end
+  // with apb_pslverr: the core-in-reset flag stays 48 clk cycles, the
+  // synchronizer takes up to two apb_pclk cycles, the access's registered
+  // inputs one more, and one more for the alignment; or the bench's 9
+  // apb_pclk cycles where those are more, as at the functional period.
+  function automatic realtime core_flag_window();
+    realtime window = 48 * clk_period + 4 * PCLK_PERIOD;
+    return 2 * clk_period + (window > 9 * PCLK_PERIOD ? window : 9 * PCLK_PERIOD);
+  endfunction
+
+  // Longest access, from the edge that samples the setup phase to the edge
+  // that sees apb_pready, with P the apb_pclk and T the clk period:
+  //   2P  setup phase registered at the pin, then the request register;
+  //   2T  two-flop synchronizer of the request into clk;
+  //  15T  register file: request detector, at most 10 cycles of wait for a
+  //       tap bank during a write-back (2P - 2 at six taps a pass), bank
+  //       read, response and acknowledge registers;
+  //   4P  two-flop synchronizer of the acknowledge with its alignment, the
+  //       apb_pready register, and the master's edge that sees it.
+  // Back to back, the bridge may still see the previous acknowledge high at
+  // the setup phase and wait for it to fall: the acknowledge falls within 4T
+  // of the request (about 3.5T in the specification), which the bridge sees
+  // within 3P, while the previous request fell no later than the previous
+  // access's last edge, one apb_pclk cycle before the setup phase. The wait
+  // adds at most 4T. The bench's fixed bound of 10 apb_pclk cycles stays
+  // where it is the larger, for clk periods below 2.35 ns (1.9 ns back to
+  // back), so it still holds at the functional period.
+  function automatic realtime access_bound(bit back_to_back);
+    realtime bound = 6 * PCLK_PERIOD + (back_to_back ? 21 : 17) * clk_period;
+    return bound > 10 * PCLK_PERIOD ? bound : 10 * PCLK_PERIOD;
+  endfunction
+
+  // The master's time-out, twice the longest access and at least 64 cycles
+  function automatic void set_apb_timeout();
+    int cycles = 2 * int'($ceil(access_bound(1) / PCLK_PERIOD));
+    apb.timeout_cycles = cycles > 64 ? cycles : 64;
+  endfunction
+
+  task automatic set_clk_period(real ns);
+    @(posedge clk);
+    period_ns = ns;
+    clk_period = ns;
+    set_apb_timeout();
+    $display("[%0.1f ns] clk period now %0.3f ns", $realtime, ns);
+  endtask
 
   // Predict the outcome of each access
   int      saved_terms [TERMS];
@@ -525,7 +593,7 @@ module autonoe_pre_tb;
           return 1;
         return UNKNOWN;
       end
-      if (start > rise && start < rise + 2 * clk_period + 9 * PCLK_PERIOD)
+      if (start > rise && start < rise + core_flag_window())
         return UNKNOWN;
     end
     return 0;
@@ -697,6 +765,13 @@ module autonoe_pre_tb;
   realtime last_access_start;
   realtime last_access_finish;
 
+  // Back-to-back bookkeeping: accesses asked to leave the bus selected, and
+  // accesses whose setup phase came right after the previous access's end
+  int chain_requests = 0;
+  int back_to_back_accesses = 0;
+  int longest_back_to_back = 0;
+  int longest_isolated = 0;
+
   task automatic serve_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input int expect_error, input bit chain,
                               output logic [31:0] read_data, output bit error);
@@ -705,6 +780,7 @@ module autonoe_pre_tb;
     bit aborted;
     int predicted;
     int rule;
+    int cycles;
     int reset_mark = core_reset_count;
     logic [11:0] word_address = address & 12'hFFC;
     predicted = expect_error == AUTO ? predict_error(write, word_address, data) : expect_error;
@@ -721,6 +797,8 @@ module autonoe_pre_tb;
       $display("[%0.1f ns] %s 0x%03h data 0x%08h pslverr %b", $realtime, write ? "write" : "read ",
                address, write ? data : read_data, error);
     checked_access++;
+    if (!write && tap_value_undefined(word_address))
+      undefined_tap_reads++;
     last_access_start = start;
     last_access_finish = finish;
     rule = reset_rule(start, finish);
@@ -728,8 +806,19 @@ module autonoe_pre_tb;
       predicted = 1;
     else if (rule == UNKNOWN)
       predicted = UNKNOWN;
-    if (rule == 0 && finish - start > 10 * PCLK_PERIOD)
-      fail($sformatf("access to 0x%03h took %0d cycles", address, int'((finish - start) / PCLK_PERIOD) + 1));
+    cycles = int'((finish - start) / PCLK_PERIOD) + 1;
+    if (chain)
+      chain_requests++;
+    if (apb.back_to_back) begin
+      back_to_back_accesses++;
+      if (cycles > longest_back_to_back)
+        longest_back_to_back = cycles;
+    end else if (cycles > longest_isolated) begin
+      longest_isolated = cycles;
+    end
+    if (rule == 0 && finish - start > access_bound(apb.back_to_back))
+      fail($sformatf("access to 0x%03h took %0d cycles, more than the bound of %0.1f ns%s", address,
+                     cycles, access_bound(apb.back_to_back), apb.back_to_back ? " back to back" : ""));
     if (predicted != UNKNOWN && error !== predicted[0])
       fail($sformatf("%s 0x%03h ended with pslverr %b, expected %0d", write ? "write to" : "read of",
                      address, error, predicted));
@@ -983,7 +1072,10 @@ module autonoe_pre_tb;
     checking = 1;
     @(posedge apb_pclk);
     apb_checking = 1;
+    set_apb_timeout();
     pclk_cycles(10);
+    while ($realtime < reset_rise[0] + core_flag_window())
+      @(posedge apb_pclk);
     read_reg(PARAMETERS, value, 0);
     read_reg(CONFIG, value, 0);
     read_reg(CONTROL, value, 0);
@@ -1699,41 +1791,292 @@ module autonoe_pre_tb;
   endtask
 
   // Mix random delays, counts, gaps, grant latencies and reads
-  task automatic test_random();
+  localparam int RANDOM_ROUNDS = 3;
+
+  typedef struct {
+    int          delay;
+    int          count;
+    bit          hold;
+    int          latency_min;
+    int          latency_max;
+    int          sample_gaps;
+    int          decision_gaps;
+    int          order;
+    logic [31:0] irq_bits;
+    int          bursts [6];
+    int          read_first [2];
+    int          read_step [2];
+    bit          read_slow [2];
+  } random_round_t;
+
+  // Seeds of the random run in turn, or the one given by +seed
+  int random_seeds [$] = '{1, 2};
+
+  // Draw a round's settings all at once. Some simulators draw $urandom for
+  // every process from one generator, so draws made later would depend on
+  // the traffic, and a seed would not give the same rounds alone.
+  function automatic random_round_t draw_round();
+    random_round_t round;
+    round.delay = int'($urandom_range(1023));
+    round.count = int'($urandom_range(2));
+    round.hold = 1'($urandom_range(1));
+    round.latency_min = int'($urandom_range(3));
+    round.latency_max = round.latency_min + int'($urandom_range(12));
+    round.sample_gaps = int'($urandom_range(40));
+    round.decision_gaps = int'($urandom_range(40));
+    round.order = int'($urandom_range(3));
+    foreach (round.bursts[i])
+      round.bursts[i] = int'($urandom_range(BURSTS - 1));
+    round.irq_bits = 32'($urandom_range(1)) << 1;
+    foreach (round.read_first[a]) begin
+      round.read_first[a] = int'($urandom_range(7));
+      round.read_step[a] = 8 + int'($urandom_range(8));
+      round.read_slow[a] = 1'($urandom_range(1));
+    end
+    return round;
+  endfunction
+
+  task automatic run_random_round(random_round_t round);
     logic [31:0] status;
     int pairs;
-    for (int round = 0; round < 3; round++) begin
-      int delay = int'($urandom_range(1023));
-      int count = int'($urandom_range(2));
-      bit hold = 1'($urandom_range(1));
-      int latency = int'($urandom_range(3));
-      int base;
-      configure(delay, count, hold);
-      clear_status(32'h3);
-      set_traffic(latency, latency + int'($urandom_range(12)), int'($urandom_range(40)),
-                  int'($urandom_range(40)), int'($urandom_range(3)));
-      for (int i = 0; i < 2 * (count + 1); i++)
-        equalizer.pending.push_back(int'($urandom_range(BURSTS - 1)));
-      start_run(32'($urandom_range(1)) << 1);
-      base = swap_seen;
-      if (hold) begin
-        for (int a = 1; a <= 2; a++) begin
-          wait_swap(base + a, 8000, status);
-          expect_bits(status, 32'hFFFF_0001, swap_field(base + a) | 32'h1, "in hold mode");
-          read_frozen(base + a, int'($urandom_range(7)), TAP_WORDS - 1, 8 + int'($urandom_range(8)),
-                      1'($urandom_range(1)));
-          clear_status(32'h1);
-        end
-      end else begin
-        while (equalizer.pending.size() > 0 || equalizer.sending)
-          bracket_reads(2, pairs);
-        wait_cycles(3000);
-        read_status(status);
-        expect_bits(status, 32'hFFFF_0009, swap_field(base + 2) | 32'h1, "after the traffic");
-        read_frozen(base + 2, int'($urandom_range(7)), TAP_WORDS - 1, 8 + int'($urandom_range(8)), 0);
+    int base;
+    configure(round.delay, round.count, round.hold);
+    clear_status(32'h3);
+    set_traffic(round.latency_min, round.latency_max, round.sample_gaps, round.decision_gaps, round.order);
+    for (int i = 0; i < 2 * (round.count + 1); i++)
+      equalizer.pending.push_back(round.bursts[i]);
+    start_run(round.irq_bits);
+    base = swap_seen;
+    if (round.hold) begin
+      for (int a = 1; a <= 2; a++) begin
+        wait_swap(base + a, 8000, status);
+        expect_bits(status, 32'hFFFF_0001, swap_field(base + a) | 32'h1, "in hold mode");
+        read_frozen(base + a, round.read_first[a - 1], TAP_WORDS - 1, round.read_step[a - 1],
+                    round.read_slow[a - 1]);
+        clear_status(32'h1);
       end
-      stop_run(0);
+    end else begin
+      while (equalizer.pending.size() > 0 || equalizer.sending)
+        bracket_reads(2, pairs);
+      wait_cycles(3000);
+      read_status(status);
+      expect_bits(status, 32'hFFFF_0009, swap_field(base + 2) | 32'h1, "after the traffic");
+      read_frozen(base + 2, round.read_first[0], TAP_WORDS - 1, round.read_step[0], 0);
     end
+    stop_run(0);
+  endtask
+
+  // Reseed for each seed and draw its rounds before any time passes
+  task automatic test_random();
+    random_round_t rounds [RANDOM_ROUNDS];
+    foreach (random_seeds[s]) begin
+      void'($urandom(random_seeds[s]));
+      foreach (rounds[r])
+        rounds[r] = draw_round();
+      $display("[%0.1f ns] random rounds of seed %0d", $realtime, random_seeds[s]);
+      foreach (rounds[r])
+        run_random_round(rounds[r]);
+    end
+  endtask
+
+  // Run the core clock slow against apb_pclk, so that the bridge can still
+  // see the previous acknowledge when the next setup phase arrives, and
+  // issue accesses back to back: every access in a chain leaves the bus
+  // selected and the next one's setup phase follows in the next cycle.
+  function automatic void expect_word(string what, logic [31:0] value, logic [31:0] mask,
+                                      logic [31:0] expected);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", what, value, expected, mask));
+  endfunction
+
+  task automatic chained(bit write, logic [11:0] address, logic [31:0] data, int expect_error,
+                         output logic [31:0] value);
+    bit error;
+    access(write, address, data, expect_error, 1, value, error);
+  endtask
+
+  // The last access of a chain leaves the bus idle
+  task automatic chain_end(bit write, logic [11:0] address, logic [31:0] data, int expect_error,
+                           output logic [31:0] value);
+    bit error;
+    access(write, address, data, expect_error, 0, value, error);
+  endtask
+
+  // Poll STATUS inside a chain of mixed accesses while an accumulation runs,
+  // until the swap count reaches target. CONTROL must read control_word, and
+  // CONFIG is written, which is refused since the block is busy, and must
+  // read config_word. The chain goes on: the caller ends it.
+  task automatic chained_wait_swap(int target, int timeout_cycles, logic [31:0] control_word,
+                                   logic [31:0] config_word, output logic [31:0] status);
+    logic [31:0] value;
+    longint deadline = clk_edge + timeout_cycles;
+    forever begin
+      chained(0, STATUS, '0, 0, status);
+      expect_word("STATUS while running", status, 32'h0000_FFF6, 32'h0000_0004);
+      if (int'(status[31:16]) >= target)
+        return;
+      if (clk_edge > deadline) begin
+        fail($sformatf("swap %0d did not come within %0d cycles", target, timeout_cycles));
+        return;
+      end
+      chained(0, CONTROL, '0, 0, value);
+      expect_word("CONTROL", value, 32'hFFFF_FFFF, control_word);
+      chained(1, CONFIG, 32'h0000_0001, 1, value);
+      chained(0, CONFIG, '0, 0, value);
+      expect_word("CONFIG after a refused write", value, 32'hFFFF_FFFF, config_word);
+      chained(0, PARAMETERS, '0, 0, value);
+      expect_word("PARAMETERS", value, 32'hFFFF_FFFF, PARAMETERS_VALUE);
+      chained(1, STATUS, 32'h0000_0002, 0, value);
+      chained(0, 12'h018, '0, 1, value);
+    end
+  endtask
+
+  // Poll STATUS inside a chain until a swap is held (HOLDING)
+  task automatic chained_wait_held(int timeout_cycles, output logic [31:0] status);
+    longint deadline = clk_edge + timeout_cycles;
+    do begin
+      chained(0, STATUS, '0, 0, status);
+      if (clk_edge > deadline) begin
+        fail("no swap was held");
+        break;
+      end
+    end while (!status[3]);
+  endtask
+
+  // Poll STATUS inside a chain until BUSY falls after a stop, then end the chain
+  task automatic chained_wait_idle(int timeout_cycles, output logic [31:0] status);
+    longint deadline = clk_edge + timeout_cycles;
+    do begin
+      chained(0, STATUS, '0, 0, status);
+      if (clk_edge > deadline) begin
+        fail("STATUS.BUSY did not fall after a stop");
+        break;
+      end
+    end while (status[2]);
+    chain_end(0, STATUS, '0, 0, status);
+  endtask
+
+  task automatic test_slow_core();
+    logic [31:0] value;
+    logic [31:0] status;
+    int chains_before = chain_requests;
+    int seen_before = back_to_back_accesses;
+    int tap_words [6] = '{0, 1, 255, 256, 510, 511};
+    if (clk_period < 4.0)
+      fail($sformatf("slow_core needs a clk period well over 3 ns, not %0.3f ns", clk_period));
+    $display("[%0.1f ns] clk period %0.3f ns: access bound %0.1f ns, back to back %0.1f ns",
+             $realtime, clk_period, access_bound(0), access_bound(1));
+    set_traffic(0, 0, 0, 0, TOGETHER);
+
+    // Register map while idle, back to back. Reserved bits are written set.
+    chained(1, CONFIG, 32'hF000_FC25, 0, value);
+    chained(0, CONFIG, '0, 0, value);
+    expect_word("CONFIG", value, 32'hFFFF_FFFF, 32'h8000_0025);
+    chained(0, PARAMETERS, '0, 0, value);
+    expect_word("PARAMETERS", value, 32'hFFFF_FFFF, PARAMETERS_VALUE);
+    chained(1, CONTROL, 32'hFFFF_FFF6, 0, value);
+    chained(0, CONTROL, '0, 0, value);
+    expect_word("CONTROL", value, 32'hFFFF_FFFF, 32'h0000_0006);
+    chained(0, STATUS, '0, 0, value);
+    expect_word("STATUS while idle", value, 32'hFFFF_FFFF, 32'h0000_0000);
+    chained(1, STATUS, 32'hFFFF_FFFF, 0, value);
+    chained(0, STATUS, '0, 0, value);
+    expect_word("STATUS after a write of ones", value, 32'hFFFF_FFFF, 32'h0000_0000);
+    chained(1, PARAMETERS, 32'h0000_0000, 0, value);
+    chained(0, 12'h00F, '0, 0, value);
+    expect_word("PARAMETERS at byte address 0x00F", value, 32'hFFFF_FFFF, PARAMETERS_VALUE);
+    chained(0, 12'h010, '0, 1, value);
+    chained(1, 12'h7FC, 32'h1, 1, value);
+    chained(1, TAP_BASE, 32'h1234_5678, 1, value);
+    chained(1, 12'hFFC, 32'h1234_5678, 1, value);
+    chain_end(0, 12'h006, '0, 0, value);
+    expect_word("CONFIG at byte address 0x006", value, 32'hFFFF_FFFF, 32'h8000_0025);
+
+    // Two one-burst accumulations in hold mode, started inside a chain that
+    // goes on while the first burst is captured and correlated
+    queue_bursts('{4, 11});
+    chained(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT, 0, value);
+    chained(0, CONTROL, '0, 0, value);
+    expect_word("CONTROL after the start", value, 32'hFFFF_FFFF, RUN_BIT | IRQ_SWAP_BIT);
+    chained(1, CONFIG, 32'h0001_0005, 1, value);
+    chained(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT, 0, value);
+    chained_wait_swap(1, 4000, RUN_BIT | IRQ_SWAP_BIT, 32'h8000_0025, status);
+    expect_word("STATUS at the first swap", status, 32'hFFFF_0007, 32'h0001_0005);
+
+    // Read the frozen set back to back while the second burst is correlated
+    // and written back into the active set
+    read_frozen(1, 0, TAP_WORDS - 1, 3, 0);
+    chained(0, STATUS, '0, 0, status);
+    expect_word("STATUS with the second swap held", status, 32'hFFFF_FFFF, 32'h0001_000D);
+    chained(1, STATUS, 32'h0000_0001, 0, value);
+    chained_wait_swap(2, 4000, RUN_BIT | IRQ_SWAP_BIT, 32'h8000_0025, status);
+    expect_word("STATUS after the held swap", status, 32'hFFFF_FFFF, 32'h0002_0005);
+    read_frozen_sample(2);
+
+    // Stop inside a chain
+    chained(1, CONTROL, IRQ_SWAP_BIT, 0, value);
+    chained(0, CONTROL, '0, 0, value);
+    expect_word("CONTROL after the stop", value, 32'hFFFF_FFFF, IRQ_SWAP_BIT);
+    chained_wait_idle(2000, status);
+    expect_word("STATUS after the stop", status, 32'hFFFF_FFFF, 32'h0002_0001);
+    expect_grants(2, "at the first clk period");
+
+    // Slow the core clock below the APB clock
+    wait_cycles(50);
+    set_clk_period(23.0);
+    wait_cycles(20);
+    $display("[%0.1f ns] clk period %0.3f ns: access bound %0.1f ns, back to back %0.1f ns",
+             $realtime, clk_period, access_bound(0), access_bound(1));
+
+    chained(0, STATUS, '0, 0, status);
+    expect_word("STATUS", status, 32'hFFFF_FFFF, 32'h0002_0001);
+    chained(0, PARAMETERS, '0, 0, value);
+    expect_word("PARAMETERS", value, 32'hFFFF_FFFF, PARAMETERS_VALUE);
+    chained(1, CONFIG, 32'h8000_0131, 0, value);
+    chained(0, CONFIG, '0, 0, value);
+    expect_word("CONFIG", value, 32'hFFFF_FFFF, 32'h8000_0131);
+    chained(1, STATUS, 32'h0000_FFF2, 0, value);
+    chained(0, STATUS, '0, 0, status);
+    expect_word("STATUS after clearing STREAM_ERROR alone", status, 32'hFFFF_FFFF, 32'h0002_0001);
+    chained(0, CONTROL, '0, 0, value);
+    expect_word("CONTROL", value, 32'hFFFF_FFFF, IRQ_SWAP_BIT);
+    foreach (tap_words[i]) begin
+      chained(0, TAP_BASE + 12'(4 * tap_words[i]), '0, 0, value);
+      check_tap(2, tap_words[i], value);
+    end
+    chained(1, 12'hA04, 32'h1234_5678, 1, value);
+    chained(0, 12'h014, '0, 1, value);
+    chain_end(0, CONFIG, '0, 0, value);
+    expect_word("CONFIG", value, 32'hFFFF_FFFF, 32'h8000_0131);
+
+    // A third accumulation at this period, with the frozen set read back to
+    // back while the burst's passes write back into the active set. Its
+    // swap waits for FROZEN_FULL to be cleared, so the reads see set 2.
+    queue_bursts('{13});
+    chained(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT, 0, value);
+    chained(1, CONFIG, 32'h0000_0005, 1, value);
+    chained(0, CONFIG, '0, 0, value);
+    expect_word("CONFIG after a refused write", value, 32'hFFFF_FFFF, 32'h8000_0131);
+    read_frozen(2, 1, TAP_WORDS - 1, 8, 0);
+    chained_wait_held(4000, status);
+    expect_word("STATUS with the third swap held", status, 32'hFFFF_FFFF, 32'h0002_000D);
+    chained(1, STATUS, 32'h0000_0001, 0, value);
+    chained_wait_swap(3, 4000, RUN_BIT | IRQ_SWAP_BIT, 32'h8000_0131, status);
+    expect_word("STATUS after the third swap", status, 32'hFFFF_FFFF, 32'h0003_0005);
+    read_frozen(3, 0, TAP_WORDS - 1, 17, 0);
+    chained(1, CONTROL, 32'h0, 0, value);
+    chained_wait_idle(2000, status);
+    expect_word("STATUS after the stop", status, 32'hFFFF_FFFF, 32'h0003_0001);
+    expect_grants(3, "in the run");
+
+    // Every access asked to leave the bus selected was followed at once
+    $display("[%0.1f ns] %0d accesses back to back, longest %0d cycles; longest isolated access %0d cycles",
+             $realtime, back_to_back_accesses - seen_before, longest_back_to_back, longest_isolated);
+    if (back_to_back_accesses - seen_before != chain_requests - chains_before)
+      fail($sformatf("%0d accesses came back to back, %0d were chained", back_to_back_accesses - seen_before,
+                     chain_requests - chains_before));
+    if (back_to_back_accesses - seen_before < 300)
+      fail($sformatf("only %0d accesses came back to back", back_to_back_accesses - seen_before));
   endtask
 
   // Select the test and give the verdict
@@ -1744,9 +2087,14 @@ module autonoe_pre_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
-    $display("[0.0 ns] test %s, seed %0d", test_name, seed);
+      random_seeds = '{seed};
+    end
+    if (test_name == "random" && random_seeds.size() > 1)
+      $display("[0.0 ns] test %s, seeds %0d and %0d in turn", test_name, random_seeds[0], random_seeds[1]);
+    else
+      $display("[0.0 ns] test %s, seed %0d", test_name, seed);
     startup();
     case (test_name)
       "delays":        test_delays();
@@ -1760,6 +2108,7 @@ module autonoe_pre_tb;
       "short_resets":  test_short_resets();
       "control":       test_control();
       "random":        test_random();
+      "slow_core":     test_slow_core();
       default:         fail({"unknown test ", test_name});
     endcase
     finish_test();
@@ -1769,6 +2118,9 @@ module autonoe_pre_tb;
     int total = failures + apb.failures + equalizer.failures;
     $display("[%0.1f ns] %0d tap words, %0d status reads and %0d accesses checked, %0d grants, longest access %0d cycles",
              $realtime, checked_taps, checked_status, checked_access, grant_ids.size(), apb.longest);
+    if (undefined_tap_reads > 0)
+      $display("[%0.1f ns] %0d tap reads came before a swap was seen and were checked for their outcome only",
+               $realtime, undefined_tap_reads);
     if (checked_access == 0 || checked_status == 0)
       fail("the run checked nothing");
     total = failures + apb.failures + equalizer.failures;
