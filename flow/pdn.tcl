@@ -28,8 +28,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 # Default via arrays between the thick layers break the cut spacing, so every
 # V8 array takes a 114 nm pitch. The stacks' M8 landings are kept to the
-# minimum width, which leaves 85 nm to the straps beside them.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -min_width_layers M8
+# minimum width, which leaves 85 nm to the straps beside them. Four cuts in a
+# row keep the M7 landing at 374 nm, inside the 640 nm that M7 allows across
+# its direction, and the M5 fill at 366 nm. Five cuts would give 480 nm of M5,
+# an even multiple of its minimum width, which the deck forbids.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -min_width_layers M8 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the M8 straps
