@@ -121,6 +121,8 @@ include flow/backend.mk
 # every miss on the pending list, still fails here.
 SIGNOFF_DIR := build/signoff/whole
 SIGNOFF_THREADS := 4
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check chains scan_shift reset_x vt_share overflow
 
 .PHONY: signoff
@@ -129,7 +131,7 @@ signoff: finish views
 	for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) | tee $(SIGNOFF_DIR).log; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR).log; \
 	tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check and the sign-off command passed"

@@ -486,6 +486,16 @@ An APB reset alone resets the bridge and the interrupt synchronizer. The core
 keeps its configuration and status and goes on with its bursts. The four-phase
 handshake lets either side be reset alone without a false acknowledge.
 
+The handshake works at any ratio of the two clock frequencies. When a setup
+phase arrives while the bridge still sees the acknowledge of the previous
+access, it waits for the acknowledge to fall before it raises the request.
+The acknowledge falls about 3.5 ``clk`` cycles after the request, and the
+bridge waits only if it has not fallen within one ``apb_pclk`` cycle. At the
+functional clocks it falls after about 4 ns, so the wait never happens. It
+happens when ``clk`` runs at less than about three times the frequency of
+``apb_pclk`` (a ``clk`` period over about 3 ns), and the access then takes a
+few more cycles and has the same outcome.
+
 Clocks, modes and crossings
 ---------------------------
 
@@ -565,9 +575,31 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, wider than tall. The flow fixes it from the
-synthesized netlist, and it will be frozen at RTL freeze. Its core is sized so
+synthesized netlist, and it is frozen at RTL freeze. Its core is sized so
 that the cells of the scan-inserted netlist and the eight macros fill 46% of
 it, with a margin of 1.08 um between core and outline.
+
+The RTL is frozen at six taps a pass, and with it the outline below, which
+the floorplan stage of the frozen netlist reports. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die (width x height)
+     - 207.765 x 138.510 um
+   * - Die area (die_area_um2)
+     - 28,777.5 um\ :sup:`2`
+   * - Core (width x height)
+     - 205.362 x 136.350 um, 28,001.1 um\ :sup:`2`
+   * - Cells with scan flops, macros
+     - 7,601.3 um\ :sup:`2`, 5,279.1 um\ :sup:`2`
+   * - Starting utilization
+     - 46.00%
+   * - Keep-out
+     - 34.628 um square, from (173.137, 103.882) um
 
 The tap bank column must fit between the south edge of the core and the
 keep-out. If the outline that the 46% rule gives is too low for it, the flow
@@ -576,8 +608,8 @@ at the same area. The core is then narrower than the outline's shape, and the
 room left over lies along the east edge. This fallback acts only while the
 scan-inserted cells take less than about 7,230 um\ :sup:`2` (derived below).
 
-The flow has not yet made the floorplan of the six-tap netlist, so the figures
-below are estimates from its trial synthesis. Its 6,970 um\ :sup:`2` of cells
+The derivation below, from the trial synthesis of the six-tap netlist, is
+kept because it shows why the fallback does not act. Its 6,970 um\ :sup:`2` of cells
 become about 7,600 um\ :sup:`2` with the scan flops, at the
 0.073 um\ :sup:`2` a flop that the scan flops added at four taps a pass. With
 5,279 um\ :sup:`2` of macros the core area is
@@ -609,7 +641,7 @@ Data flows from west to east.
      - Capture input registers and rotator, beside the stream pins
    * - Second column, middle
      - ``u_decision_buffer_0`` (south) and ``u_decision_buffer_1`` (north),
-       abutted, pins facing east, backs to the capture band
+       stacked 2.16 um apart, pins facing east, backs to the capture band
    * - Center
      - Correlation array, its 8 symbol lanes in rows fed from the west, tap
        and pair reductions toward the east
@@ -624,9 +656,14 @@ Data flows from west to east.
 The fakeram abstracts have their pins on the west edge in R0, with the read
 bus at the south end. The orientations below follow from that. A macro is a
 whole number of M4 pitches tall, and R180 and MY need origins half a pitch
-apart, so an abutted R180 and MY pair can never have the pins of both macros
+apart, so a stacked R180 and MY pair can never have the pins of both macros
 on the M4 tracks. Both decision buffers are therefore R180. The flow moves
 each macro by up to 7 rows from its place to put its pins on track.
+
+The decision buffers stand eight rows (2.16 um) apart, which keeps both on
+the M4 tracks and is covered by their two halos. Abutted, the end pin of the
+lower buffer lay 48 nm from the upper buffer's M4 obstruction, closer than
+the M4 spacing, and the router could not clear that one violation.
 
 .. list-table::
    :header-rows: 1
@@ -645,13 +682,15 @@ each macro by up to 7 rows from its place to put its pins on track.
      - R0
      - West
 
-The sample buffers leave a gap of about 136.3 - 2 x 46.8 = 42.7 um between
-them. The abutted decision buffers need 2 x 21.6 = 43.2 um, about 0.25 um more
-at each end (estimate). Every macro's pin edge faces an open channel except
-there, where the backs of the decision buffers face the innermost read pins of
-both sample buffers. At the 48 nm pin pitch of the abstract these are about
-five pins of each buffer, ten in all, and the 8.1 um channel between the west
-column and the decision column lets them escape north and south.
+The sample buffers leave a gap of 88.56 - 47.88 = 40.68 um between them on
+the built floorplan. The decision stack takes 2 x 21.6 + 2.16 = 45.36 um, from
+46.44 to 91.80 um once both buffers are on their tracks, so it reaches 1.44 um
+past the south buffer's top and 3.24 um past the north buffer's foot. Every
+macro's pin edge faces an open channel except there, where the backs of the
+decision buffers face the innermost read pins of both sample buffers, 29 pins
+of the south buffer and 67 of the north one (counted from the abstract's pin
+positions). The 8.1 um channel between the west column and the decision column
+lets them escape north and south.
 
 The channels between the tap banks are 16 rows (4.32 um) high, the first
 whole number of rows over 4 um that keeps the next bank's pins on the M4
@@ -983,7 +1022,14 @@ every tap and register it reads against those expectations, and it expects
        enables, and a stop during a burst followed by a restart
    * - ``random``
      - Random delays, counts, hold settings, stream gaps, grant latencies and
-       reads, against the model, with seeds 1 and 2
+       reads, against the model, in three rounds for each of seeds 1 and 2
+       in turn, in one simulation. ``+seed=N`` runs the rounds of seed N
+       alone.
+   * - ``slow_core``
+     - ``clk`` at 6 ns and then 23 ns against the 10 ns ``apb_pclk``, with
+       accesses back to back: the register map, writes refused while busy,
+       three one-burst accumulations with the frozen set read during the
+       next burst's write-backs, and every access within its bound
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists, and measures coverage (90% of lines and branches) and mutants
