@@ -41,3 +41,19 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 1 router marker
      - 7,601 (synthesized, with scan flops)
+   * - `First whole sign-off <first_signoff.rst>`_, first run
+     - GDS, whole sign-off (open on drc)
+     - +10.7 (extracted)
+     - 0
+     - +7.8 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 2,277 deck
+     - 8,557.6 (final)
+   * - `First whole sign-off <first_signoff.rst>`_, after the via stack fix
+     - GDS, SIGNOFF PASS (commit 62a759f)
+     - +32.1 (extracted)
+     - 0
+     - +7.3 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2 (final)

@@ -1,0 +1,15 @@
+name,figure,value
+autonoe_pre,bench_burst_cycles,704
+autonoe_pre,cell_area_um2,8486.17
+autonoe_pre,core_area_um2,28001.1
+autonoe_pre,die_area_um2,28777.5
+autonoe_pre,excepted_endpoints,628
+autonoe_pre,exceptions,14
+autonoe_pre,hold_slack_ns,0.007268
+autonoe_pre,max_delays_ns,0.941
+autonoe_pre,period_ns,0.941
+autonoe_pre,power_mw,68.7567
+autonoe_pre,setup_slack_ns,0.032064
+autonoe_pre,synth_cells,44440
+autonoe_pre,timed_endpoints,36580
+autonoe_pre,wire_length_um,425140

@@ -8,38 +8,43 @@ bursts for firmware to read over APB. It is hardened as one flat ASAP7 macro
 at 1.0625 GHz with eight SRAMs. The DSP carries two instances, one per
 carrier.
 
-![Placed layout](runs/autonoe_pre_placed.png)
+![Routed layout](runs/autonoe_pre_routed.png)
 
-**Status: not signed off.** The full-size design (six taps per pass) is
-routed to GDS on its designed floorplan, but the whole sign-off run has not
-yet been made on that layout. Open items stand in `signoff/pending`. The
-figures below come from commit 56d717b onwards (CI run of the function checks
-and the flow through placement) and from the first routed build recorded in
-[runs/first_route.rst](runs/first_route.rst).
+**Status: signed off.** `make signoff` at commit 62a759f rebuilt the design
+to GDS and the hand-off views, passed the project's own checks, and the whole
+sign-off run in both modes at every corner ended with `SIGNOFF PASS`. The RTL
+is frozen at six taps a pass, and the outline with it (see the specification,
+section Floorplan). The figures below come from that run
+([runs/first_signoff.rst](runs/first_signoff.rst) and `runs/signoff.csv`).
+Slack, power and drop rest on the typical-only SRAM views and the stated SRAM
+power, so they are estimates. `signoff/pending` is empty.
 
 ## Targets and measured results
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps | +2.6 ps at global route, unextracted | runs/first_route.rst |
-| Hold at FF, 8 ps uncertainty | >= 0 | +9.3 ps at global route | runs/first_route.rst |
-| Sustained burst period | <= 1,040 cycles | 704 cycles (bench_burst_cycles) | CI function check |
-| Placed cells | about 50,000 | 47,480 placed, 53,724 logic cells after the clock tree and routing | runs/first_route.rst |
-| Outline | 1.5:1 at 46% | 207.765 x 138.510 um die, 46.00% | floorplan check |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps | +32.1 ps, extracted | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.3 ps | sign-off slack |
+| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | sign-off slack |
+| Sustained burst period | <= 1,040 cycles | 704 cycles (bench_burst_cycles) | sign-off goals |
+| Placed cells | about 50,000 | 47,480 placed, 54,373 logic cells after the clock tree and routing | runs/first_signoff.rst |
+| Outline | 1.5:1 at 46%, frozen | 207.765 x 138.510 um die (28,777.5 um2), 46.00% | floorplan check |
 | Keep-out | quarter of the height, northeast | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | floorplan check |
-| Global-route overflow | 0 | 0 (layer adjustment 0, see the run record) | runs/first_route.rst |
-| Router markers | 0 | 1 | runs/first_route.rst |
-| SLVT share | <= 35% | 12.9% of synthesized cells | synthesis report |
-| Static IR drop | <= 3% per rail | not measured | open |
-| DRC and LVS | no class beyond a stock block's | not run on this layout | open |
-| Testbench, coverage, mutants | pass, 90% lines and branches | pass, 97.2% lines, 95.9% branches, 27 of 30 and 19 of 20 mutants | CI function check |
-| Equivalence, placed netlist against RTL | proved | proved | CI |
-| Scan | 16 chains, every flop | 16 chains, 6,601 flops traced and shifted (trial layout) | scan shift check |
+| Global-route overflow | 0 | 0 (layer adjustment 0, see runs/first_route.rst) | overflow check |
+| Signals M1 to M7, grid M8 and M9 | met | met | sign-off routing, floorplan check |
+| SLVT share | <= 35% | 10.2% of final cells | SLVT check |
+| Static IR drop | <= 3% per rail | 1.87% VDD, 2.01% VSS | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | none (deck on the command's 59 sampled windows), LVS pass | sign-off drc, lvs |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass, 98.2% lines, 97.97% branches, 27 of 30 and 20 of 20 mutants | sign-off function checks |
+| Equivalence | proved | final netlist against the synthesized one and the RTL | sign-off equiv, rtl |
+| Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | scan shift check |
+| Power | reported | 68.76 mW at TT on the workload | sign-off power |
 
-Closed: specification, model, RTL, testbench, constraints, the flow from
-synthesis to GDS, the project's own checks. Open: the whole sign-off run on
-the routed layout, the one router marker, DRC and LVS of the fixed grid,
-IR drop and power, the hand-off views from the final layout, RTL freeze.
+Closed: specification, model, RTL (frozen), testbench, constraints, the flow
+from synthesis to GDS and the hand-off views, the project's own checks, the
+whole sign-off. Open: none on the pending list. Known limits are in the run
+record: the deck runs on a sample of windows, and the SRAM views are
+typical only.
 
 ## Using the repository
 
