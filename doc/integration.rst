@@ -41,11 +41,9 @@ lists the targets.
 Outline and pins
 ----------------
 
-The outline is a 1.5:1 rectangle, wider than tall. The flow fixes its size
-from the synthesized netlist, and it will be frozen at RTL freeze. Until the
-flow has made the floorplan of the six-tap netlist, the specification's
-estimate is an outline of about 208 x 139 um around a core of about
-205 x 136 um.
+The outline is a 1.5:1 rectangle, wider than tall, frozen with the RTL at
+207.765 x 138.510 um (28,777.5 um\ :sup:`2`) around a core of
+205.362 x 136.350 um. The LEF that ``make views`` writes gives the pins.
 
 .. list-table::
    :header-rows: 1
@@ -70,15 +68,17 @@ to the DSP's grid along their length. The specification's 3% static drop on
 each rail counts from the cells to these pins, and the block's own drop is
 measured by the sign-off run (see the README). The drop of the DSP's grid, up
 to the block's M9 pins, adds to it at the cells, so you must keep that drop
-within 3% of the supply less the block's measured static drop. The eight
-SRAMs take 15 mW an instance at full load (estimate). The logic's power will
-come from the sign-off power check, which has not run yet.
+within 3% of the supply less the block's measured static drop. The signed-off
+layout drops 1.87% on ``VDD`` and 2.01% on ``VSS``, so the DSP's grid may
+drop at most 0.99% up to the block's pins. The eight SRAMs take 15 mW in all
+at full load (estimate), and the whole block 68.8 mW at TT on the sustained
+workload (estimate, since the SRAM views are typical only).
 
 Keep-out
 --------
 
 A square in the northeast corner of the outline, a quarter of the outline
-height on a side (about 35 um, estimate), is reserved for the die's thermal
+height on a side (34.628 um), is reserved for the die's thermal
 sensor and process monitor. It holds no rows, cells or macros of the block,
 and the block has no wiring on M1 to M3 inside it. Each instance has its own
 keep-out. Because it sits at the corner of the outline, wiring to the sensor

@@ -955,8 +955,9 @@ skew and the clock derate (see Timing). The choice of P = 6 is therefore
 judged on propagated clocks. A routed and extracted trial at six taps a pass,
 with the scan flops, the clock tree, 5% OCV and 28 ps of setup uncertainty,
 had +3.1 ps of setup slack at SS in a timing session that held the SS view
-alone. The flow's own figures will be recorded in ``runs/``, and the sign-off
-slack check judges the built block at both corners.
+alone. The built block's figures are recorded in ``runs/``. The whole
+sign-off measured +32.1 ps of setup slack at SS and +7.3 ps of hold slack on
+the signed-off layout (see the run record of the first whole sign-off).
 
 ``PARAMETERS`` reads back the built value, 0x0000_0B06 (6 taps, 11 passes).
 
