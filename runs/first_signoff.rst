@@ -8,7 +8,11 @@ Of 29 checks that had something to judge, 27 passed. Two stayed open, drc
 and record. After the via stack fix below, ``make signoff
 SIGNOFF_FLAGS=--record`` at commit 62a759f rebuilt the changed stages, ran the
 project's own checks and the whole sign-off again, and ended with
-``SIGNOFF PASS`` (28 checks passed, record written).
+``SIGNOFF PASS`` (28 checks passed, record written). ``make signoff`` in a
+clean checkout of commit 2892942 then rebuilt every stage from the RTL and
+passed again with the same figures, the record check included (16 of 16
+figures within 2%). The lock check had nothing to compare there, since that
+checkout has no locked copy beside it.
 
 .. image:: autonoe_pre_routed.png
    :width: 600
@@ -131,7 +135,9 @@ on it, and the setup slack moved by 21 ps.
 Not checked
 -----------
 
-The deck ran on a sample of 59 of the 294 windows that the command draws.
+The deck runs on a sample of 59 of the die's 294 windows. Four more draws
+(``--only drc --seed`` 2 to 5) found nothing either, which still leaves part
+of the die unchecked by the deck.
 The record check had nothing to compare in the recording run, and compares
 from the next run on. The mutants that survived are the saturation clamp
 (survivors 9 and 19, which legal traffic cannot reach and the formal proof

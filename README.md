@@ -10,9 +10,10 @@ carrier.
 
 ![Routed layout](runs/autonoe_pre_routed.png)
 
-**Status: signed off.** `make signoff` at commit 62a759f rebuilt the design
-to GDS and the hand-off views, passed the project's own checks, and the whole
-sign-off run in both modes at every corner ended with `SIGNOFF PASS`. The RTL
+**Status: signed off.** `make signoff` in a clean checkout of commit 2892942
+rebuilt the design to GDS and the hand-off views, passed the project's own
+checks, and the whole sign-off run in both modes at every corner ended with
+`SIGNOFF PASS`, with the same figures as the recording run at commit 62a759f. The RTL
 is frozen at six taps a pass, and the outline with it (see the specification,
 section Floorplan). The figures below come from that run
 ([runs/first_signoff.rst](runs/first_signoff.rst) and `runs/signoff.csv`).
@@ -34,7 +35,7 @@ power, so they are estimates. `signoff/pending` is empty.
 | Signals M1 to M7, grid M8 and M9 | met | met | sign-off routing, floorplan check |
 | SLVT share | <= 35% | 10.2% of final cells | SLVT check |
 | Static IR drop | <= 3% per rail | 1.87% VDD, 2.01% VSS | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | none (deck on the command's 59 sampled windows), LVS pass | sign-off drc, lvs |
+| DRC and LVS | no class beyond a stock block's | none, in the whole run's 59 sampled windows and in four more draws (seeds 2 to 5); LVS pass | sign-off drc, lvs |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs pass, 98.2% lines, 97.97% branches, 27 of 30 and 20 of 20 mutants | sign-off function checks |
 | Equivalence | proved | final netlist against the synthesized one and the RTL | sign-off equiv, rtl |
 | Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | scan shift check |
@@ -69,9 +70,14 @@ views, runs the project's own checks, and runs the whole sign-off.
 | `make finish` | scan chains, clock tree, routing, fill, GDS |
 | `make views` | LEF, Liberty (SS, TT, FF), scan netlist, SPEF, SDC by mode |
 | `make backend_checks` | scan shift simulation, four-state reset simulation, SLVT share, global-route overflow |
-| `make picture` | the layout picture above |
+| `make picture` | the placed layout picture in runs/ |
+| `make routed_picture` | the routed layout picture above |
+| `make signoff` | every stage, the views, the own checks and the whole sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
-Results go to `build/`, which may be a link to a cache folder.
+Results go to `build/`, which may be a link to a cache folder. The GDS and
+the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
+`build/autonoe_pre/views/` (abstract LEF, Liberty and SPEF for each corner,
+scan netlist, SDC for each mode, and the scan chain list).
 
 ## What is needed
 
