@@ -11,8 +11,8 @@ project's own checks and the whole sign-off again, and ended with
 ``SIGNOFF PASS`` (28 checks passed, record written). ``make signoff`` in a
 clean checkout of commit 2892942 then rebuilt every stage from the RTL and
 passed again with the same figures, the record check included (16 of 16
-figures within 2%). The lock check had nothing to compare there, since that
-checkout has no locked copy beside it.
+figures within 2%). The lock check reported itself not applicable in that
+checkout and passed in the working tree.
 
 .. image:: autonoe_pre_routed.png
    :width: 600
