@@ -6,14 +6,18 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-BUILD := build/$(DESIGN)
+# Settings of the outline, for the floorplan check
+SETTINGS_FILES := flow/settings.mk $(if $(VARIANT),flow/$(VARIANT).mk)
+OUTLINE := $(if $(VARIANT),$(VARIANT),release)
+
+BUILD := build/$(NAME)
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
 PDN_DIR := $(BUILD)/pdn
 PLACE_DIR := $(BUILD)/place
 EQUIV_DIR := $(BUILD)/equiv
-EARLY_DIR := build/flow/early
+EARLY_DIR := build/flow/$(NAME)_early
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
@@ -22,11 +26,12 @@ PDN_DB := $(PDN_DIR)/$(DESIGN).odb
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN).v
-PICTURE := runs/$(DESIGN)_placed.png
+PICTURE := runs/$(NAME)_placed.png
 
 export DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS \
 	DONT_USE SYNTH_DONT_USE SYNTH_KEEP_MODULES RTL_FILES SYNTH_DIR \
-	CORE_UTILIZATION DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE MACRO_HALO ESCAPE_CHANNEL TAP_DISTANCE \
+	CORE_UTILIZATION DIE_AREA DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE KEEPOUT_SIZE MACRO_HALO MACRO_ARRANGEMENT \
+	BANK_ARRANGEMENT BANK_ROW_CHANNEL ESCAPE_CHANNEL SOUTH_PIN_SPAN TAP_DISTANCE \
 	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 stamp = python3 scripts/stamp.py $@ $(1) --text '$(2)'
@@ -56,7 +61,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Floorplan: outline, keep-out, macros, pins and taps
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	@$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macros.tcl,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(KEEPOUT_SHARE) $(MACRO_HALO) $(ESCAPE_CHANNEL) $(TAP_DISTANCE))
+	@$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macros.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl,$(CORE_UTILIZATION) $(DIE_AREA) $(DIE_ASPECT) $(CORE_MARGIN) $(KEEPOUT_SHARE) $(KEEPOUT_SIZE) $(MACRO_HALO) $(MACRO_ARRANGEMENT) $(BANK_ARRANGEMENT) $(BANK_ROW_CHANNEL) $(ESCAPE_CHANNEL) $(SOUTH_PIN_SPAN) $(TAP_DISTANCE))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 	@echo "floorplan: $(DESIGN)"
@@ -93,11 +98,12 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 # Floorplan and scan targets
 check: $(PLACE_DB)
 	@python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(PLACE_DEF) \
-		--settings flow/settings.mk $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+		$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # Constraints and taps before routing
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY_DIR) -j $(THREADS)
+	signoff run signoff/$(NAME).toml --early $(PLACE_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/equiv.pass
@@ -131,7 +137,7 @@ $(PICTURE): $(CTS_DEF) scripts/unit_picture.py
 # the sign-off command, which goes on after a failed own check so that every
 # miss of a run is known. Only the verdict SIGNOFF PASS passes; OPEN, with
 # every miss on the pending list, still fails here.
-SIGNOFF_DIR := build/signoff/whole
+SIGNOFF_DIR := build/signoff/$(NAME)
 SIGNOFF_THREADS := 4
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -143,7 +149,7 @@ signoff: finish views
 	for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR).log; \
+	signoff run signoff/$(NAME).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR).log; \
 	tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check and the sign-off command passed"

@@ -34,6 +34,7 @@ ECO_SLEW_MARGIN := 0
 ECO_CAP_MARGIN := 0
 
 # Final layout and views
+VIEWS_COMMAND := make $(if $(VARIANT),VARIANT=$(VARIANT) )views
 FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -70,7 +71,7 @@ LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corne
 
 export BACKEND_THREADS FUNC_SDC SHIFT_SDC FLOW_SDC CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_MARGIN \
 	ROUTE_ADJUSTMENTS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ROUTE_END_ITERATION FILL_CELLS \
-	ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+	ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN VIEWS_COMMAND
 
 .PHONY: stitch cts global_route detail_route eco finish views backend \
 	chains scan_shift reset_x vt_share overflow backend_checks
@@ -97,7 +98,8 @@ $(CHAINS): $(STITCH_DB)
 # The floorplan and scan check on the stitched layout traces every chain
 chains: $(STITCH_DB)
 	python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(STITCH_DIR)/$(DESIGN).def \
-		--settings flow/settings.mk $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+		$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # Clock tree and repair at both corners
 $(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
@@ -174,7 +176,7 @@ $(VIEWS_DIR)/chains.json: $(CHAINS)
 	cp $< $@
 
 # Routed layout picture for the run records
-ROUTED_PICTURE := runs/$(DESIGN)_routed.png
+ROUTED_PICTURE := runs/$(NAME)_routed.png
 .PHONY: routed_picture
 routed_picture: $(ROUTED_PICTURE)
 
@@ -182,7 +184,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@DEF=$(FINAL_DEF) PNG=$@ $(call picture_command,flow/picture.tcl,$(FINAL_DIR)/picture.log,$@)
 
 # Congestion map of the global route for the run records
-CONGESTION_PICTURE := runs/$(DESIGN)_congestion.png
+CONGESTION_PICTURE := runs/$(NAME)_congestion.png
 .PHONY: congestion_picture
 congestion_picture: $(CONGESTION_PICTURE)
 

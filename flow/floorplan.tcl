@@ -42,35 +42,50 @@ foreach inst [$block getInsts] {
 }
 
 # Size the outline at the aspect ratio with the core margin around it
-set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(DIE_ASPECT)
 set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set sum [expr {2.0 * $margin * ($aspect + 1)}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-
-# The tap bank column must fit between the core's south edge and the keep-out,
-# whose side grows with the outline. Where the outline is too low for that,
-# it grows, and the core takes the full height and keeps its area, so that
-# the room left over lies along the east edge. The channels of 16 rows
-# (4.32 um) are the first over 4 um that keep the next bank's pins on the M4
-# tracks, and the column may start up to 7 rows above the core's edge to put
-# the first bank on track.
 set bank_master [$db findMaster fakeram7_128x64]
 set bank_channel [expr {16 * $row_height}]
-set column_height [expr {4 * [$bank_master getHeight] + 3 * $bank_channel + 7 * $row_height}]
-set column_die_height [expr {($margin + $column_height) / (1.0 - $::env(KEEPOUT_SHARE))}]
-if {$column_die_height > $die_height} {
-    puts [format "floorplan: the outline grows from %.3f to %.3f um high to hold the tap bank column" \
-        [expr {$die_height / $dbu}] [expr {$column_die_height / $dbu}]]
-    set die_height $column_die_height
-}
 
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($aspect * $die_height)}]
-set sites [expr {min(round($core_target / $core_height / $site_width), ($die_width - 2 * $margin) / $site_width)}]
+if {$::env(DIE_AREA) eq ""} {
+    # Core from the starting utilization
+    set utilization $::env(CORE_UTILIZATION)
+    set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
+    set sum [expr {2.0 * $margin * ($aspect + 1)}]
+    set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
+
+    # The tap bank column must fit between the core's south edge and the
+    # keep-out, whose side grows with the outline. Where the outline is too
+    # low for that, it grows, and the core takes the full height and keeps its
+    # area, so that the room left over lies along the east edge. The channels
+    # of 16 rows (4.32 um) are the first over 4 um that keep the next bank's
+    # pins on the M4 tracks, and the column may start up to 7 rows above the
+    # core's edge to put the first bank on track.
+    set column_height [expr {4 * [$bank_master getHeight] + 3 * $bank_channel + 7 * $row_height}]
+    set column_die_height [expr {($margin + $column_height) / (1.0 - $::env(KEEPOUT_SHARE))}]
+    if {$column_die_height > $die_height} {
+        puts [format "floorplan: the outline grows from %.3f to %.3f um high to hold the tap bank column" \
+            [expr {$die_height / $dbu}] [expr {$column_die_height / $dbu}]]
+        set die_height $column_die_height
+    }
+
+    set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set die_width [expr {round($aspect * $die_height)}]
+    set sites [expr {min(round($core_target / $core_height / $site_width), ($die_width - 2 * $margin) / $site_width)}]
+} else {
+    # The largest outline of whole rows and sites within the die area
+    set die_area [expr {$::env(DIE_AREA) * $dbu * $dbu}]
+    set rows [expr {int(floor((sqrt($die_area / $aspect) - 2 * $margin) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set sites [expr {int(floor(($aspect * $die_height - 2 * $margin) / $site_width))}]
+    set die_width [expr {$sites * $site_width + 2 * $margin}]
+    if {double($die_width) * $die_height > $die_area} {
+        error "floorplan: the outline exceeds $::env(DIE_AREA) um2"
+    }
+}
 set core_width [expr {$sites * $site_width}]
 
 set um [expr {1.0 / $dbu}]
@@ -80,8 +95,13 @@ initialize_floorplan -site asap7sc7p5t \
         [expr {($margin + $core_width) * $um}] [expr {($margin + $core_height) * $um}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Keep-out for the thermal sensor and process monitor
-set keepout [expr {round($::env(KEEPOUT_SHARE) * $die_height)}]
+# Keep-out for the thermal sensor and process monitor, a share of the
+# outline's height or a fixed size
+if {$::env(KEEPOUT_SIZE) eq ""} {
+    set keepout [expr {round($::env(KEEPOUT_SHARE) * $die_height)}]
+} else {
+    set keepout [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
+}
 set keepout_x [expr {$die_width - $keepout}]
 set keepout_y [expr {$die_height - $keepout}]
 
@@ -141,9 +161,10 @@ set band_high [expr {$capture_band_high * $um}]
 set west_pins [port_names {clk rst_n eq_*}]
 set_io_pin_constraint -pin_names $west_pins -region left:${band_low}-${band_high}
 
-# APB, interrupt and scan pins east of the centre, next to the bridge
-set south_low [expr {0.50 * $die_width * $um}]
-set south_high [expr {0.85 * $die_width * $um}]
+# APB, interrupt and scan pins next to the bridge
+lassign $::env(SOUTH_PIN_SPAN) south_start south_end
+set south_low [expr {$south_start * $die_width * $um}]
+set south_high [expr {$south_end * $die_width * $um}]
 set south_pins [port_names {apb_* irq scan_*}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:${south_low}-${south_high}
 
@@ -156,7 +177,8 @@ place_pins -hor_layers {M4 M6} -ver_layers M5
 # Report the outline
 set core_area [expr {double($core_width) * $core_height / $dbu / $dbu}]
 set lines [list \
-    [format "die         %.3f x %.3f um, aspect %.4f" [expr {$die_width * $um}] [expr {$die_height * $um}] [expr {double($die_width) / $die_height}]] \
+    [format "die         %.3f x %.3f um, aspect %.4f, %.1f um2" [expr {$die_width * $um}] [expr {$die_height * $um}] \
+        [expr {double($die_width) / $die_height}] [expr {double($die_width) * $die_height / $dbu / $dbu}]] \
     [format "core        %.3f x %.3f um, %.1f um2" [expr {$core_width * $um}] [expr {$core_height * $um}] $core_area] \
     [format "cells       %.1f um2 with scan flops" $cell_area] \
     [format "macros      %.1f um2" $macro_area] \

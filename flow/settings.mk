@@ -3,6 +3,11 @@
 DESIGN := autonoe_pre
 THREADS := 6
 
+# Variant: empty for release 1.0, compact for the derivative in three
+# quarters of its outline (flow/compact.mk)
+VARIANT ?=
+NAME := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
+
 # Platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -42,14 +47,24 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
 SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
 SYNTH_KEEP_MODULES := capture sequencer correlator bias_unit bank_writer registers apb_bridge
 
-# Floorplan
+# Floorplan: the core from the starting utilization, or the outline from a
+# die area when one is set
 CORE_UTILIZATION := 0.46
+DIE_AREA :=
 DIE_ASPECT := 1.5
 CORE_MARGIN := 1.08
+# Keep-out side as a share of the outline height, or in um when set
 KEEPOUT_SHARE := 0.25
+KEEPOUT_SIZE :=
 MACRO_HALO := 1.08
+# Macro arrangement (flow/macros_NAME.tcl)
+MACRO_ARRANGEMENT := column
+BANK_ARRANGEMENT :=
+BANK_ROW_CHANNEL :=
 # Channel between the sample buffers and the decision buffers, um
 ESCAPE_CHANNEL := 8.1
+# APB, interrupt and scan pins, as shares of the die width from the west
+SOUTH_PIN_SPAN := 0.50 0.85
 TAP_DISTANCE := 25
 
 # Placement
@@ -57,3 +72,8 @@ PLACE_DENSITY := 0.62
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4
+
+# Settings of the variant replace those above
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+endif

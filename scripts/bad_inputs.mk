@@ -2,7 +2,8 @@
 
 BAD_INPUTS_DIR := $(BUILD)/bad_inputs
 
-bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design design.json --settings flow/settings.mk \
+bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design design.json \
+	$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
 	--scan-def $(SCAN_DIR)/$(DESIGN).def --placed-def $(PLACE_DEF) --placed-netlist $(PLACE_NETLIST) \
 	--stitched-def $(STITCH_DIR)/$(DESIGN).def --chains $(CHAINS) --final-netlist $(FINAL_NETLIST) \
 	--route-log $(GLOBAL_ROUTE_DIR)/global_route.log \

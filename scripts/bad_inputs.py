@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from check_floorplan import OUTLINES
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(L|R|SL)\b", re.M)
@@ -50,19 +52,18 @@ def write(folder, name, text):
     return path
 
 
-def read_settings(path):
-    settings = {}
-    for line in read(path).splitlines():
-        match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
 
 # DEF editing
 
 def def_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def die_units(text):
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        raise NoInput("no UNITS DISTANCE MICRONS")
+    return int(match.group(1))
 
 
 def die_area(text):
@@ -137,7 +138,8 @@ def longest_chain(args):
 
 def floorplan_command(args, placed):
     return [sys.executable, os.path.join(HERE, "check_floorplan.py"), "--scan", args.scan_def, "--placed", placed,
-            "--settings", args.settings, *[item for lef in args.lef for item in ("--lef", lef)]]
+            *[item for path in args.settings for item in ("--settings", path)], "--outline", args.outline,
+            *[item for lef in args.lef for item in ("--lef", lef)]]
 
 
 def simulation_options(args):
@@ -164,7 +166,11 @@ def overflow_command(log):
 def macro_in_keepout(args, folder):
     text = read(args.placed_def)
     die = die_area(text)
-    side = float(read_settings(args.settings)["KEEPOUT_SHARE"]) * (die[3] - die[1])
+    targets = OUTLINES[args.outline]
+    if targets["keepout_um"] is not None:
+        side = targets["keepout_um"] * die_units(text)
+    else:
+        side = targets["keepout_share"] * (die[3] - die[1])
     corner = (round(die[2] - side), round(die[3] - side))
     macros = re.findall(r"^(\s*- (\S+) fakeram\S* \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \) \S+ ;)$", text, re.M)
     if not macros:
@@ -176,6 +182,21 @@ def macro_in_keepout(args, folder):
     name = name.replace("\\", "")
     return (f"{name} moved from ({x}, {y}) to ({moved[0]}, {moved[1]}), into the keep-out",
             floorplan_command(args, placed), [rf"FAULT no cells or macros in the keep-out: .*{re.escape(name)}"])
+
+
+@case(early=True)
+def outline_grown(args, folder):
+    text = read(args.placed_def)
+    die = die_area(text)
+    grown = (die[0], die[1], die[2] + (die[2] - die[0]) // 10, die[3] + (die[3] - die[1]) // 10)
+    text = text.replace("DIEAREA ( %d %d ) ( %d %d )" % die, "DIEAREA ( %d %d ) ( %d %d )" % grown, 1)
+    placed = write(folder, "placed.def", text)
+    area = (grown[2] - grown[0]) * (grown[3] - grown[1]) / die_units(text) ** 2
+    if OUTLINES[args.outline]["die_area_um2"] is not None:
+        expected = [r"FAULT die area [\d.]+ um2 \(at most \d+\)"]
+    else:
+        expected = [r"FAULT outline unchanged from the floorplan"]
+    return (f"outline grown by a tenth each way to {area:.1f} um2", floorplan_command(args, placed), expected)
 
 
 @case(early=True)
@@ -396,7 +417,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--design", required=True, help="design.json")
-    parser.add_argument("--settings", required=True, help="the flow's make settings")
+    parser.add_argument("--settings", action="append", required=True, help="the flow's make settings, later files replacing earlier ones")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release")
     parser.add_argument("--scan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--placed-netlist", required=True)

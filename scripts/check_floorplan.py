@@ -5,24 +5,46 @@ import argparse
 import re
 import sys
 
-# Targets of the specification
-UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.005
+# Targets of the specification, by outline
 ASPECT = 1.5
-KEEPOUT_SHARE = 0.25
 KEEPOUT_LAYERS = ("M1", "M2", "M3")
 TOP_SIGNAL_LAYER = "M7"
 WEST_PORTS = re.compile(r"^(clk|rst_n|eq_\w+)$")
 SOUTH_PORTS = re.compile(r"^(apb_\w+|irq|scan_\w+)$")
-ORIENTATIONS = {
-    "u_sample_buffer_0": ("S", "east"),
-    "u_sample_buffer_1": ("FN", "east"),
-    "u_decision_buffer_0": ("S", "east"),
-    "u_decision_buffer_1": ("S", "east"),
-    "u_tap_bank_0": ("N", "west"),
-    "u_tap_bank_1": ("N", "west"),
-    "u_tap_bank_2": ("N", "west"),
-    "u_tap_bank_3": ("N", "west"),
+OUTLINES = {
+    "release": {
+        "utilization": 0.46,
+        "utilization_tolerance": 0.005,
+        "die_area_um2": None,
+        "keepout_share": 0.25,
+        "keepout_um": None,
+        "orientations": {
+            "u_sample_buffer_0": ("S", "east"),
+            "u_sample_buffer_1": ("FN", "east"),
+            "u_decision_buffer_0": ("S", "east"),
+            "u_decision_buffer_1": ("S", "east"),
+            "u_tap_bank_0": ("N", "west"),
+            "u_tap_bank_1": ("N", "west"),
+            "u_tap_bank_2": ("N", "west"),
+            "u_tap_bank_3": ("N", "west"),
+        },
+    },
+    "compact": {
+        "utilization": None,
+        "die_area_um2": 21583,
+        "keepout_share": None,
+        "keepout_um": 34.628,
+        "orientations": {
+            "u_sample_buffer_0": ("FN", "east"),
+            "u_sample_buffer_1": ("S", "east"),
+            "u_decision_buffer_0": ("S", "east"),
+            "u_decision_buffer_1": ("S", "east"),
+            "u_tap_bank_0": ("N", "west"),
+            "u_tap_bank_1": ("N", "west"),
+            "u_tap_bank_2": ("N", "west"),
+            "u_tap_bank_3": ("N", "west"),
+        },
+    },
 }
 OPEN_STRIP_UM = 2.0
 CHAINS = 16
@@ -128,13 +150,14 @@ def read_lefs(paths):
     return sizes, pins, shapes, directions, sites, outputs
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line.strip())
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line.strip())
+                if match:
+                    settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -190,10 +213,13 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--scan", required=True, help="DEF after the scan swap, before any repair")
     parser.add_argument("--placed", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's make settings")
+    parser.add_argument("--settings", action="append", required=True, help="the flow's make settings, later files replacing earlier ones")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
 
+    targets = OUTLINES[args.outline]
+    orientations = targets["orientations"]
     check = Checker()
     sizes, macro_pins, pin_shapes, directions, sites, outputs = read_lefs(args.lef)
     settings = read_settings(args.settings)
@@ -208,6 +234,9 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(abs(width / height - ASPECT) < 0.002, f"outline {width / dbu:.3f} x {height / dbu:.3f} um is {ASPECT}:1, wider than tall")
     check.expect(start.die == die, "outline unchanged from the floorplan")
+    die_area = width * height / dbu / dbu
+    if targets["die_area_um2"] is not None:
+        check.expect(die_area <= targets["die_area_um2"], f"die area {die_area:.1f} um2 (at most {targets['die_area_um2']})")
 
     # The core is the box of the rows and the macros, which sit flush with its
     # west and east edges. It must keep the flow's margin to the die.
@@ -240,11 +269,17 @@ def main():
             cell_area += area
     check.expect(not missing, f"every cell has a LEF size{': missing ' + ' '.join(sorted(missing)) if missing else ''}")
     utilization = (cell_area + macro_area) / core_area
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * utilization:.2f} % ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2 core)")
+    summary = f"starting utilization {100 * utilization:.2f} % ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2 core)"
+    if targets["utilization"] is not None:
+        check.expect(abs(utilization - targets["utilization"]) <= targets["utilization_tolerance"], summary)
+    else:
+        check.expect(utilization < 1.0, summary)
 
     # Keep-out
-    side = KEEPOUT_SHARE * height
+    if targets["keepout_um"] is not None:
+        side = targets["keepout_um"] * dbu
+    else:
+        side = targets["keepout_share"] * height
     keepout = (round(die[2] - side), round(die[3] - side), die[2], die[3])
     check.expect(True, f"keep-out {side / dbu:.3f} um square at {keepout[0] / dbu:.3f} {keepout[1] / dbu:.3f}")
     rows_inside = [r[0] for r in placed.rows if overlap(r[1], keepout) > 0]
@@ -291,13 +326,13 @@ def main():
     for name, (master, place) in placed.components.items():
         if master.startswith("fakeram"):
             macros[name] = (master, place)
-    check.expect(len(macros) == len(ORIENTATIONS), f"{len(macros)} macros placed")
+    check.expect(len(macros) == len(orientations), f"{len(macros)} macros placed")
     boxes = {}
     for name, (master, place) in macros.items():
         w, h = round(sizes[master][0] * dbu), round(sizes[master][1] * dbu)
         boxes[name] = outline(int(place[1]), int(place[2]), place[3], w, h)
     site, row_height = placed.rows[0][2], placed.rows[0][3]
-    for short, (orient, edge) in ORIENTATIONS.items():
+    for short, (orient, edge) in orientations.items():
         found = [name for name in macros if name.startswith(short + ".") or name == short]
         if len(found) != 1:
             check.expect(False, f"{short} found once")

@@ -1,7 +1,7 @@
 # Hand-off folder and committed views
 
-HANDOFF_DIR := build/handoff/$(DESIGN)
-COMMITTED_VIEWS_DIR := views
+HANDOFF_DIR := build/handoff/$(NAME)
+COMMITTED_VIEWS_DIR := views$(if $(VARIANT),/$(VARIANT))
 VIEW_MODES := func shift
 SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
@@ -19,7 +19,7 @@ publish_views: views
 
 # Gather every view, the documents and the model with a manifest
 handoff: finish views
-	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) \
+	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(NAME) --top $(DESIGN) --make-options "$(if $(VARIANT),VARIANT=$(VARIANT))" \
 		--add gds finish $(FINAL_GDS) \
 		--add lef views $(ABSTRACT) \
 		$(foreach lib,$(LIBERTY_VIEWS),--add lib views $(lib)) \

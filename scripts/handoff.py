@@ -30,7 +30,9 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description="Gather the hand-off views into one folder with a manifest.")
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--design", required=True, help="configuration name")
+    parser.add_argument("--top", required=True, help="top module")
+    parser.add_argument("--make-options", default="", help="make options that choose the outline, such as VARIANT=compact")
     parser.add_argument("--add", nargs=3, action="append", default=[], metavar=("FOLDER", "TARGET", "FILE"),
                         help="copy FILE into FOLDER of the hand-off; TARGET is the make target that builds it, or - for a committed file")
     args = parser.parse_args()
@@ -53,17 +55,18 @@ def main():
     print(f"handoff: {args.design} at {revision} into {out}")
 
     # Copy each file and record it
+    make = " ".join(["make", *args.make_options.split()])
     files = []
     for (folder, target, path), name in zip(args.add, names):
         copy = out / name
         copy.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(path, copy)
         entry = {"file": name, "bytes": copy.stat().st_size, "sha256": sha256(copy),
-                 "target": None if target == "-" else target, "source": path}
+                 "target": None if target == "-" else f"{make} {target}", "source": path}
         files.append(entry)
-        print(f"handoff: {name:40s} {entry['bytes']:>11,d} bytes  {'make ' + target if target != '-' else 'committed'}")
+        print(f"handoff: {name:40s} {entry['bytes']:>11,d} bytes  {entry['target'] or 'committed'}")
 
-    manifest = {"design": args.design, "commit": revision, "files": files}
+    manifest = {"design": args.design, "top": args.top, "commit": revision, "files": files}
     (out / "manifest.json").write_text(json.dumps(manifest, indent=1) + "\n")
     (out / "SHA256SUMS").write_text("".join(f"{entry['sha256']}  {entry['file']}\n" for entry in files))
     total = sum(entry["bytes"] for entry in files)

@@ -1,0 +1,14 @@
+# Compact derivative: release 1.0's netlist in three quarters of its outline
+
+# Outline from the die-area ceiling, with release 1.0's keep-out
+DIE_AREA := 21583
+KEEPOUT_SIZE := 34.628
+
+# Macros
+MACRO_ARRANGEMENT := compact
+BANK_ARRANGEMENT := staggered
+BANK_ROW_CHANNEL := 8.1
+SOUTH_PIN_SPAN := 0.50 0.85
+
+# Placement
+PLACE_DENSITY := 0.70
