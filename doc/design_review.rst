@@ -268,3 +268,66 @@ result.
        at cycle 721, 319 inside the budget, and the specification notes that
        four taps would miss it by one cycle.
      - ``workload`` (``burst_cycles`` 704), ``count1_free``
+
+Review of the compact outline
+-----------------------------
+
+The compact derivative puts the same netlist in three quarters of the
+outline. Its section of the specification was reviewed from the requirements
+and that section alone, after the two tap bank arrangements had been built to
+global route. The chosen one was routed while the review ran, and no finding
+changed its layout. Rows 25 to 28 give the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 25
+     - In the compact outline the channel between the sample buffers and the
+       decision column was given as 8.1 um with 519 tracks. On the site grid
+       it is 42.39 - 34.33 = 8.06 um, with 223 M3, 167 M5 and 125 M7 tracks.
+     - Minor
+     - Figures corrected. The 515 tracks still hold the 265 wires of each
+       half at about 51%.
+     - Floorplan check; zero overflow at global route, and the escape
+       channel's use by layer in the compact run record
+   * - 26
+     - Four west-column figures of the compact outline were wrong: the gap
+       between the sample buffers (21.24 um, not about 24), release 1.0's
+       gap (40.68 um, not 42.4), the stack's cover of the two pin edges
+       (11.16 and 12.96 um) and release 1.0's pin spacing (0.118 um, not
+       0.13).
+     - Minor
+     - Figures corrected from the built floorplan.
+     - Floorplan report of the compact build
+   * - 27
+     - The array region of the compact outline reached 128 um, where the
+       halos of banks 2 and 3 begin, so the bank writer's lanes for those
+       banks had no room. The array then fills at least 71% of its window,
+       against a 65% average, and the plan gave only the total routing use
+       as evidence.
+     - Minor
+     - The regions give the bank writer a strip in front of banks 2 and 3,
+       and the run record measures the array window's use by layer at
+       global route against release 1.0.
+     - Zero overflow at global route; array window at most 56.3% on any
+       layer (compact run record)
+   * - 28
+     - The compact outline changes two floorplan targets of the requirements
+       (46% starting utilization, a keep-out a quarter of the outline
+       height) without naming what replaces them, so the floorplan check
+       would fail it.
+     - Minor
+     - The floorplan check takes its targets by outline. The derivative's
+       are the die-area goal of its limits (at most 21,583 um\ :sup:`2`) and
+       release 1.0's keep-out of 34.628 um, kept because the sensor and
+       monitor keep their size. Its starting utilization follows from the
+       outline (61.59%).
+     - Floorplan check with ``VARIANT=compact``, its bad-input cases
+       ``outline_grown`` and ``macro_in_keepout``, and the sign-off goal
+       ``die_area_um2``

@@ -730,6 +730,242 @@ The drops of the block and of the DSP's grid add at the cells, so the
 Autonoe-PRE integration notes hold the DSP's grid, up to the block's M9 pins,
 to 3% less the block's static drop as the sign-off IR check measures it.
 
+Compact outline
+---------------
+
+The compact derivative, ``autonoe_pre_compact``, is the same netlist in three
+quarters of the outline. Release 1.0 routes globally at 15% of the routing
+resources and has +32.1 ps of setup slack at SS, and the DSP carries two
+instances, so the chip's floorplan takes the area back. The RTL, the clocks,
+modes and port budgets, the IR, SLVT, layer and overflow targets and the
+testbench stay as they are. The flow builds either outline from the same
+scripts. ``make VARIANT=compact`` chooses the derivative's settings, which
+replace those of release 1.0 listed in ``flow/compact.mk``, and builds into
+``build/autonoe_pre_compact/``.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The die area may be at most 21,583 um\ :sup:`2`, three quarters of release
+1.0's 28,777.5 um\ :sup:`2`. At 1.5:1 that allows a height of
+sqrt(21,583 / 1.5) = 119.95 um. Less the 1.08 um margin on both sides it
+leaves 117.79 um, which holds 436 rows of 0.27 um. The flow takes the
+largest outline of whole rows and whole sites within the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact
+     - Release 1.0
+   * - Die (width x height)
+     - 179.820 x 119.880 um
+     - 207.765 x 138.510 um
+   * - Die area (die_area_um2)
+     - 21,556.8 um\ :sup:`2`
+     - 28,777.5 um\ :sup:`2`
+   * - Core (width x height)
+     - 177.660 x 117.720 um, 20,914.1 um\ :sup:`2`
+     - 205.362 x 136.350 um, 28,001.1 um\ :sup:`2`
+   * - Starting utilization
+     - 61.59%
+     - 46.00%
+   * - Keep-out
+     - 34.628 um square, from (145.192, 85.252) um
+     - 34.628 um square, from (173.137, 103.882) um
+
+The keep-out keeps release 1.0's size, because the thermal sensor and the
+process monitor keep theirs, so it is no longer a quarter of the outline
+height. It takes 33.548 x 33.548 = 1,125.5 um\ :sup:`2` of the core, and the
+cells and macros fill 12,880.4 / 19,788.6 = 65.1% of the rest. It holds no
+rows, cells or macros, and a routing blockage covers M1 to M3 inside it, as in
+release 1.0.
+
+Why release 1.0's floorplan does not scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the keep-out the east edge of the core is 85.252 - 1.08 = 84.17 um
+long, and release 1.0's single tap bank column needs 101.25 um. Three banks
+with their channels need 3 x 21.6 + 2 x 4.32 + 1.89 = 75.3 um, so one bank in
+four must move. In the west the two sample buffers take 2 x 46.8 = 93.6 um of
+the 117.72 um core height. Once both are on their tracks they leave
+70.20 - 48.96 = 21.24 um between them, against 40.68 um in release 1.0. The
+decision stack of 45.36 um then covers 11.16 um and 12.96 um of the two pin
+edges instead of 1.44 um and 3.24 um.
+
+Macros
+~~~~~~
+
+The data still flow from west to east: streams into the capture band, buffers
+to the array, the array to the bank writer and the tap banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner (um)
+     - Pin edge
+   * - ``u_sample_buffer_0``
+     - MY
+     - (1.080, 2.160)
+     - East, read bus at the south end
+   * - ``u_sample_buffer_1``
+     - R180
+     - (1.080, 70.200)
+     - East, read bus at the north end
+   * - ``u_decision_buffer_0``
+     - R180
+     - (42.390, 37.800)
+     - East
+   * - ``u_decision_buffer_1``
+     - R180
+     - (42.390, 61.560)
+     - East
+   * - ``u_tap_bank_0``
+     - R0
+     - (162.000, 2.160)
+     - West
+   * - ``u_tap_bank_1``
+     - R0
+     - (162.000, 28.080)
+     - West
+   * - ``u_tap_bank_2``
+     - R0
+     - (128.466, 71.280)
+     - West
+   * - ``u_tap_bank_3``
+     - R0
+     - (128.466, 97.200)
+     - West
+
+The sample buffers are turned the other way from release 1.0, with their read
+buses at the outer ends. The decision stack, from 37.80 to 83.16 um, then
+covers the inner 11.16 um of the south buffer's pin edge and the inner
+12.96 um of the north one. Only the address and control pins lie there, 9 of
+each buffer, against 96 read pins in release 1.0. Both write buses (21.70 to
+33.94 um and 85.22 to 97.46 um) and both read buses (2.21 to 14.45 um and
+104.71 to 116.95 um) face the open second column north and south of the
+stack. Each macro moves by up to 7 rows from its planned place to put its
+pins on the M4 tracks, as in release 1.0.
+
+The tap banks stand in two pairs with 16-row (4.32 um) channels, the pair
+pitch of release 1.0. Banks 0 and 1 stand at the east edge below the
+keep-out, from 2.16 to 49.68 um. Banks 2 and 3 stand against the keep-out's
+west edge, from 71.28 um up to the north edge of the core. All four face west,
+and no bank faces another's back: the pin edge of banks 0 and 1 faces the
+16.8 um between them and the keep-out's line, and beyond that the array, and
+that of banks 2 and 3 faces the array directly.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - What passes
+   * - Sample buffers to the decision column
+     - 8.06 um
+     - Write buses from the capture band to both sample buffers (256 bits
+       each, one half each way), and the 18 address and control pins behind
+       the decision stack
+   * - Between the decision buffers
+     - 2.16 um (8 rows)
+     - Nothing; covered by both halos
+   * - Between the banks of a pair
+     - 4.32 um (16 rows)
+     - Nothing; rows are cut there, as in release 1.0
+   * - Macro halo
+     - 1.08 um
+     - Nothing
+
+The flow asks for 8.1 um and puts the decision column on the site grid,
+which leaves 42.39 - 34.33 = 8.06 um. The channel then has 223 M3, 167 M5 and
+125 M7 tracks, 515 in all, against 256 write wires and 9 address and control
+pins in each half. The capture band between the sample
+buffers spans 50.04 to 69.12 um once the halos are taken off, 19.08 um for the
+326 stream, handshake, clock and reset pins. The pin placer puts pins two
+tracks apart, 0.096 um on M4 and 0.128 um on M6, which gives 199 places on M4
+and 149 on M6, 348 for the 326 pins. The pins come out 0.058 um apart on
+average, against 0.118 um in release 1.0. The 117 APB, interrupt and scan pins
+lie on the south edge from half to 0.85 of the die width (89.9 to 152.8 um),
+0.54 um apart.
+
+Regions by unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West column, middle band
+     - Capture input registers and rotator, beside the stream pins
+   * - Second column, north and south of the stack
+     - Sample write registers and read-data registers, beside the write and
+       read buses
+   * - Center, from the decision column to about 125 um
+     - Correlation array
+   * - East, between the array and the tap banks
+     - Pass accumulators, result registers, bias unit and bank writer, in a
+       strip in front of banks 2 and 3 and in the 16.8 um west of banks 0
+       and 1
+   * - South, east of center
+     - APB bridge and register file, beside the APB pins
+
+The placer is not fenced. The regions follow from the pins and macros, as the
+placement picture of the compact run record shows. The array then fills its
+window more densely than in release 1.0, so its routing use is measured there
+by layer at global route (run record of the compact outline). It stays
+under 57% on every layer, against under 41% in release 1.0.
+
+Arrangements weighed
+~~~~~~~~~~~~~~~~~~~~
+
+Two arrangements of the tap banks keep every pin edge facing an open
+channel: the staggered pairs above, and a row of four banks along the south
+edge from the east corner with 8.1 um channels between them, the APB pins then
+lying from a quarter to 0.48 of the die width. Both were built to global route
+from the same netlist and settings (run record of the compact outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after global route)
+     - Staggered pairs
+     - South row
+   * - Setup slack at SS
+     - +24.5 ps
+     - +11.0 ps
+   * - Hold slack
+     - +8.4 ps
+     - +8.7 ps
+   * - Wire length
+     - 540 mm
+     - 563 mm
+   * - Routing resources used
+     - 21.5%
+     - 22.4%
+   * - Overflow
+     - 0
+     - 0
+
+The staggered pairs are kept. A row puts the bank writer's four lanes along
+the south edge, farther from the array's east side, and its channels face
+the next bank's back.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of release 1.0, drawn over the new outline by the same
+script: followpin rails on M1 and M2, M8 straps every 5.4 um, M9 straps every
+10.8 um, and M5 straps every 2.16 um over each SRAM's M4 supply pins, joined
+to the M8 straps. The M8 and M9 pitches do not depend on where the macros
+stand, so every macro is crossed by M8 straps wherever it is placed.
+
 Timing
 ------
 
