@@ -1,0 +1,35 @@
+include = ["signoff/autonoe_pre_compact.limits.toml", "signoff/common.toml"]
+
+[files]
+synth = "build/autonoe_pre_compact/synth/autonoe_pre.v"
+def = "build/autonoe_pre_compact/final/autonoe_pre.def"
+gds = "build/autonoe_pre_compact/final/autonoe_pre.gds"
+
+# Committed hand-off views, each equal to the one that make views builds
+[[rebuilt]]
+committed = "views/compact/autonoe_pre.lef"
+built = "build/autonoe_pre_compact/views/autonoe_pre.lef"
+
+[[rebuilt]]
+committed = "views/compact/autonoe_pre_ss.lib"
+built = "build/autonoe_pre_compact/views/autonoe_pre_ss.lib"
+
+[[rebuilt]]
+committed = "views/compact/autonoe_pre_tt.lib"
+built = "build/autonoe_pre_compact/views/autonoe_pre_tt.lib"
+
+[[rebuilt]]
+committed = "views/compact/autonoe_pre_ff.lib"
+built = "build/autonoe_pre_compact/views/autonoe_pre_ff.lib"
+
+[[rebuilt]]
+committed = "views/compact/autonoe_pre_func.sdc"
+built = "build/autonoe_pre_compact/views/autonoe_pre_func.sdc"
+
+[[rebuilt]]
+committed = "views/compact/autonoe_pre_shift.sdc"
+built = "build/autonoe_pre_compact/views/autonoe_pre_shift.sdc"
+
+[[rebuilt]]
+committed = "views/compact/chains.json"
+built = "build/autonoe_pre_compact/views/chains.json"
