@@ -114,6 +114,18 @@ $(EQUIV_DIR)/equiv.pass: $(PLACE_DB)
 	@$(call equiv_command,$(PLACE_NETLIST),$(EQUIV_DIR))
 	@touch $@
 
+# Equivalence of the final netlist with the RTL, clock tree, repair and ECO
+# cells included
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+.PHONY: equiv_final
+equiv_final: $(EQUIV_FINAL_DIR)/equiv.pass
+
+$(EQUIV_FINAL_DIR)/equiv.pass: $(FINAL_NETLIST)
+	@echo "equivalence: $(FINAL_NETLIST)"
+	@rm -f $@
+	@$(call equiv_command,$(FINAL_NETLIST),$(EQUIV_FINAL_DIR))
+	@touch $@
+
 # Scan chains, clock tree, routing, final layout and views
 include flow/backend.mk
 
@@ -141,7 +153,7 @@ SIGNOFF_DIR := build/signoff/$(NAME)
 SIGNOFF_THREADS := 4
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check chains scan_shift reset_x vt_share overflow bad_inputs
+OWN_CHECKS := check chains scan_shift reset_x vt_share overflow equiv_final bad_inputs
 
 .PHONY: signoff
 signoff: finish views
