@@ -183,14 +183,17 @@ routed_picture: $(ROUTED_PICTURE)
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@DEF=$(FINAL_DEF) PNG=$@ $(call picture_command,flow/picture.tcl,$(FINAL_DIR)/picture.log,$@)
 
-# Congestion map of the global route for the run records
+# Congestion map of the global route for the run records, with the use by
+# layer in the escape channel and the array (um)
+CONGESTION_WINDOWS ?= channel:34.3,40,42.4,95 array:60,1,180,137
 CONGESTION_PICTURE := runs/$(NAME)_congestion.png
 .PHONY: congestion_picture
 congestion_picture: $(CONGESTION_PICTURE)
 
 $(CONGESTION_PICTURE): $(GLOBAL_ROUTE_DB) scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(GLOBAL_ROUTE_DIR)/gcell_usage.txt --def $(GLOBAL_ROUTE_DIR)/$(DESIGN).def \
-		$(foreach lef,$(MACRO_LEFS),--lef $(lef)) -o $@ | tee $(GLOBAL_ROUTE_DIR)/congestion_map.rpt
+		$(foreach lef,$(MACRO_LEFS),--lef $(lef)) $(foreach window,$(CONGESTION_WINDOWS),--window $(window)) \
+		-o $@ | tee $(GLOBAL_ROUTE_DIR)/congestion_map.rpt
 
 # The project's own checks
 backend_checks: chains scan_shift reset_x vt_share overflow

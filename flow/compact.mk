@@ -12,3 +12,6 @@ SOUTH_PIN_SPAN := 0.50 0.85
 
 # Placement
 PLACE_DENSITY := 0.70
+
+# Run records: escape channel and array windows of the congestion map, um
+CONGESTION_WINDOWS := channel:34.3,37,42.4,83 array:60,1,127,119

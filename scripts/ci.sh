@@ -44,6 +44,13 @@ run_step bad_inputs make bad_inputs_early THREADS="$threads"
 run_step equivalence make equiv THREADS="$threads"
 run_step early make early THREADS="$threads"
 
+# The compact outline, from the same netlist and settings
+run_step compact_placement make VARIANT=compact place THREADS="$threads"
+run_step compact_floorplan_check make VARIANT=compact check THREADS="$threads"
+run_step compact_bad_inputs make VARIANT=compact bad_inputs_early THREADS="$threads"
+run_step compact_equivalence make VARIANT=compact equiv THREADS="$threads"
+run_step compact_early make VARIANT=compact early THREADS="$threads"
+
 [ -z "$failures" ] || echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -72,6 +72,8 @@ def main():
     parser.add_argument("usage", help="gcell usage file written by the global-route stage")
     parser.add_argument("--def", dest="def_file", help="DEF whose macros are outlined")
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, for the outlines")
+    parser.add_argument("--window", action="append", default=[], metavar="NAME:X0,Y0,X1,Y1",
+                        help="also report usage by layer inside this box, in um")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -97,6 +99,28 @@ def main():
                 high += share > 0.9
                 over += share > 1.0
         print(f"{name:6} {capacity:9d} {usage:8d} {100.0 * usage / max(capacity, 1):6.1f}% {high:9d} {over:10d}")
+
+    # Report usage by layer inside each window, over the gcells whose centre lies in it
+    for window in args.window:
+        match = re.fullmatch(r"(\w+):([\d.]+),([\d.]+),([\d.]+),([\d.]+)", window)
+        if not match:
+            sys.exit(f"congestion_map: cannot read window {window}")
+        x0, y0, x1, y1 = (float(value) for value in match.groups()[1:])
+        shares = []
+        for name, grid in layers.items():
+            capacity = usage = 0
+            for row in range(rows):
+                if not y0 <= (row + 0.5) * pitch_y <= y1:
+                    continue
+                for column in range(columns):
+                    if x0 <= (column + 0.5) * pitch_x <= x1:
+                        capacity += grid[row][column][0]
+                        usage += grid[row][column][1]
+            if capacity:
+                shares.append(f"{name} {100.0 * usage / capacity:.1f}%")
+        if not shares:
+            sys.exit(f"congestion_map: window {window} holds no gcell with capacity")
+        print(f"window {match.group(1)} ({x0:g} {y0:g} {x1:g} {y1:g} um): {', '.join(shares)}")
 
     # Draw one pixel block per gcell, north up, with the macros in grey
     width, height = columns * SCALE, rows * SCALE
