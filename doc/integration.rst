@@ -321,6 +321,61 @@ The two instances are identical. Each needs its own equalizer connection, a
 chains. Both run on the same core clock and APB clock, and each can be reset
 alone.
 
+Compact outline
+---------------
+
+The compact derivative (``autonoe_pre_compact``) is the same netlist, with
+the same ports, registers, clocks, budgets and firmware sequence, in three
+quarters of the outline. Use it where the DSP's floorplan needs the area. Its
+macro keeps the cell name ``autonoe_pre``, so a chip uses one outline or the
+other. ``make VARIANT=compact handoff`` gathers its views into
+``build/handoff/autonoe_pre_compact/``, with the same files and manifest as
+above, and its small text views are committed in ``views/compact/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact
+     - Release 1.0
+   * - Outline
+     - 179.820 x 119.880 um (21,556.8 um\ :sup:`2`)
+     - 207.765 x 138.510 um (28,777.5 um\ :sup:`2`)
+   * - Core
+     - 177.660 x 117.720 um
+     - 205.362 x 136.350 um
+   * - West pins (326, M4 and M6)
+     - y = 50.06 to 69.04 um
+     - y = 48.97 to 82.45 um
+   * - South pins (117, M5)
+     - x = 89.96 to 152.84 um
+     - x = 103.88 to 176.56 um
+   * - Keep-out, 34.628 um square
+     - (145.192, 85.252) to (179.820, 119.880) um
+     - (173.137, 103.882) to (207.765, 138.510) um
+   * - Supply straps on M9
+     - 16 ``VDD``, 17 ``VSS``
+     - 19 of each
+   * - Static drop of the block, VDD and VSS
+     - 1.96%, 1.63%
+     - 1.87%, 2.01%
+   * - Drop left for the DSP's grid
+     - 1.04%
+     - 0.99%
+   * - Power at TT on the workload
+     - 68.99 mW
+     - 68.76 mW
+
+The keep-out keeps its size, because the sensor and monitor keep theirs, so
+on this outline it is 28.9% of the height rather than a quarter. The halo
+rules, the routing over the block and the abstract's openings in the
+keep-out are those of release 1.0. The compact layout's power splits into
+3.67 mW of clock network, 11.57 mW of flops, 14.47 mW of other logic and
+39.27 mW of SRAMs, with the same caveats as above. The figures come from
+the compact layout's whole sign-off run (see the README). Its Liberty, SDC
+and scan chain views differ from release 1.0's, because the layout and the
+chains differ, so take every view from the same outline.
+
 Known limits
 ------------
 

@@ -105,3 +105,28 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,486.2 (final)
+   * - `Compact outline <compact_outline.rst>`_, tap banks in a south row
+     - Global route
+     - +11.0 (global route)
+     - 0
+     - +8.7 (global route)
+     - 0 (adjustment 0)
+     - not run
+     - 7,601 (synthesized, with scan flops)
+   * - `Compact outline <compact_outline.rst>`_, tap banks in staggered pairs
+     - Global route
+     - +24.5 (global route)
+     - 0
+     - +8.4 (global route)
+     - 0 (adjustment 0)
+     - not run
+     - 7,601 (synthesized, with scan flops)
+   * - `Compact outline <compact_outline.rst>`_, staggered pairs, whole
+       sign-off
+     - GDS, SIGNOFF PASS (``autonoe_pre_compact``)
+     - +40.0 (extracted)
+     - 0
+     - +8.1 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,463.3 (final)

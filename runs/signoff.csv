@@ -13,3 +13,17 @@ autonoe_pre,setup_slack_ns,0.032064
 autonoe_pre,synth_cells,44440
 autonoe_pre,timed_endpoints,36580
 autonoe_pre,wire_length_um,425140
+autonoe_pre_compact,bench_burst_cycles,704
+autonoe_pre_compact,cell_area_um2,8463.25
+autonoe_pre_compact,core_area_um2,20914.1
+autonoe_pre_compact,die_area_um2,21556.8
+autonoe_pre_compact,excepted_endpoints,628
+autonoe_pre_compact,exceptions,14
+autonoe_pre_compact,hold_slack_ns,0.008103
+autonoe_pre_compact,max_delays_ns,0.941
+autonoe_pre_compact,period_ns,0.941
+autonoe_pre_compact,power_mw,68.9909
+autonoe_pre_compact,setup_slack_ns,0.040044
+autonoe_pre_compact,synth_cells,44440
+autonoe_pre_compact,timed_endpoints,36580
+autonoe_pre_compact,wire_length_um,421866
