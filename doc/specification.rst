@@ -1310,12 +1310,20 @@ The project's own scripts cover what the command does not.
   orientation, chains and routing layers).
 * The SLVT share of the final netlist and the overflow of the last global
   route.
+* An equivalence proof of the final netlist, with its clock tree, repair and
+  ECO cells, against the RTL, with ``scan_en`` held at 0. The command's own
+  RTL comparison leaves a few compare points of the bias unit's multiplier
+  (26 of 26,885 in release 1.0) to random simulation, and this proof covers
+  them. CI proves the placed netlist the same way.
 
 ``make bad_inputs`` runs each of these checks on a bad copy of a real output
 (a macro in the keep-out, a pin on the wrong edge, a broken chain link, a
 register without its reset, an SLVT share of 36%, an overflow line in the
-global-route log) and passes only when every check fails with its expected
-message. CI runs the cases whose inputs it builds (``make bad_inputs_early``).
+global-route log, an outline grown past its targets) and passes only when
+every check fails with its expected message. One more case turns an XOR of
+the array into an XNOR in the final netlist and requires the equivalence
+proof to fail. It takes about ten minutes, so it runs only when named
+(``make bad_inputs BAD_INPUT_CASES=equiv_gate_swapped``). CI runs the cases whose inputs it builds (``make bad_inputs_early``).
 
 Note that the four-state reset simulation runs on the RTL, so it cannot see a
 register that loses its reset where the branch taken on an unknown reset

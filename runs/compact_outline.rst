@@ -138,7 +138,16 @@ The sign-off run ended::
 Every own check passed: the floorplan and scan check with the compact
 targets, scan shift through all 16 chains, the four-state reset check, SLVT
 share, overflow, the equivalence proof of the final netlist, and all 12
-bad-input cases.
+bad-input cases. The equivalence proof of the final netlist is new in this
+run. Its bad-input case, run once by name on the compact build, turned
+``u_correlator._41185_`` from an XOR into an XNOR, and the proof failed as
+it must::
+
+    bad_inputs: equiv_gate_swapped caught in 612.6 s: exit 1, equiv: not proved (exit 2)
+
+The checker ended without a verdict of difference (exit 2, no relation
+between the registers found) rather than with a trace, so the case shows
+that a changed gate is never passed, not that the checker names it.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,8 @@
 # Own checks on bad inputs
 
 BAD_INPUTS_DIR := $(BUILD)/bad_inputs
+# BAD_INPUT_CASES=NAME runs only the named cases
+BAD_INPUT_CASES ?=
 
 bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design design.json \
 	$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
@@ -9,7 +11,8 @@ bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design design.jso
 	--route-log $(GLOBAL_ROUTE_DIR)/global_route.log \
 	$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	$(foreach model,$(MACRO_MODELS),--model $(model)) --outputs '$(CONTROL_OUTPUTS)' \
-	--slvt-percent $(SLVT_PERCENT) --run '$(simulate_command)'
+	--slvt-percent $(SLVT_PERCENT) --run '$(simulate_command)' \
+	--equiv '$(call equiv_command,{netlist},{out})' $(foreach name,$(BAD_INPUT_CASES),--case $(name))
 
 .PHONY: bad_inputs bad_inputs_early
 

@@ -30,9 +30,9 @@ class NoInput(Exception):
     pass
 
 
-def case(early):
+def case(early, on_request=False):
     def register(function):
-        CASES.append((function.__name__, early, function))
+        CASES.append((function.__name__, early, on_request, function))
         return function
     return register
 
@@ -277,6 +277,23 @@ def shift_link_broken(args, folder):
             [rf"chain {chain['chain']} \({chain['length']} flops\) \d+ wrong bits", r"FAIL 1 of \d+ chains do not shift as recorded"])
 
 
+# Equivalence case, about ten minutes, so it runs only when named
+
+@case(early=False, on_request=True)
+def equiv_gate_swapped(args, folder):
+    text = read(args.final_netlist)
+
+    # Turn the first XOR of the array into an XNOR, which inverts its output
+    gate = re.search(r"^(\s*)XOR2(x\d+_ASAP7_75t_(?:L|R|SL)) (\\u_correlator\.\S+)", text, re.M)
+    if not gate:
+        raise NoInput(f"no XOR of the array in {args.final_netlist}")
+    text = text[:gate.start()] + f"{gate.group(1)}XNOR2{gate.group(2)} {gate.group(3)}" + text[gate.end():]
+    netlist = write(folder, os.path.basename(args.final_netlist), text)
+    command = shlex.split(args.equiv.replace("{netlist}", netlist).replace("{out}", os.path.join(folder, "equiv")))
+    return (f"{gate.group(3).lstrip(chr(92))} turned from XOR2{gate.group(2)} into XNOR2{gate.group(2)}", command,
+            [r"equiv: not proved"])
+
+
 # Reset case
 
 @case(early=True)
@@ -432,13 +449,17 @@ def main():
     parser.add_argument("--outputs", required=True, help="control outputs of the reset check")
     parser.add_argument("--slvt-percent", type=float, required=True)
     parser.add_argument("--run", required=True, help="simulator command of the simulation checks")
+    parser.add_argument("--equiv", required=True, help="equivalence command, with {netlist} and {out}")
     parser.add_argument("--early", action="store_true", help="only the cases on RTL, scan and placed outputs")
     parser.add_argument("--case", action="append", default=[], help="run only this case")
     args = parser.parse_args()
 
-    selected = [(name, function) for name, early, function in CASES
-                if (early or not args.early) and (not args.case or name in args.case)]
-    unknown = sorted(set(args.case) - {name for name, _, _ in CASES})
+    if args.case:
+        selected = [(name, function) for name, _, _, function in CASES if name in args.case]
+    else:
+        selected = [(name, function) for name, early, on_request, function in CASES
+                    if (early or not args.early) and not on_request]
+    unknown = sorted(set(args.case) - {name for name, _, _, _ in CASES})
     if unknown or not selected:
         print(f"bad_inputs: FAIL no such case {' '.join(unknown)}" if unknown else "bad_inputs: FAIL no case selected")
         sys.exit(1)
