@@ -904,9 +904,9 @@ Regions by unit
      - Contents
    * - West column, middle band
      - Capture input registers and rotator, beside the stream pins
-   * - Second column, north and south of the stack
-     - Sample write registers and read-data registers, beside the write and
-       read buses
+   * - Escape channel and second column, north and south of the stack
+     - Capture cells along the escape channel, and the array's read-data
+       registers beside the read buses
    * - Center, from the decision column to about 125 um
      - Correlation array
    * - East, between the array and the tap banks

@@ -130,3 +130,20 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,463.3 (final)
+   * - `Release 1.1 <release_1_1.rst>`_, clean checkout, release 1.0
+       outline
+     - GDS, SIGNOFF PASS (commit c50630d)
+     - +32.1 (extracted)
+     - 0
+     - +7.3 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2 (final)
+   * - `Release 1.1 <release_1_1.rst>`_, clean checkout, compact outline
+     - GDS, SIGNOFF PASS (commit c50630d)
+     - +40.0 (extracted)
+     - 0
+     - +8.1 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,463.3 (final)
