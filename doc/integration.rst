@@ -81,6 +81,13 @@ after an ASAP7 Liberty file. Their port delays count from the clock pin of a
 register inside the block, as the port budgets do (see Clocks and resets), so
 they serve only with the block's own netlist.
 
+The scan netlist is proved equal to the RTL with ``scan_en`` held at 0, by
+the equivalence run that ``make signoff`` makes on the final netlist. The
+sign-off command's own comparison proves all but a few compare points of the
+bias unit's multiplier (26 of 26,885 for release 1.0, 27 for the compact
+layout) and leaves those to random simulation, and that equivalence run
+covers them.
+
 The Liberty models rest on the typical-only timing of the SRAMs, which they
 use at every corner with a 10% derate, and the SPEF has no wiring inside the
 SRAMs, which have no real layout. Both are therefore estimates.

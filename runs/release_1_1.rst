@@ -42,6 +42,31 @@ gathered each hand-off::
     handoff: PASS 17 files, 345.9 MB, manifest.json and SHA256SUMS written
     handoff: PASS 17 files, 333.8 MB, manifest.json and SHA256SUMS written
 
+Release runs on afa33d2
+-----------------------
+
+Release 1.1 is commit afa33d2, tagged ``v1.1``. It differs from c50630d in
+documents and in the bad-input script, which gained the equivalence case
+that runs only when named. A clean checkout of afa33d2, beside the locked
+limits and with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make VARIANT=compact signoff
+SIGNOFF_FLAGS=--release``. Each rebuilt its design, passed every own check
+and bad-input case, and passed the release bars, under which nothing may be
+open::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS autonoe_pre: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff: every own check and the sign-off command passed
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS autonoe_pre_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff: every own check and the sign-off command passed
+
+Each ``report.json`` gives the verdict PASS with ``release`` true and no
+check left out. Every figure equals the one of the c50630d runs above.
+Release 1.0's final DEF was once more byte for byte equal to the one of its
+release, and the compact final DEF equal to the c50630d build's.
+
 What was not run
 ----------------
 

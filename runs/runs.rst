@@ -147,3 +147,12 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,463.3 (final)
+   * - `Release 1.1 <release_1_1.rst>`_, clean checkout, release bars, both
+       outlines
+     - GDS, SIGNOFF PASS (commit afa33d2, tag v1.1)
+     - +32.1 and +40.0 (extracted)
+     - 0
+     - +7.3 and +8.1 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2 and 8,463.3 (final)

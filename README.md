@@ -10,17 +10,21 @@ carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: both outlines signed off.** Release 1.0 (`autonoe_pre`,
-28,777.5 um2) and the compact derivative (`autonoe_pre_compact`,
-21,556.8 um2, three quarters of the area) are the same netlist laid out from
-one flow. `make signoff` and `make VARIANT=compact signoff` in a clean
-checkout of commit c50630d rebuilt each design to GDS and its hand-off views,
-passed every own check with its bad-input cases, and the whole sign-off of
-each ended with `SIGNOFF PASS` ([runs/release_1_1.rst](runs/release_1_1.rst)).
-The figures below come from those runs and `runs/signoff.csv`. Release 1.0's
-rebuild gave the same final DEF and views as at its release (commit 8ac8ea9,
-tag `v1.0`). Slack, power and drop rest on the typical-only SRAM views and
-the stated SRAM power, so they are estimates. `signoff/pending` is empty.
+**Status: released as 1.1 (commit afa33d2, tag `v1.1`), in two outlines.**
+Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
+(`autonoe_pre_compact`, 21,556.8 um2, three quarters of the area) are the
+same netlist laid out from one flow. `make signoff SIGNOFF_FLAGS=--release`
+and `make VARIANT=compact signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit afa33d2 each ended with `SIGNOFF PASS` under the release
+bars, with nothing open. Before them, `make signoff` and `make
+VARIANT=compact signoff` in a clean checkout of commit c50630d rebuilt each
+design to GDS and its hand-off views, passed every own check with its
+bad-input cases, and ended with `SIGNOFF PASS`. The figures below come from
+those runs and `runs/signoff.csv`, and the release runs repeated every one
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0's rebuild gave
+the same final DEF and views as at its release (commit 8ac8ea9, tag
+`v1.0`). Slack, power and drop rest on the typical-only SRAM views and the
+stated SRAM power, so they are estimates. `signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -66,7 +70,8 @@ Open: none on the pending list.
 
 ## Release 1.1
 
-Release 1.1 adds to release 1.0 the
+Release 1.1 is commit afa33d2, tagged `v1.1`. The commits after it change
+documents only. It adds to release 1.0 the
 compact outline (`make VARIANT=compact`, views in `views/compact/`), the
 equivalence proof of the final netlist in `make signoff`, and a routed
 picture without cut labels. Release 1.0's layout is unchanged. Both outlines
