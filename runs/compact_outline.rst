@@ -92,7 +92,9 @@ with the capture unit's sample sum next (+12.7 ps). The staggered pairs'
 worst path is a reduction in the array at +24.5 ps, with the bank writer's
 lane 2 next at +26.1 ps. The row also needs 4% more wire. The staggered
 pairs are kept (``BANK_ARRANGEMENT := staggered`` in ``flow/compact.mk``).
-Both arrangements pass the floorplan check.
+Both arrangements pass the floorplan check. The row's congestion map
+(drawn but not committed) shows the same band along the escape channel and
+no hot spot in the channels between its banks.
 
 The gcell map of the kept arrangement shows where the room goes
 (``make VARIANT=compact congestion_picture``, which counts rails, straps and

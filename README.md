@@ -71,10 +71,9 @@ Open: none on the pending list.
 ## Release 1.1
 
 Release 1.1 is commit afa33d2, tagged `v1.1`. The commits after it change
-documents only. It adds to release 1.0 the
-compact outline (`make VARIANT=compact`, views in `views/compact/`), the
-equivalence proof of the final netlist in `make signoff`, and a routed
-picture without cut labels. Release 1.0's layout is unchanged. Both outlines
+documents only. It adds to release 1.0 the compact outline (`make
+VARIANT=compact`, views in `views/compact/`), the equivalence proof of the
+final netlist in `make signoff`, and a routed picture without cut labels. Release 1.0's layout is unchanged. Both outlines
 contain the RTL, testbench, model and constraints, the flow from synthesis to
 GDS with its post-route ECO stage, the committed views (abstract LEF,
 Liberty at SS, TT and FF, SDC by mode, scan chains), and the specification,
