@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--threads", default="6")
     parser.add_argument("--wall", default="5400", help="time budget in seconds")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--define", action="append", default=[], help="RTL define of the configuration")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -59,6 +60,8 @@ def main():
     command = ["gatesyn", "ref", "--top", args.top, "--remove-port", SCAN_OUTPUTS, "-o", reference, "--findings", findings]
     for lib in libs:
         command += ["--lib", lib]
+    for define in args.define:
+        command += ["-D", define]
     if run(command + [os.path.realpath(f) for f in args.rtl], os.getcwd(), os.path.join(work, "ref.log")):
         sys.exit("equiv: the reference could not be written")
 

@@ -14,7 +14,10 @@ foreach lef [concat [list $::env(TECH_LEF)] $::env(CELL_LEFS) $::env(MACRO_LEFS)
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Read design
+# Read design, with the defines of the configuration
+foreach define $::env(RTL_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $design {*}$::env(RTL_FILES)
 set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 

@@ -20,7 +20,8 @@ picture_command = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -threads 1
 
 # Equivalence of a netlist with the RTL, scan held off
 equiv_command = python3 tools/equiv.py --netlist $(1) --out $(2) --stages $(SYNTH_DIR)/stages \
-	--top $(DESIGN) --threads $(THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_FILES)
+	--top $(DESIGN) --threads $(THREADS) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(foreach define,$(RTL_DEFINES),--define $(define)) $(RTL_FILES)
 
 # Installed versions
 versions_command = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version; $(VIEWER_TOOL) -version
