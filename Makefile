@@ -3,7 +3,9 @@
 include flow/settings.mk
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+CORE_PERIOD := $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 # Settings of the outline, for the floorplan check
@@ -28,11 +30,11 @@ PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN).v
 PICTURE := runs/$(NAME)_placed.png
 
-export DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS \
+export DESIGN DESIGN_JSON CORE_PERIOD RTL_DEFINES THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS \
 	DONT_USE SYNTH_DONT_USE SYNTH_KEEP_MODULES RTL_FILES SYNTH_DIR \
-	CORE_UTILIZATION DIE_AREA DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE KEEPOUT_SIZE MACRO_HALO MACRO_ARRANGEMENT \
+	CORE_UTILIZATION DIE_AREA DIE_SIZE CORE_SIZE DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE KEEPOUT_SIZE MACRO_HALO MACRO_ARRANGEMENT \
 	BANK_ARRANGEMENT BANK_ROW_CHANNEL ESCAPE_CHANNEL SOUTH_PIN_SPAN TAP_DISTANCE \
-	PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+	PDN_M8_PITCH PDN_M9_PITCH PDN_SRAM_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 stamp = python3 scripts/stamp.py $@ $(1) --text '$(2)'
 
@@ -50,7 +52,7 @@ picture: $(PICTURE)
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES) $(THREADS))
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(CORE_PERIOD) $(RTL_DEFINES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES) $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(DESIGN)"
@@ -61,7 +63,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # Floorplan: outline, keep-out, macros, pins and taps
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	@$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macros.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl,$(CORE_UTILIZATION) $(DIE_AREA) $(DIE_ASPECT) $(CORE_MARGIN) $(KEEPOUT_SHARE) $(KEEPOUT_SIZE) $(MACRO_HALO) $(MACRO_ARRANGEMENT) $(BANK_ARRANGEMENT) $(BANK_ROW_CHANNEL) $(ESCAPE_CHANNEL) $(SOUTH_PIN_SPAN) $(TAP_DISTANCE))
+	@$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macros.tcl flow/macros_$(MACRO_ARRANGEMENT).tcl,$(CORE_PERIOD) $(CORE_UTILIZATION) $(DIE_AREA) $(DIE_SIZE) $(CORE_SIZE) $(DIE_ASPECT) $(CORE_MARGIN) $(KEEPOUT_SHARE) $(KEEPOUT_SIZE) $(MACRO_HALO) $(MACRO_ARRANGEMENT) $(BANK_ARRANGEMENT) $(BANK_ROW_CHANNEL) $(ESCAPE_CHANNEL) $(SOUTH_PIN_SPAN) $(TAP_DISTANCE))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 	@echo "floorplan: $(DESIGN)"
@@ -77,7 +79,7 @@ $(SCAN_DB): $(SCAN_DIR)/inputs.sha
 
 # Power grid
 $(PDN_DIR)/inputs.sha: $(SCAN_DB) FORCE
-	@$(call stamp,$< flow/pdn.tcl,)
+	@$(call stamp,$< flow/pdn.tcl,$(PDN_M8_PITCH) $(PDN_M9_PITCH) $(PDN_SRAM_PITCH))
 
 $(PDN_DB): $(PDN_DIR)/inputs.sha
 	@echo "power grid: $(DESIGN)"
@@ -85,7 +87,7 @@ $(PDN_DB): $(PDN_DIR)/inputs.sha
 
 # Global and detailed placement
 $(PLACE_DIR)/inputs.sha: $(PDN_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) flow/place.tcl,$(SLOW_LIBS) $(DONT_USE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	@$(call stamp,$< $(SDC_FILES) flow/place.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(DONT_USE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 	@echo "placement: $(DESIGN)"

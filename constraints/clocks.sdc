@@ -1,11 +1,15 @@
 # Clocks
 
+# The functional core period comes from the configuration: 941 ps for release
+# 1.0 and the compact outline, 800 ps for the speed grade.
+set core_period $::env(CORE_PERIOD)
+
 # Shift runs both clocks at 5 ns
 if {$sdc_mode eq "shift"} {
     set clk_period 5000
     set apb_period 5000
 } else {
-    set clk_period 941
+    set clk_period $core_period
     set apb_period 10000
 }
 

@@ -14,7 +14,7 @@ proc unit_registers {unit pattern} {
 # of them has: a synchronizer's input has two periods of its own clock to
 # settle, and the data that the handshake qualifies is held from before the
 # request until after the acknowledge.
-set crossing_bound 941
+set crossing_bound $core_period
 
 set bridge_request [unit_registers u_apb_bridge request*]
 set request_sync [unit_registers u_registers u_request_sync.stage1*]
@@ -52,6 +52,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $register_irq -to $irq
 set_false_path -hold -from $register_irq -to $irq_sync
 
 # Core-in-reset flag into the bridge's two-flop synchronizer; the flag stays set
-# for 48 core cycles, longer than four APB periods
+# for longer than four APB periods
 set_max_delay $crossing_bound -ignore_clock_latency -from $register_in_reset -to $in_reset_sync
 set_false_path -hold -from $register_in_reset -to $in_reset_sync

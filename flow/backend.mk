@@ -87,7 +87,7 @@ backend: finish views backend_checks
 
 # Scan chains by location on the placed design
 $(STITCH_DIR)/inputs.sha: $(PLACE_DB) FORCE
-	@$(call stamp,$< $(FUNC_SDC) $(SDC_FILES) flow/stitch.tcl,$(SLOW_LIBS) $(DONT_USE))
+	@$(call stamp,$< $(FUNC_SDC) $(SDC_FILES) flow/stitch.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(DONT_USE))
 
 $(STITCH_DB): $(STITCH_DIR)/inputs.sha
 	@echo "scan chains: $(DESIGN)"
@@ -103,7 +103,7 @@ chains: $(STITCH_DB)
 
 # Clock tree and repair at both corners
 $(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl flow/reports.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl flow/reports.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree: $(DESIGN)"
@@ -111,7 +111,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 
 # Global route
 $(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/global_route.tcl flow/reports.tcl,$(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/global_route.tcl flow/reports.tcl,$(CORE_PERIOD) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
 $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha
 	@echo "global route: $(DESIGN)"
@@ -119,7 +119,7 @@ $(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha
 
 # Detailed route, only from a global route without overflow
 $(ROUTE_DIR)/inputs.sha: $(GLOBAL_ROUTE_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/detail_route.tcl,$(ROUTE_SETUP_LIMIT) $(ROUTE_HOLD_LIMIT) $(ROUTE_END_ITERATION))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/detail_route.tcl,$(CORE_PERIOD) $(ROUTE_SETUP_LIMIT) $(ROUTE_HOLD_LIMIT) $(ROUTE_END_ITERATION))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha $(CHECKS_DIR)/overflow.pass
 	@echo "detailed route: $(DESIGN)"
@@ -132,7 +132,7 @@ mode_timing = LABEL=$(1) IN=$(2) MODE_SDC=constraints/$(3).sdc CORNER=$(4) VIEW_
 # ECO on the extracted routed database, then the timing of each mode at
 # each corner in a session of its own, before and after
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/eco.tcl flow/mode_timing.tcl,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_END_ITERATION))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/eco.tcl flow/mode_timing.tcl,$(CORE_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ROUTE_END_ITERATION))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@echo "ECO: $(DESIGN)"
@@ -210,9 +210,9 @@ $(CHECKS_DIR)/scan_shift.pass: $(FINAL_NETLIST) $(CHAINS) scripts/scan_shift_sim
 		--run '$(simulate_command)' --out $(CHECKS_DIR)/scan_shift
 	@touch $@
 
-$(CHECKS_DIR)/reset_x.pass: design.json $(RTL_FILES) $(MACRO_MODELS) scripts/reset_x_sim.py scripts/cell_models.py
+$(CHECKS_DIR)/reset_x.pass: $(DESIGN_JSON) $(RTL_FILES) $(MACRO_MODELS) scripts/reset_x_sim.py scripts/cell_models.py
 	@rm -f $@
-	python3 scripts/reset_x_sim.py --design design.json $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	python3 scripts/reset_x_sim.py --design $(DESIGN_JSON) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		$(foreach model,$(MACRO_MODELS),--model $(model)) --outputs '$(CONTROL_OUTPUTS)' \
 		--run '$(simulate_command)' --out $(CHECKS_DIR)/reset_x
 	@touch $@

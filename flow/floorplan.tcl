@@ -47,7 +47,16 @@ set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 set bank_master [$db findMaster fakeram7_128x64]
 set bank_channel [expr {16 * $row_height}]
 
-if {$::env(DIE_AREA) eq ""} {
+if {$::env(DIE_SIZE) ne ""} {
+    # A frozen outline and core
+    lassign $::env(DIE_SIZE) width height
+    set die_width [expr {round($width * $dbu)}]
+    set die_height [expr {round($height * $dbu)}]
+    lassign $::env(CORE_SIZE) width height
+    set sites [expr {round($width * $dbu / $site_width)}]
+    set rows [expr {round($height * $dbu / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+} elseif {$::env(DIE_AREA) eq ""} {
     # Core from the starting utilization
     set utilization $::env(CORE_UTILIZATION)
     set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]

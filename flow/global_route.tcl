@@ -39,6 +39,8 @@ global_route -allow_congestion -verbose -early_end 1 \
 # placement, so that the final report and guides belong to it
 estimate_parasitics -global_routing
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 50 -digits 1 > $out_dir/setup_ends_before_repair.rpt
 repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -56,6 +58,8 @@ close $handle
 source flow/reports.tcl
 report_corners $report
 puts [exec cat $report]
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 50 -digits 1 > $out_dir/setup_ends.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \

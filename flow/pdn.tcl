@@ -22,8 +22,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # straps therefore lie midway between two rails, 135 nm from each, and are
 # narrow enough to let both rails' stacks pass. The offset places a strap's
 # centre line, not its edge.
-add_pdn_stripe -grid core -layer M8 -width 0.06 -pitch 5.4 -offset 2.835 -spacing 2.64
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+set m8_pitch $::env(PDN_M8_PITCH)
+add_pdn_stripe -grid core -layer M8 -width 0.06 -pitch $m8_pitch -offset 2.835 -spacing [expr {$m8_pitch / 2 - 0.06}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $::env(PDN_M9_PITCH) -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Default via arrays between the thick layers break the cut spacing, so every
@@ -38,7 +39,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAMs: M5 straps across their M4 supply pins, joined to the M8 straps
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_128x64} \
     -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch $::env(PDN_SRAM_PITCH) -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 

@@ -58,6 +58,8 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 50 -digits 1 > $out_dir/setup_ends.rpt
 report_wns -digits 1 > $out_dir/summary.rpt
 report_tns -digits 1 >> $out_dir/summary.rpt
 report_design_area >> $out_dir/summary.rpt

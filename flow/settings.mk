@@ -4,9 +4,13 @@ DESIGN := autonoe_pre
 THREADS := 6
 
 # Variant: empty for release 1.0, compact for the derivative in three
-# quarters of its outline (flow/compact.mk)
+# quarters of its outline (flow/compact.mk), fast for the 1.25 GHz speed
+# grade (flow/fast.mk)
 VARIANT ?=
 NAME := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
+
+# Design description: RTL files, defines and clock periods
+DESIGN_JSON := design.json
 
 # Platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -51,6 +55,9 @@ SYNTH_KEEP_MODULES := capture sequencer correlator bias_unit bank_writer registe
 # die area when one is set
 CORE_UTILIZATION := 0.46
 DIE_AREA :=
+# A frozen outline and core, um, in place of both
+DIE_SIZE :=
+CORE_SIZE :=
 DIE_ASPECT := 1.5
 CORE_MARGIN := 1.08
 # Keep-out side as a share of the outline height, or in um when set
@@ -66,6 +73,12 @@ ESCAPE_CHANNEL := 8.1
 # APB, interrupt and scan pins, as shares of the die width from the west
 SOUTH_PIN_SPAN := 0.50 0.85
 TAP_DISTANCE := 25
+
+# Power grid pitches, um: M8 and M9 straps of the core grid, and the M5 straps
+# over the SRAMs. Each pitch holds one strap of each net.
+PDN_M8_PITCH := 5.4
+PDN_M9_PITCH := 10.8
+PDN_SRAM_PITCH := 2.16
 
 # Placement
 PLACE_DENSITY := 0.62

@@ -4,7 +4,7 @@ BAD_INPUTS_DIR := $(BUILD)/bad_inputs
 # BAD_INPUT_CASES=NAME runs only the named cases
 BAD_INPUT_CASES ?=
 
-bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design design.json \
+bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design $(DESIGN_JSON) \
 	$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
 	--scan-def $(SCAN_DIR)/$(DESIGN).def --placed-def $(PLACE_DEF) --placed-netlist $(PLACE_NETLIST) \
 	--stitched-def $(STITCH_DIR)/$(DESIGN).def --chains $(CHAINS) --final-netlist $(FINAL_NETLIST) \

@@ -30,9 +30,9 @@ class NoInput(Exception):
     pass
 
 
-def case(early, on_request=False):
+def case(early, on_request=False, outline_key=None):
     def register(function):
-        CASES.append((function.__name__, early, on_request, function))
+        CASES.append((function.__name__, early, on_request, function, outline_key))
         return function
     return register
 
@@ -197,6 +197,20 @@ def outline_grown(args, folder):
     else:
         expected = [r"FAULT outline unchanged from the floorplan"]
     return (f"outline grown by a tenth each way to {area:.1f} um2", floorplan_command(args, placed), expected)
+
+
+# Only for an outline frozen at given sizes: a narrower die stays within the
+# area bound and must still fail
+@case(early=True, outline_key="die_um")
+def outline_narrowed(args, folder):
+    text = read(args.placed_def)
+    die = die_area(text)
+    narrowed = (die[0], die[1], die[2] - (die[2] - die[0]) // 100, die[3])
+    text = text.replace("DIEAREA ( %d %d ) ( %d %d )" % die, "DIEAREA ( %d %d ) ( %d %d )" % narrowed, 1)
+    placed = write(folder, "placed.def", text)
+    width = (narrowed[2] - narrowed[0]) / die_units(text)
+    return (f"outline narrowed by a hundredth to {width:.3f} um wide", floorplan_command(args, placed),
+            [r"FAULT outline equal to release 1\.0's"])
 
 
 @case(early=True)
@@ -455,11 +469,12 @@ def main():
     args = parser.parse_args()
 
     if args.case:
-        selected = [(name, function) for name, _, _, function in CASES if name in args.case]
+        selected = [(name, function) for name, _, _, function, _ in CASES if name in args.case]
     else:
-        selected = [(name, function) for name, early, on_request, function in CASES
-                    if (early or not args.early) and not on_request]
-    unknown = sorted(set(args.case) - {name for name, _, _, _ in CASES})
+        selected = [(name, function) for name, early, on_request, function, key in CASES
+                    if (early or not args.early) and not on_request
+                    and (key is None or OUTLINES[args.outline].get(key) is not None)]
+    unknown = sorted(set(args.case) - {name for name, _, _, _, _ in CASES})
     if unknown or not selected:
         print(f"bad_inputs: FAIL no such case {' '.join(unknown)}" if unknown else "bad_inputs: FAIL no case selected")
         sys.exit(1)

@@ -29,6 +29,23 @@ OUTLINES = {
             "u_tap_bank_3": ("N", "west"),
         },
     },
+    "fast": {
+        "utilization": None,
+        "die_area_um2": 28778,
+        "die_um": (207.765, 138.510),
+        "keepout_share": None,
+        "keepout_um": 34.628,
+        "orientations": {
+            "u_sample_buffer_0": ("S", "east"),
+            "u_sample_buffer_1": ("FN", "east"),
+            "u_decision_buffer_0": ("S", "east"),
+            "u_decision_buffer_1": ("S", "east"),
+            "u_tap_bank_0": ("N", "west"),
+            "u_tap_bank_1": ("N", "west"),
+            "u_tap_bank_2": ("N", "west"),
+            "u_tap_bank_3": ("N", "west"),
+        },
+    },
     "compact": {
         "utilization": None,
         "die_area_um2": 21583,
@@ -237,6 +254,9 @@ def main():
     die_area = width * height / dbu / dbu
     if targets["die_area_um2"] is not None:
         check.expect(die_area <= targets["die_area_um2"], f"die area {die_area:.1f} um2 (at most {targets['die_area_um2']})")
+    if targets.get("die_um") is not None:
+        frozen = tuple(round(v * dbu) for v in targets["die_um"])
+        check.expect((width, height) == frozen, f"outline equal to release 1.0's {targets['die_um'][0]:.3f} x {targets['die_um'][1]:.3f} um")
 
     # The core is the box of the rows and the macros, which sit flush with its
     # west and east edges. It must keep the flow's margin to the die.

@@ -51,6 +51,15 @@ run_step compact_bad_inputs make VARIANT=compact bad_inputs_early THREADS="$thre
 run_step compact_equivalence make VARIANT=compact equiv THREADS="$threads"
 run_step compact_early make VARIANT=compact early THREADS="$threads"
 
+# The 1.25 GHz speed grade, from its own design description
+run_step fast_function signoff_verdict build/ci/fast_function.log signoff/autonoe_pre_fast.toml \
+    --only lock,design,bench,mutants,coverage --out build/ci/fast_function -j "$threads"
+run_step fast_placement make VARIANT=fast place THREADS="$threads"
+run_step fast_floorplan_check make VARIANT=fast check THREADS="$threads"
+run_step fast_bad_inputs make VARIANT=fast bad_inputs_early THREADS="$threads"
+run_step fast_equivalence make VARIANT=fast equiv THREADS="$threads"
+run_step fast_early make VARIANT=fast early THREADS="$threads"
+
 [ -z "$failures" ] || echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -121,6 +121,8 @@ def main():
 
     filelist = os.path.join(args.out, "files.f")
     with open(filelist, "w") as handle:
+        for define in design.get("defines") or []:
+            handle.write(f"+define+{define}\n")
         for path in [gate_models, *args.model, *files, bench]:
             handle.write(os.path.abspath(path) + "\n")
 

@@ -1,4 +1,16 @@
 include = ["signoff/autonoe_pre_compact.limits.toml", "signoff/common.toml"]
+design = "design.json"
+
+# Modes, with the configuration's core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "941" }
 
 [files]
 synth = "build/autonoe_pre_compact/synth/autonoe_pre.v"

@@ -1,6 +1,4 @@
-# Sign-off settings shared by both outlines
-
-design = "design.json"
+# Sign-off settings shared by every configuration
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -9,14 +7,6 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Core reset, from the DSP's synchronous reset logic, which abuts like the equalizer
 [[timing.port]]
