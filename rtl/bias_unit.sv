@@ -53,18 +53,53 @@ module bias_unit (
   logic signed [17:0] polarization_sum;
   logic signed [19:0] offset_next;
 
+`ifdef AUTONOE_FAST
+  // Register the selected sums ahead of the operand stage, which at 800 ps
+  // has no room for the selection and the offset and level arithmetic
+  logic               select_valid;
+  logic [3:0]         select_index;
+  logic [1:0]         select_digit;
+  logic [10:0]        select_code_sum;
+  logic [1:0][16:0]   select_sample_sums;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_index       <= product_index;
+    select_digit       <= digit;
+    select_code_sum    <= decision_sums[pair][{product_index[2], product_index[0]}];
+    select_sample_sums <= {sample_sums[pair][{product_index[3], 1'b1}], sample_sums[pair][{product_index[3], 1'b0}]};
+  end
+
+  assign sample_polarization   = select_index[3];
+  assign decision_polarization = select_index[2];
+  assign step_part             = select_index[1];
+  assign step_term             = select_index[0];
+  assign code_sum              = select_code_sum;
+`else
   assign sample_polarization   = product_index[3];
   assign decision_polarization = product_index[2];
   assign step_part             = product_index[1];
   assign step_term             = product_index[0];
   assign code_sum              = decision_sums[pair][{decision_polarization, step_term}];
+`endif
 
   // Codes 0 to 3 stand for levels -3 to +3, so the level sum is 2C - 3 x 512
   assign level_sum      = {code_sum, 1'b0} - 12'sd1536;
   assign decision_value = (step_part && step_term) ? -level_sum : level_sum;
 
   always_comb begin
+`ifdef AUTONOE_FAST
+    case (select_digit)
+`else
     case (digit)
+`endif
       2'd0:    digit_next = {1'b0, decision_value[3:0]};
       2'd1:    digit_next = {1'b0, decision_value[7:4]};
       default: digit_next = {decision_value[11], decision_value[11:8]};
@@ -73,8 +108,13 @@ module bias_unit (
 
   // Add 3 (SI + SQ) to the bias term, because the array leaves -3 (SI + SQ)
   // out of every result
+`ifdef AUTONOE_FAST
+  assign polarization_sum = {select_sample_sums[0][16], select_sample_sums[0]}
+                          + {select_sample_sums[1][16], select_sample_sums[1]};
+`else
   assign polarization_sum = {sample_sums[pair][{sample_polarization, 1'b0}][16], sample_sums[pair][{sample_polarization, 1'b0}]}
                           + {sample_sums[pair][{sample_polarization, 1'b1}][16], sample_sums[pair][{sample_polarization, 1'b1}]};
+`endif
   assign offset_next      = {{2{polarization_sum[17]}}, polarization_sum}
                           + {polarization_sum[17], polarization_sum, 1'b0};
 
@@ -89,14 +129,24 @@ module bias_unit (
     if (reset) begin
       operand_valid <= 1'b0;
     end else begin
+`ifdef AUTONOE_FAST
+      operand_valid <= select_valid;
+`else
       operand_valid <= active;
+`endif
     end
   end
 
   always_ff @(posedge clk) begin
+`ifdef AUTONOE_FAST
+    operand_index  <= select_index;
+    operand_digit  <= select_digit;
+    sample_operand <= select_sample_sums[step_part ^ step_term];
+`else
     operand_index  <= product_index;
     operand_digit  <= digit;
     sample_operand <= sample_sums[pair][{sample_polarization, step_part ^ step_term}];
+`endif
     digit_operand  <= digit_next;
     operand_offset <= offset_next;
   end
@@ -108,6 +158,39 @@ module bias_unit (
   logic signed [21:0] product;
   logic signed [19:0] product_offset;
 
+`ifdef AUTONOE_FAST
+  // Split the multiply at the digit's second bit, so that the product of the
+  // low two bits and that of the signed high three bits take one cycle and
+  // their sum the next
+  logic               partial_valid;
+  logic [3:0]         partial_step;
+  logic [1:0]         partial_digit;
+  logic signed [18:0] partial_low;
+  logic signed [19:0] partial_high;
+  logic signed [19:0] partial_offset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_step   <= operand_index;
+    partial_digit  <= operand_digit;
+    partial_low    <= sample_operand * $signed({1'b0, digit_operand[1:0]});
+    partial_high   <= sample_operand * $signed(digit_operand[4:2]);
+    partial_offset <= operand_offset;
+    product_step   <= partial_step;
+    product_digit  <= partial_digit;
+    product        <= {{3{partial_low[18]}}, partial_low} + {partial_high, 2'b00};
+    product_offset <= partial_offset;
+  end
+`else
   always_ff @(posedge clk) begin
     if (reset) begin
       product_valid <= 1'b0;
@@ -122,6 +205,7 @@ module bias_unit (
     product        <= sample_operand * digit_operand;
     product_offset <= operand_offset;
   end
+`endif
 
   // Sum the digit products of a part onto the rounding constant and offset
   logic signed [30:0] part_sum;

@@ -47,13 +47,19 @@ module registers #(
   localparam logic [9:0] STATUS_WORD     = 10'h002;
   localparam logic [9:0] PARAMETERS_WORD = 10'h003;
 
-  // Hold the core-in-reset flag for 48 cycles after the reset
+  // Hold the core-in-reset flag for over four apb_pclk periods after the
+  // reset: 48 cycles at 941 ps, and 57 at the speed grade's 800 ps, which
+  // keeps the 45 ns of release 1.0
   logic [5:0] reset_hold_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       core_reset_flag  <= 1'b1;
+`ifdef AUTONOE_FAST
+      reset_hold_count <= 6'd56;
+`else
       reset_hold_count <= 6'd47;
+`endif
     end else if (reset_hold_count == 6'd0) begin
       core_reset_flag <= 1'b0;
     end else begin
