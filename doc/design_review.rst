@@ -5,8 +5,10 @@ The plan in the Autonoe-PRE specification was reviewed before design work.
 The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
-the run control, reset and hold rules in the Autonoe-PRE interface. The
-specification, the interface and the integration notes contain every fix.
+the run control, reset and hold rules in the Autonoe-PRE interface. Later
+rows come from the reviews of the compact outline and of the speed grade.
+The specification, the interface and the integration notes contain every
+fix.
 
 Runs named in the last column are runs of the testbench, chosen with
 ``+test=NAME``. The other covers are checks of the sign-off command, flow
@@ -331,3 +333,159 @@ changed its layout. Rows 25 to 28 give the result.
      - Floorplan check with ``VARIANT=compact``, its bad-input cases
        ``outline_grown`` and ``macro_in_keepout``, and the sign-off goal
        ``die_area_um2``
+
+Review of the speed grade
+-------------------------
+
+The speed grade runs the same function at 800 ps in release 1.0's outline.
+Its plan was reviewed from the requirements and the plan before any design
+work, and rows 29 to 33 give that result. The section Speed grade of the
+specification was then written from the first runs and reviewed from the
+requirements, that section and the RTL by a reviewer who had not written it.
+The reviewer recomputed every budget, followed the burst schedule, a tap
+read meeting a write-back and both resets in mid-burst cycle by cycle in
+simulations of the speed grade's RTL, and checked the drop arithmetic. Rows
+34 to 42 give that result. The section was fixed before the speed grade's
+whole sign-off was recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 29
+     - The plan took 1,040 cycles as the burst budget. The interface states a
+       burst every 704 cycles at six taps a pass, and the testbench fails a
+       mean grant interval above 704. A registered pass end that cost one
+       idle cycle at each change of pass would give 11 x 65 = 715 cycles,
+       which the plan's rule allowed and the workload run fails.
+     - Serious
+     - Passes stay back to back at 64 cycles, and added stages add latency
+       only. The speed grade adds no stage to the array, the sequencer or
+       the bank writer, so the last bank write stays at cycle 721, about 62
+       cycles before the overflow run's preload.
+     - ``workload`` (704 cycles), ``count1_hold``, ``count1_free`` and
+       ``overflow`` on the speed grade's RTL at 800 ps; the tail's cycle
+       count in the section Speed grade
+   * - 30
+     - The drop budget left the DSP's grid too little. Release 1.0's 2.01% on
+       VSS, 18% higher at 1.25 GHz, is 2.37%, and with the DSP's 1.17% the
+       rail drops 3.54%.
+     - Serious
+     - The block's share is 1.83% per rail, a locked limit. The first build
+       on release 1.0's grid dropped 2.19% and 2.36%. The speed grade halves
+       the pitches of the M5 straps over the SRAMs and of the M8 and M9
+       straps, and drops 0.65% and 0.59%.
+     - Sign-off ``ir`` of the speed grade with the scaled SRAM power; the
+       drop left to the DSP in the integration notes (2.35%)
+   * - 31
+     - One added bank-writer stage would put tap 0's write (step 4) on tap
+       2's read, since reads take the even steps and writes the odd ones.
+     - Minor
+     - The bank writer keeps release 1.0's schedule, because none of its
+       paths failed at 800 ps. A read that meets a write-back waits at most
+       10 cycles.
+     - The testbench's bound on every APB access, which allows 10 cycles of
+       tap wait, in the runs that read taps while bursts run
+       (``count1_hold``, ``count1_free``, ``hold_count``, ``random``) at
+       800 ps; the review measured the longest wait at 10 cycles
+   * - 32
+     - The plan's filter of paths to work on (within about 105 ps of release
+       1.0's worst) missed paths that lose the full 141 ps, such as one at
+       +139 ps that ends at -2 ps.
+     - Minor
+     - Release 1.0's RTL was taken through the flow at 800 ps first, and
+       every failing end was listed by unit, with the paths of each unit
+       under 50 ps.
+     - The first speed grade runs (two builds, placement and global route
+       before and after repair)
+   * - 33
+     - A parameter set only in synthesis would leave the bench, coverage and
+       mutants on release 1.0's pipeline, and the core-in-reset flag's 48
+       cycles last 38.4 ns at 800 ps, less than the four ``apb_pclk``
+       periods that the specification gives as its reason.
+     - Minor
+     - The define ``AUTONOE_FAST`` in the speed grade's design description
+       selects the stages for synthesis, both equivalence proofs, the reset
+       simulation and the sign-off function checks. The flag is held for 57
+       cycles, 45.6 ns.
+     - ``core_resets`` at 800 ps (resets of 1, 10 and 60 cycles); the
+       placed and final netlists proved equal to the RTL with the define
+   * - 34
+     - The locked testbench's ``control`` run fails at 800 ps on both RTL
+       selections (seeds 1 to 3): the block's stop ends before the bench's
+       ``CONFIG`` write, the write is accepted as the interface requires,
+       hold mode clears, and the bench reads a frozen set that a second
+       swap replaces.
+     - Serious
+     - The design is not changed. The section states the miss and its
+       cause, and the run stands as an open item of the speed grade. The
+       bench's stop case must follow the outcome of its write, or make it
+       while the capture is open counted in ``clk`` cycles.
+     - ``control`` at 0.80, 0.81, 0.82 and 0.88 ns (fail) and 0.84, 0.86,
+       0.90 and 0.941 ns (pass)
+   * - 35
+     - "141 ps from every stage" does not hold for the register stage after
+       the derate, which loses 134 ps (711 to 577 ps), and the 941 ps
+       figure was 711, not 710.
+     - Minor
+     - The section says 141 ps before the derate and 134 ps after it, and
+       the Timing section gives 711 ps.
+     - Recomputation; sign-off setup slack
+   * - 36
+     - The SRAM and port budgets leave out the 5% data-path derate that the
+       constraints apply (415, 550, 324 and 236 ps with it).
+     - Minor
+     - The section states that these rows are raw time and gives them
+       after the derate.
+     - Sign-off slack and port checks
+   * - 37
+     - The bias readiness figures used another cycle count than the
+       Arithmetic section, and named the bank write where the bias step two
+       cycles earlier takes the term.
+     - Minor
+     - Stated in the Arithmetic section's count: stored at cycle 53, taken
+       at cycle 73, 20 cycles left (22 in release 1.0).
+     - ``workload``, ``dc_offsets``, ``count1_free`` at 800 ps
+   * - 38
+     - The overflow run's preload is 785 cycles after the capture ends, two
+       cycles before the first read, so it comes about 62 cycles after the
+       last bank write, not 64.
+     - Minor
+     - Figure corrected.
+     - ``overflow`` at 800 ps (50.0 ns from the last write to the preload)
+   * - 39
+     - The bias unit's 31-bit part sum with its load is a one-cycle loop
+       too, in the unit whose paths failed, and the section called the pass
+       accumulator the only one.
+     - Minor
+     - The section names the loop and its slack in the speed grade's
+       layout (+95.7 ps, and +81.9 ps into the bias store).
+     - Sign-off slack of ``u_bias_unit.part_sum`` and ``bias_store``
+   * - 40
+     - Figures derived from the period elsewhere in the specification were
+       not derived again (burst and frozen-set times, the acknowledge's
+       4 ns, the budgets' shares of the period, the port registers'
+       window), and the interface gives ``clk`` at 1.0625 GHz.
+     - Minor
+     - A table in the section gives each at 800 ps, and the interface's
+       port table names the speed grade's clock.
+     - Document check
+   * - 41
+     - The scaled SRAM power and the DSP's 1.17% are rounded up without
+       saying so (1.765 mW, 1.165%).
+     - Minor
+     - The section says so. Both roundings are on the safe side.
+     - Sign-off ``ir`` reads the locked figures
+   * - 42
+     - The section left out what the denser grid costs in routing, and
+       claimed that the bank writer's paths came within a few picoseconds,
+       which no record showed.
+     - Minor
+     - The layers' use at global route is given, and the bank writer claim
+       is replaced by what was measured (no end within 20 ps).
+     - Overflow check; ends by unit in the first speed grade runs

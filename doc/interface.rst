@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0625 GHz
+     - Core clock, 1.0625 GHz (1.25 GHz in the speed grade)
    * - ``rst_n``
      - in
      - 1

@@ -195,8 +195,8 @@ never negated, because it reaches -65,536 when every sample is -128, and its
 negation would not fit 17 bits.
 
 The 16 real products of a burst take 48 cycles. The terms are stored 51
-cycles after the first pass of the burst starts, and the first write-back of
-the burst uses them at cycle 73. The terms are kept for each buffer pair, and
+cycles after the first pass of the burst starts (53 in the speed grade), and
+the first write-back of the burst uses them at cycle 73. The terms are kept for each buffer pair, and
 the bank writer selects them by the pair that its result registers carry, so
 the terms of a burst stay in place until its last write-back is done.
 
@@ -979,7 +979,7 @@ An LVT scan flop (SDFHx1) at SS takes about 70 ps from clock to output and
 26 ps of setup. The 5% derate on about 300 ps of clock insertion that launch
 and capture do not share costs up to 30 ps. Taking off the setup uncertainty,
 clock to output, setup, 40 ps of skew and the clock derate, a register stage
-has 941 - 28 - 70 - 26 - 40 - 30 = 747 ps, or about 747 / 1.05 = 710 ps after
+has 941 - 28 - 70 - 26 - 40 - 30 = 747 ps, or about 747 / 1.05 = 711 ps after
 the data path's derate, for logic and wire. An RVT scan flop would cost
 another 25 ps.
 
@@ -1124,6 +1124,288 @@ connection. The ``apb_*`` outputs and ``irq`` drive 8 fF, because the APB
 fabric's route is longer. That covers one register input and about
 (8 - 0.6) / 0.17 = 43 um of wire.
 
+Speed grade
+-----------
+
+The speed grade, ``autonoe_pre_fast``, runs the core clock at 1.25 GHz
+(800 ps) for the DSP's faster bin, in release 1.0's outline. Everything else
+that release 1.0 meets stands as it is: ``apb_pclk`` at 100 MHz, scan shift
+at 200 MHz on both clocks, 28 ps of setup and 8 ps of hold uncertainty, 5% OCV,
+setup at SS and hold at SS and FF, the port budgets in absolute time, SLVT at
+most 35% of the cells, signals on M1 to M7 and the grid on M8 and M9, zero
+overflow at global route, and the locked testbench. Two limits change with the
+clock. The SRAMs draw 3.53 mW (64x256) and 1.77 mW (128x64) at full load, and
+the static drop may be at most 1.83% on each rail. Both SRAM figures are
+scaled by 1.25 / 1.0625 and rounded up (1.5 x 1.176 = 1.765 mW), and the
+drop is the block's share of 3% once the DSP's grid drops
+0.99% x 1.18 = 1.17% at the faster clock.
+
+``make VARIANT=fast`` chooses the settings in ``flow/fast.mk`` and builds into
+``build/autonoe_pre_fast/``. Its design description,
+``designs/autonoe_pre_fast.json``, gives ``clk`` a period of 0.8 ns and the
+define ``AUTONOE_FAST``, which selects the speed grade's pipeline. The flow
+passes the define to synthesis, to both equivalence proofs and to the
+four-state reset simulation, and the sign-off command reads it from the same
+description for the bench, coverage and mutants. The constraints take the
+core period from the configuration (``CORE_PERIOD``, in ps), so release 1.0's
+and the compact derivative's constraints are unchanged. The sign-off
+configuration is ``signoff/autonoe_pre_fast.toml``.
+
+The outline is release 1.0's, 207.765 x 138.510 um with a core of
+205.362 x 136.350 um, given as fixed sizes rather than derived from the
+netlist's area. The keep-out, macro arrangement, regions and pin edges are
+release 1.0's.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets follow from the Timing section with the same flop, SRAM, skew
+and derate figures. Going from 941 to 800 ps takes 141 ps from every stage,
+or 134 ps of logic and wire once the data path's 5% derate is taken. As in
+the Timing section, only the register stage is given after that derate. The
+other rows are raw time, and their logic and wire must fit 1 / 1.05 of it
+(415, 550, 324 and 236 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Path
+     - Derivation at 800 ps
+     - 941 ps
+     - 800 ps
+   * - Register stage, logic and wire
+     - (800 - 28 - 70 - 26 - 40 - 30) / 1.05
+     - 711 ps
+     - 577 ps
+   * - SRAM read stage, wire from the macro pins
+     - 800 - 28 - 240 - 26 - 40 - 30
+     - 577 ps
+     - 436 ps
+   * - SRAM address stage
+     - 800 - 28 - 70 - 55 - 40 - 30
+     - 718 ps
+     - 577 ps
+   * - Equalizer input, pin to register
+     - 800 - 376 - 28 - 26 - 30
+     - 481 ps
+     - 340 ps
+   * - ``eq_request``, register to pin
+     - 800 - 424 - 28 - 70 - 30
+     - 389 ps
+     - 248 ps
+   * - Crossings, bound of each
+     - one core period
+     - 941 ps
+     - 800 ps
+
+The equalizer's budgets stay in picoseconds, because the abutting block's
+paths do not get faster with its clock. Both ends are registered at their
+pins, so the smaller share costs only pin-side wire. The crossing bound is one
+core period, the shortest window of any crossing, so it follows the period.
+The APB and interrupt budgets belong to ``apb_pclk`` and do not change.
+
+Paths of release 1.0's RTL at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL was taken through synthesis, placement, the clock tree and
+global route at 800 ps before any change (run record of the first speed grade
+runs). Synthesis maps the trees for the period it is given, so the netlist is
+not release 1.0's. It has 4.4% more cell area and 14.6% SLVT cells against
+12.9% at synthesis, and the 141 ps that every stage loses falls mostly on the
+mapping. The table lists the setup ends with negative slack, grouped by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Stage of the flow
+     - Unit
+     - Ends, worst
+     - Register groups
+   * - Placement, ideal clocks
+     - ``u_capture``
+     - 2, -6.8 ps
+     - ``beat_sample_sum``
+   * - Global route, before repair
+     - ``u_bias_unit``
+     - 3, -13.1 ps
+     - ``product``
+   * -
+     - ``u_capture``
+     - 1, -2.4 ps
+     - ``pair_decision_sums``
+   * -
+     - ``u_correlator``
+     - 1, -1.5 ps
+     - ``product_sum``
+   * - Global route, after repair
+     - none
+     - 0, +11.5 ps
+     -
+
+A second build of the same RTL with six threads in place of four placed the
+cells a little differently. At global route before repair its 11 failing
+ends were all in ``u_bias_unit``, worst -29.7 ps in ``product``, -8.4 ps in
+``operand_offset`` and -5.8 ps in ``digit_operand``. It reached GDS with
++19.5 ps of setup and +8.5 ps of hold slack in sign-off, and a drop of 2.19% on
+VDD and 2.36% on VSS, over the 1.83% limit.
+
+The ends that recur are the bias unit's multiply and operand stages. The
+array's product stage and the capture unit's sums come within a few
+picoseconds before repair and meet timing after it, with SLVT at about 10%
+of the cells. No bank writer end came within 20 ps before repair.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+Only the bias unit takes new stages, because only its paths fail in every
+build. The array, the capture unit, the bank writer and the sequencer keep
+release 1.0's pipeline, so the path from the address register to the pass
+accumulator keeps its six cycles and does not use the seventh that the plan
+allows. The pass accumulator stays the array's only one-cycle loop, a 20-bit
+add with its load. The bias unit has a loop of its own, the 31-bit sum of a
+term's digit products with its load, which needs no stage: in the speed
+grade's layout its worst end (``part_sum``) has +95.7 ps of setup slack, and
+the bias store that it feeds +81.9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Unit
+     - Change under ``AUTONOE_FAST``
+     - Paths that call for it
+   * - ``bias_unit``
+     - A select stage registers the decision code sum and both sample sums
+       of the product ahead of the operand stage, which then computes the
+       level sum, its digit and the 3 (SI + SQ) offset from flops
+     - ``operand_offset`` (-8.4 ps) and ``digit_operand`` (-5.8 ps), the
+       selection through the buffer pair's sums
+   * - ``bias_unit``
+     - The 17 x 5 multiply of a sample sum by a signed decision digit is
+       split. The products by the low two bits and by the signed high three
+       bits are registered, and their sum is the next stage
+     - ``product`` (-29.7 ps and -13.1 ps in the two builds)
+   * - ``registers``
+     - The core-in-reset flag is held for 57 ``clk`` cycles instead of 48
+     - No path; the reset rule below
+
+The bias unit steps through its 16 products at three digits each, 48 cycles,
+and its last term now leaves the pipeline after four stages instead of two.
+Counted as in the Arithmetic section, from the first cycle of the burst's
+first pass, the terms are stored at cycle 53 instead of 51, and the first
+write-back takes them at cycle 73, two cycles before its first bank write.
+That leaves 20 cycles, against 22 in release 1.0 (workload run).
+
+With the speed grade's pipeline the first placement has no failing end
+even with ideal clocks, and global route has none before repair (run record of
+the first speed grade runs).
+
+Schedule, interface and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Passes stay back to back at 64 cycles with no idle cycle between passes or
+bursts, so a burst takes 11 x 64 = 704 cycles and the block accepts one burst
+every 704 cycles in sustained traffic, as the interface states. The pass
+schedule and the bank writer's schedule are release 1.0's: tap i of a pass is
+read in step 2i and written back in step 2i + 3, and the last bank write comes
+17 cycles after the passes, 721 cycles after the first read. The overflow
+run preloads the banks 785 cycles after a capture ends. The first pass
+starts two cycles after the capture ends, so the preload comes about 62
+cycles after the last bank write (overflow run, 50.0 ns at 800 ps). A tap read that meets
+a write-back waits at most 2P - 2 = 10 cycles.
+
+Everything that the interface states at the ports and registers is
+unchanged but the frequency of ``clk``: register outcomes, the tap read wait,
+the APB access times, the request and grant timing and the reset behaviour
+of each domain. The flag that marks a core reset is the one figure derived
+from the period that the design had to change. Held for 48 cycles it would last only 38.4 ns at 800 ps,
+less than the four ``apb_pclk`` periods that the Resets section gives as its
+reason. The speed grade holds it for 57 cycles, 45.6 ns, no shorter than
+release 1.0's 45.2 ns. An access that starts up to eight ``apb_pclk`` cycles
+after the reset can still get the error, since 45.6 + 20 + 10 = 75.6 ns is
+less than 80 ns, so the interface's window stands.
+
+The other figures that the specification derives from the period change as
+listed below, and none of them changes a rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 941 ps
+     - 800 ps
+   * - Burst period in sustained traffic, 704 cycles
+     - 0.66 us, 1.5 million bursts a second
+     - 0.56 us, 1.78 million bursts a second
+   * - Time a frozen set stays at a count of 1 without hold mode
+     - about 0.66 us
+     - about 0.56 us
+   * - Acknowledge of the APB handshake, 3.5 cycles after the request
+     - about 4 ns
+     - about 2.8 ns
+   * - Equalizer budgets as shares of the period, 376 ps in and 424 ps out
+     - 40% and 45%
+     - 47% and 53%
+   * - Port registers' window around the mean clock arrival, 5% of the period
+     - 47 ps
+     - 40 ps
+   * - Crossing bound, one core period
+     - 941 ps
+     - 800 ps
+
+Clock tree, SLVT and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built by the same script with the same 40 ps skew bound
+that the register-stage budget assumes. In the speed grade's layout its mean
+insertion is 229.6 ps at SS and its skew 30.3 ps, so the 5% derate costs at
+most 11.5 ps even on a path that shares none of the tree, within the 30 ps of
+the budget. SLVT cells are 10.5% of all cells, far below the 35% cap, because
+synthesis for 800 ps and the pipeline change leave repair little to do.
+
+The logic's power rises with the clock. The first build of release 1.0's RTL
+drew 81.1 mW at TT on the workload's activity, with the SRAMs at their scaled
+17.7 mW (estimate), against 68.8 mW for release 1.0. On release 1.0's grid
+that gave 2.19% of drop on VDD and 2.36% on VSS, both at SRAMs: the decision
+buffers on VDD and ``u_tap_bank_3`` on VSS. An SRAM's current leaves its M4
+pins through its M5 straps, climbs to M8 through single-cut stacks where an
+M5 strap crosses an M8 strap of its net, and runs along the 60 nm M8 straps to
+the next M9 strap. The stacks and the thin M8 carry most of the drop.
+
+The speed grade therefore halves three pitches of the grid, each of which
+keeps one strap of each net. The M5 straps over the SRAMs go from 2.16 to
+1.08 um, the M8 straps from 5.4 to 2.7 um and the M9 straps from 10.8 to
+5.4 um. That gives each SRAM four times the stacks to M8, and halves the
+length of M8 to the next M9 strap. The block's supply pins, its M9 straps,
+double in number, 38 of each. The drop comes to 0.65% on VDD and 0.59% on
+VSS (estimate), within 1.83%, with 81.3 mW at TT. The DSP's grid then has
+3 - 0.65 = 2.35% left on the worse rail, which the integration notes give,
+against the 1.17% that it drops at 1.25 GHz. The denser grid's via stacks
+take routing room on M5 to M7: at global route M5 is 33.8% used, M6 29.7% and
+M7 27.7%, against 21.9%, 23.2% and 17.8% in release 1.0, and 16.9% of all
+routing resources against 15.7%. No layer overflows.
+
+Verification at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every run of the testbench passes on the speed grade's RTL at 800 ps but
+``control``, which fails at 800 ps on release 1.0's RTL as well. In its stop
+case the bench stops the block while a burst is captured and then writes
+``CONFIG`` to show that a write during the stop is refused. At 941 ps the
+capture is still open when the write arrives (243 ns after the stop), and
+the write is refused. At 800 ps the capture ends 186 ns after the stop, the
+block is idle, and it accepts the write, as the interface requires. The new
+value clears hold mode and sets one burst an accumulation, so the restart
+gives two swaps 0.56 us apart, and the bench, still reading the first
+swap's frozen set, finds the second one's. The run passes at 0.84, 0.86 and
+0.90 ns and fails at 0.80, 0.81, 0.82 and 0.88 ns. The design follows the
+interface, and the bench is locked, so the run stands as a listed miss of
+the speed grade. Coverage, mutants and the netlist simulations of the sign-off
+need every run to pass, so they cannot be judged for the speed grade until
+the bench's stop case follows the outcome of its ``CONFIG`` write.
+
 Sizing parameter
 ----------------
 
@@ -1205,7 +1487,10 @@ Sign-off and verification
 The block is signed off with the installed sign-off command, configured in
 ``signoff/autonoe_pre.toml``. Its limits file,
 ``signoff/autonoe_pre.limits.toml``, holds the specification's targets, and no
-target is relaxed. The throughput figure is ``burst_cycles``, the mean number
+target is relaxed. The compact derivative and the speed grade have their own
+configurations, ``signoff/autonoe_pre_compact.toml`` and
+``signoff/autonoe_pre_fast.toml``, each with its own limits file, and share
+the rest through ``signoff/common.toml``. The throughput figure is ``burst_cycles``, the mean number
 of cycles between grants in sustained traffic, which the workload run prints
 as ``FIGURE burst_cycles N``. The sign-off goal ``bench_burst_cycles`` holds it
 at 1,040 or less, and the workload run measures 704. Targets that are not met
