@@ -383,6 +383,59 @@ the compact layout's whole sign-off run (see the README). Its Liberty, SDC
 and scan chain views differ from release 1.0's, because the layout and the
 chains differ, so take every view from the same outline.
 
+Speed grade
+-----------
+
+The speed grade (``autonoe_pre_fast``) runs ``clk`` at 1.25 GHz (800 ps) for
+the DSP's faster bin. Its ports, registers, firmware sequence, APB clock,
+port budgets, outline, pins and keep-out are those of release 1.0. The
+equalizer's budgets stay in absolute time (376 ps in, 424 ps out), so the
+paths between the two blocks must meet them at the faster clock. Its macro
+keeps the cell name ``autonoe_pre``, so a chip uses one configuration.
+``make VARIANT=fast handoff`` gathers its views into
+``build/handoff/autonoe_pre_fast/``, and its small text views are committed
+in ``views/fast/``. Take every view from the configuration that you place,
+since the netlist, the layout, the grid and the chains differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade
+     - Release 1.0
+   * - ``clk`` period
+     - 800 ps
+     - 941 ps
+   * - ``clk`` insertion at SS, TT, FF (Liberty, 20 ps clock slew)
+     - 202 to 286, 152 to 207, 123 to 163 ps
+     - 186 to 251, 142 to 189, 115 to 153 ps
+   * - ``clk`` minimum period at SS (Liberty)
+     - 792.9 ps
+     - 920.4 ps
+   * - Supply straps on M9
+     - 38 ``VDD``, 38 ``VSS``, every 5.4 um
+     - 19 of each, every 10.8 um
+   * - Static drop of the block, VDD and VSS
+     - 0.65%, 0.59%
+     - 1.87%, 2.01%
+   * - Drop left for the DSP's grid
+     - 2.35%
+     - 0.99%
+   * - Power at TT on the workload
+     - 81.3 mW
+     - 68.76 mW
+
+The speed grade's grid has twice the straps on M8 and M9 and twice the M5
+straps over the SRAMs, so the block drops far less than its 1.83% share.
+The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.35%
+that the block leaves. The power counts the SRAMs at 3.53 mW for each 64x256
+and 1.77 mW for each 128x64 at full load, scaled with the clock, and splits
+into 4.58 mW of clock network, 13.84 mW of flops, 17.01 mW of other logic and
+45.88 mW of SRAMs, with the caveats of the Power section. Its Liberty
+describes the layout at 800 ps: the ``clk`` minimum period at SS is
+792.9 ps, where sign-off measured +15.6 ps of setup slack. The apb_pclk
+insertion is that of release 1.0 within a picosecond.
+
 Known limits
 ------------
 

@@ -156,3 +156,40 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,486.2 and 8,463.3 (final)
+   * - `Speed grade first runs <fast_first_runs.rst>`_, release 1.0's RTL at
+       800 ps, four threads
+     - Global route
+     - +11.5 (global route)
+     - 0
+     - +9.5 (global route)
+     - 0 (adjustment 0)
+     - not run
+     - 8,841 (global route)
+   * - `Speed grade first runs <fast_first_runs.rst>`_, release 1.0's RTL at
+       800 ps, six threads
+     - GDS, sign-off of slack, power, drop and clocks (drop fails: 2.19%,
+       2.36%)
+     - +19.5 (extracted)
+     - 0
+     - +8.5 (FF, extracted)
+     - 0 (adjustment 0)
+     - not judged
+     - 8,826 (global route)
+   * - `Speed grade first runs <fast_first_runs.rst>`_, bias unit stages and
+       denser grid
+     - GDS, sign-off of slack, power, drop and clocks (drop 0.65%, 0.59%)
+     - +15.6 (extracted)
+     - 0
+     - +7.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router
+     - 8,712.6 (final)
+   * - `Speed grade sign-off <fast_signoff.rst>`_, whole sign-off
+     - GDS, SIGNOFF FAIL (control run of the locked testbench, and the
+       checks that need it)
+     - +15.6 (extracted)
+     - 0
+     - +7.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,712.6 (final)
