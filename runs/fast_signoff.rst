@@ -37,9 +37,15 @@ The run passes at 0.84, 0.86, 0.90 and 0.941 ns and fails at 0.80, 0.81,
 0.82 and 0.88 ns, on release 1.0's RTL as well.
 
 The four items that follow from that run went on the pending list with the
-run itself, and the record run (``SIGNOFF_FLAGS=--record``) wrote the speed
-grade's rows into ``runs/signoff.csv``. The speed grade is not signed off
-until the testbench's stop case is mended.
+run itself. The record run (``make VARIANT=fast signoff
+SIGNOFF_FLAGS=--record``, the same layout) wrote the speed grade's rows into
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN autonoe_pre_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults, record
+
+Every figure repeated, among them the drop of 0.65% on VDD and 0.59% on
+VSS. The speed grade is not signed off until the testbench's stop case is
+mended.
 
 Against release 1.0
 -------------------

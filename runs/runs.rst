@@ -185,8 +185,8 @@ the typical-only SRAM views are estimates.
      - 0 router
      - 8,712.6 (final)
    * - `Speed grade sign-off <fast_signoff.rst>`_, whole sign-off
-     - GDS, SIGNOFF FAIL (control run of the locked testbench, and the
-       checks that need it)
+     - GDS, SIGNOFF FAIL, then SIGNOFF OPEN with the locked testbench's
+       control run and the checks that need it on the pending list
      - +15.6 (extracted)
      - 0
      - +7.4 (FF, extracted)
