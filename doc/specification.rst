@@ -1212,8 +1212,9 @@ Release 1.0's RTL was taken through synthesis, placement, the clock tree and
 global route at 800 ps before any change (run record of the first speed grade
 runs). Synthesis maps the trees for the period it is given, so the netlist is
 not release 1.0's. It has 4.4% more cell area and 14.6% SLVT cells against
-12.9% at synthesis, and the 141 ps that every stage loses falls mostly on the
-mapping. The table lists the setup ends with negative slack, grouped by unit.
+12.9% at synthesis, and that faster mapping absorbs most of the 141 ps that
+every stage loses. The table lists the setup ends with negative slack,
+grouped by unit.
 
 .. list-table::
    :header-rows: 1

@@ -193,3 +193,21 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,712.6 (final)
+   * - `Release 1.2 <release_1_2.rst>`_, clean checkout, release 1.0 and
+       compact outline, with and without the release bars
+     - GDS, SIGNOFF PASS (commit cad2683, tag v1.2)
+     - +32.1 and +40.0 (extracted)
+     - 0
+     - +7.3 and +8.1 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2 and 8,463.3 (final)
+   * - `Release 1.2 <release_1_2.rst>`_, clean checkout, speed grade
+     - GDS, SIGNOFF OPEN, and SIGNOFF FAIL under the release bars (the
+       control run and the checks that need it)
+     - +15.6 (extracted)
+     - 0
+     - +7.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,712.6 (final)

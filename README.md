@@ -5,54 +5,65 @@ coherent optical DSP. It captures bursts of equalizer input samples with the
 equalizer's sliced 16QAM decisions, correlates them over 64 tap delays for
 the four polarization pairs, and accumulates the estimate over 1 to 4,096
 bursts for firmware to read over APB. It is hardened as one flat ASAP7 macro
-at 1.0625 GHz with eight SRAMs. The DSP carries two instances, one per
-carrier.
+at 1.0625 GHz with eight SRAMs, in a full-size and a compact outline, and as
+a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: released as 1.1 (commit afa33d2, tag `v1.1`), in two outlines.**
-Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
-(`autonoe_pre_compact`, 21,556.8 um2, three quarters of the area) are the
-same netlist laid out from one flow. `make signoff SIGNOFF_FLAGS=--release`
-and `make VARIANT=compact signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of commit afa33d2 each ended with `SIGNOFF PASS` under the release
-bars, with nothing open. Before them, `make signoff` and `make
-VARIANT=compact signoff` in a clean checkout of commit c50630d rebuilt each
-design to GDS and its hand-off views, passed every own check with its
-bad-input cases, and ended with `SIGNOFF PASS`. The figures below come from
-those runs and `runs/signoff.csv`, and the release runs repeated every one
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0's rebuild gave
-the same final DEF and views as at its release (commit 8ac8ea9, tag
-`v1.0`). Slack, power and drop rest on the typical-only SRAM views and the
-stated SRAM power, so they are estimates. `signoff/pending` is empty.
+**Status: release 1.2 (commit cad2683, tag `v1.2`) holds three
+configurations of one flow, two of them signed off.** Release 1.0
+(`autonoe_pre`, 28,777.5 um2) and the compact derivative
+(`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
+The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
+release 1.0's outline, with two more stages in the bias unit and a denser
+power grid. From a clean checkout of commit cad2683, `make signoff` and
+`make VARIANT=compact signoff` rebuilt each design to GDS and its views,
+passed every own check with its bad-input cases, and ended with `SIGNOFF
+PASS`, and with `SIGNOFF_FLAGS=--release` both passed the release bars with
+nothing open. Their final DEFs and views are those of release 1.1.
+
+The speed grade is **not signed off**. It meets every timing, drop, layout
+and equivalence target and passes every own check, but the locked
+testbench's `control` run fails at 800 ps on a race in its own stop case:
+the design accepts a `CONFIG` write once its stop has ended, as the
+interface requires, and the bench then reads a frozen set that a free swap
+replaces. Coverage, mutants and the netlist simulations cannot be judged
+while that run fails. Its clean-checkout run ended with `SIGNOFF OPEN` (26
+checks passed, open only the five rows of `signoff/pending`), and its
+release run with `SIGNOFF FAIL` on those items alone. The figures below come
+from those runs and `runs/signoff.csv`
+([runs/release_1_2.rst](runs/release_1_2.rst)). Slack, power and drop rest
+on the typical-only SRAM views and the stated SRAM power, so they are
+estimates.
 
 ## Targets and measured results
 
-| Target | Required | Release 1.0 | Compact | Where |
-|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps | +32.1 ps, extracted | +40.0 ps, extracted | sign-off slack |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.3 ps | +8.1 ps | sign-off slack |
-| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
-| Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | sign-off goals |
-| Placed cells | about 50,000 | 54,373 after the clock tree and routing | 53,825 | sign-off size |
-| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2 | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | floorplan check, sign-off goals |
-| Keep-out | northeast; a quarter of the height in release 1.0, the same 34.628 um in the compact outline | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | floorplan check |
-| Global-route overflow | 0 | 0 at layer adjustment 0 (15.2% used); derates of 0.05 to 0.25 on M3 to M7 leave 1 to 16 tracks over | 0 at layer adjustment 0 (21.5% used) | overflow check |
-| Signals M1 to M7, grid M8 and M9 | met | met | met | sign-off routing, floorplan check |
-| SLVT share | <= 35% | 10.2% of final cells | 11.7% | SLVT check |
-| Static IR drop | <= 3% per rail | 1.87% VDD, 2.01% VSS | 1.96% VDD, 1.63% VSS | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | sign-off drc, lvs |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 99.49% branches, 30 of 30 and 20 of 20 mutants | the same | sign-off function checks |
-| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 26 of 26,885 compare points, which rest on 20,000 random cycles | the same, 27 points on random cycles in sign-off | own equiv_final, sign-off equiv, rtl |
-| Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | scan shift check |
-| Power | reported | 68.76 mW at TT on the workload | 68.99 mW | sign-off power |
-| Hand-off views | committed, equal to the build | 7 of 7 in `views/` | 7 of 7 in `views/compact/` | sign-off rebuilt |
-| Post-route ECO | runs, repairs below its margins | nothing under 0 ps setup and 2 ps hold | the same | ECO stage |
+| Target | Required | Release 1.0 | Compact | Speed grade | Where |
+|---|---|---|---|---|---|
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +32.1 ps, extracted | +40.0 ps, extracted | +15.6 ps at 800 ps, extracted | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.3 ps | +8.1 ps | +7.4 ps | sign-off slack |
+| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
+| Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | 704 cycles | sign-off goals |
+| Placed cells | about 50,000 | 54,373 after the clock tree and routing | 53,825 | 55,638 | sign-off size |
+| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | 207.765 x 138.510 um, 47.05% with its own netlist | floorplan check, sign-off goals |
+| Keep-out | northeast; a quarter of the height in release 1.0, the same 34.628 um in the compact outline | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same as release 1.0 | floorplan check |
+| Global-route overflow | 0 | 0 at layer adjustment 0 (15.2% used); derates of 0.05 to 0.25 on M3 to M7 leave 1 to 16 tracks over | 0 at layer adjustment 0 (21.5% used) | 0 at layer adjustment 0 (16.9% used) | overflow check |
+| Signals M1 to M7, grid M8 and M9 | met | met | met | met | sign-off routing, floorplan check |
+| SLVT share | <= 35% | 10.2% of final cells | 11.7% | 10.5% | SLVT check |
+| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.87% VDD, 2.01% VSS | 1.96% VDD, 1.63% VSS | 0.65% VDD, 0.59% VSS | sign-off ir |
+| DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | none in 59 of 294 sampled windows; LVS pass | sign-off drc, lvs |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 99.49% branches, 30 of 30 and 20 of 20 mutants | the same | 11 of 12 runs; `control` fails at 800 ps on a race in the locked testbench, so coverage and mutants are not judged | sign-off function checks |
+| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 26 of 26,885 compare points, which rest on 20,000 random cycles | the same, 27 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 25 of 27,239 points | own equiv_final, sign-off equiv, rtl |
+| Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | 16 chains, 8,743 flops, shifted through every chain | scan shift check |
+| Power | reported | 68.76 mW at TT on the workload | 68.99 mW | 81.3 mW | sign-off power |
+| Hand-off views | committed, equal to the build | 7 of 7 in `views/` | 7 of 7 in `views/compact/` | 7 of 7 in `views/fast/` | sign-off rebuilt |
+| Post-route ECO | runs, repairs below its margins | nothing under 0 ps setup and 2 ps hold | the same | the same | ECO stage |
 
 The sign-off RTL comparison leaves 26 compare points of the bias unit's
-multiplier (27 in the compact layout) to random simulation. The project's own
-proof of the final netlist against the RTL (`make equiv_final`, part of `make
-signoff`) covers them.
+multiplier (27 in the compact layout, 25 of the capture unit's beat sums in
+the speed grade) to random simulation. The project's own proof of the final
+netlist against the RTL (`make equiv_final`, part of `make signoff`) covers
+them.
 
 ![Routed layout of the compact outline](runs/autonoe_pre_compact_routed.png)
 
@@ -62,42 +73,67 @@ Compact outline) and recorded in
 [runs/compact_outline.rst](runs/compact_outline.rst), where two tap bank
 arrangements were built to global route and the better one kept.
 
-Closed: specification, model, RTL (frozen), testbench (locked), constraints,
-the flow from synthesis to GDS with the post-route ECO stage for both
-outlines, the hand-off views and folders, the project's own checks and their
-bad-input cases, the whole sign-off of both outlines, releases 1.0 and 1.1.
-Open: none on the pending list.
+![Routed layout of the speed grade](runs/autonoe_pre_fast_routed.png)
 
-## Release 1.1
+The speed grade keeps release 1.0's function, outline, port budgets and
+every other target, with the core clock at 800 ps, the SRAMs' power scaled
+with it and the drop held to the block's 1.83% share. Its design description
+(`designs/autonoe_pre_fast.json`) adds the define `AUTONOE_FAST`, which
+selects its pipeline. Release 1.0's RTL at 800 ps failed only in the bias
+unit's multiply and operand stages before repair, so only the bias unit took
+stages, and on release 1.0's grid it dropped 2.36%, so the speed grade halves
+the pitches of the M5, M8 and M9 straps. The specification (section Speed
+grade) derives its budgets and changes, and
+[runs/fast_first_runs.rst](runs/fast_first_runs.rst) and
+[runs/fast_signoff.rst](runs/fast_signoff.rst) record the runs.
 
-Release 1.1 is commit afa33d2, tagged `v1.1`. The commits after it change
-documents only. It adds to release 1.0 the compact outline (`make
-VARIANT=compact`, views in `views/compact/`), the equivalence proof of the
-final netlist in `make signoff`, and a routed picture without cut labels. Release 1.0's layout is unchanged. Both outlines
-contain the RTL, testbench, model and constraints, the flow from synthesis to
-GDS with its post-route ECO stage, the committed views (abstract LEF,
-Liberty at SS, TT and FF, SDC by mode, scan chains), and the specification,
-interface, design review and integration notes. `make handoff` and `make
-VARIANT=compact handoff` gather each hand-off, GDS, scan netlist and SPEF by
-corner included, with a manifest.
+Closed: specification, model, RTL (frozen for release 1.0 and the compact
+outline, the speed grade's selection added), testbench (locked),
+constraints, the flow from synthesis to GDS with the post-route ECO stage
+for all three configurations, the hand-off views and folders, the project's
+own checks and their bad-input cases, the whole sign-off of release 1.0 and
+the compact outline, releases 1.0, 1.1 and 1.2. Open, in `signoff/pending`:
+the speed grade's `control` run on the RTL and on both netlists, and its
+coverage and mutants, all held by the locked testbench's stop case at
+800 ps.
+
+## Release 1.2
+
+Release 1.2 is commit cad2683, tagged `v1.2`. The commits after it
+change documents only. It adds the speed grade (`make VARIANT=fast`, views
+in `views/fast/`, configuration `signoff/autonoe_pre_fast.toml`) to release
+1.1. Release 1.0 and the compact outline rebuild to the same final DEFs and
+views as in release 1.1. All three configurations contain the RTL (the speed
+grade with its define), testbench, model and constraints, the flow from
+synthesis to GDS with its post-route ECO stage, the committed views
+(abstract LEF, Liberty at SS, TT and FF, SDC by mode, scan chains), and the
+specification, interface, design review and integration notes. `make
+handoff`, `make VARIANT=compact handoff` and `make VARIANT=fast handoff`
+gather each hand-off, GDS, scan netlist and SPEF by corner included, with a
+manifest. The speed grade's hand-off is a layout that is not signed off.
 
 Known limits of the release:
 
+- The speed grade is not signed off, for the testbench's `control` run at
+  800 ps (see the status above). Its coverage and mutants were not judged.
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
-  release 1.0, 44 of 216 for the compact layout), and the rest of the die is
-  unchecked by the deck. The kit has no antenna rules and no LVS deck.
+  release 1.0 and the speed grade, 44 of 216 for the compact layout), and
+  the rest of the die is unchecked by the deck. The kit has no antenna rules
+  and no LVS deck.
 - Zero global-route overflow holds only without a derate on M3 to M7
   ([runs/routing_margin.rst](runs/routing_margin.rst)); no derate was tried
-  on the compact outline.
+  on the compact outline or the speed grade.
 - The four-state reset check runs on the RTL, so it cannot see a register
   whose branch on an unknown reset assigns it anyway.
 - The Liberty models cover the functional mode alone and carry no power.
-- Both macros have the cell name `autonoe_pre`, so a chip uses one outline.
+- All three macros have the cell name `autonoe_pre`, so a chip uses one
+  configuration.
 
-The integration notes (sections Compact outline and Known limits) give the
-limits that concern the chip.
+The integration notes (sections Compact outline, Speed grade and Known
+limits) give the limits that concern the chip. Release 1.1 (commit afa33d2,
+tag `v1.1`) is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Using the repository
 
@@ -106,8 +142,8 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the formal proof of the saturating adder, and for each outline the
-flow through placement with its floorplan and scan check and bad-input
+checks for release 1.0 and the speed grade, the formal proof of the
+saturating adder, and for each configuration the flow through placement with its floorplan and scan check and bad-input
 cases, the equivalence proof of the placed netlist against the RTL, and the
 sign-off command's early check on the placed layout. It ends with one line,
 `N passed, N failed`.
@@ -116,7 +152,9 @@ sign-off command's early check on the placed layout. It ends with one line,
 views, runs the project's own checks, and runs the whole sign-off. Every
 target takes `VARIANT=compact` for the compact outline, which builds into
 `build/autonoe_pre_compact/`, is judged by `signoff/autonoe_pre_compact.toml`
-and keeps its views in `views/compact/`.
+and keeps its views in `views/compact/`, and `VARIANT=fast` for the speed
+grade, which builds into `build/autonoe_pre_fast/`, is judged by
+`signoff/autonoe_pre_fast.toml` and keeps its views in `views/fast/`.
 
 | Target | Result |
 |---|---|
@@ -140,8 +178,9 @@ Results go to `build/`, which may be a link to a cache folder. The GDS and
 the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
 `build/autonoe_pre/views/` (abstract LEF, Liberty and SPEF for each corner,
 scan netlist, SDC for each mode, and the scan chain list), and those of the
-compact outline under `build/autonoe_pre_compact/`. The small text views are
-also committed in `views/` and `views/compact/`.
+compact outline and the speed grade under `build/autonoe_pre_compact/` and
+`build/autonoe_pre_fast/`. The small text views are also committed in
+`views/`, `views/compact/` and `views/fast/`.
 
 ## What is needed
 
@@ -160,13 +199,14 @@ also committed in `views/` and `views/compact/`.
 |---|---|
 | `doc/` | specification with floorplan and clocking, interface (ports and registers), design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
+| `designs/` | the speed grade's design description (release 1.0's is `design.json`) |
 | `tb/` | top-level testbench and the SRAM models |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/` | generated test cases and the formal proof |
 | `constraints/` | SDC for the functional and shift modes, by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of each outline, their shared settings, limits and the list of open items |
+| `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, their shared settings, and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains |
 | `tools/` | everything that names a particular tool |
