@@ -7,3 +7,6 @@ backend_layout_command = $(LAYOUT_TOOL) -threads $(BACKEND_THREADS) -no_splash -
 
 # Four-state simulation of a file list, for the scan shift and reset checks
 simulate_command = poppy sim -f {filelist} --top {top} --seed 1
+
+# One testbench run of a file list, for the runs across core periods
+bench_command = poppy sim -f {filelist} --top {top} --timescale {timescale} {plusargs}
