@@ -119,3 +119,9 @@ reason = "the scan chains are stitched by location on the placed design, after s
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "APB addresses are word aligned, so bits 1:0 are ignored, and reserved register bits ignore writes"
+
+# A register file that takes a CONFIG write during a stop must fail the
+# bench's control run, at the speed grade's period and at release 1.0's
+[[fault]]
+patch = "tests/faults/config_during_stop.patch"
+fails = "bench"

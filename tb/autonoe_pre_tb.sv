@@ -1661,6 +1661,11 @@ module autonoe_pre_tb;
     int swaps;
     bit stopping;
     bit error;
+    bit run_refused;
+    bit config_refused;
+    longint stop_grant_edge;
+    longint run_edge;
+    longint config_edge;
 
     // Check the register map while idle
     read_reg(12'h00F, value, 0);
@@ -1773,28 +1778,47 @@ module autonoe_pre_tb;
     if (irq !== 0)
       fail("irq high after FROZEN_FULL was cleared");
 
-    // Stop while a burst is captured, and write while stopping
-    set_traffic(0, 0, 50, 50, SAMPLES_FIRST);
+    // Stop while a burst is captured, and write while stopping. With every
+    // gap at 100% the model sends a burst only in the last cycles of its
+    // 500-cycle budget, so the capture stays open about 490 clk cycles after
+    // its grant at any core period, long enough for the four accesses below.
+    set_traffic(0, 0, 100, 100, SAMPLES_FIRST);
     read_status(status);
     queue_bursts('{0, 1, 2});
     wait_grants(grant_ids.size() + 2, 3000);
+    stop_grant_edge = burst_grant_edge;
     write_reg(CONTROL, IRQ_SWAP_BIT, 0);
     stopping = burst_open;
     read_status(value);
     if (stopping)
       expect_bits(value, 32'h4, 32'h4, "while the granted burst is still captured");
     access(1, CONTROL, RUN_BIT | IRQ_SWAP_BIT, UNKNOWN, 0, value, error);
+    run_refused = error;
+    run_edge = clk_edge;
     if (burst_open && !error)
       fail("RUN was set while a stop was in progress");
     stopping = stopping && burst_open;
     access(1, CONFIG, 32'h0000_0003, UNKNOWN, 0, value, error);
+    config_refused = error;
+    config_edge = clk_edge;
     if (burst_open && !error)
       fail("CONFIG was written while a stop was in progress");
+    stopping = stopping && burst_open;
     read_reg(CONTROL, value, 0);
     read_reg(CONFIG, value, 0);
     if (!stopping)
-      fail("the stop was not seen in progress");
+      fail("the capture ended before the writes of the stop");
+    if (!run_refused)
+      write_reg(CONTROL, IRQ_SWAP_BIT, 0);
     wait_idle(3000);
+    $display("[%0.1f ns] stop in progress: RUN write pslverr %b, CONFIG write pslverr %b, %0d and %0d cycles after the grant, capture open until cycle %0d",
+             $realtime, run_refused, config_refused, run_edge - stop_grant_edge,
+             config_edge - stop_grant_edge, burst_done_edge - stop_grant_edge);
+
+    // Restore the configuration if the write was taken, so that the frozen
+    // set below is read in hold mode
+    if (!config_refused)
+      configure(21, 1, 1);
     read_status(value);
     expect_bits(value, 32'hFFFF_0003, status, "after the stop");
     read_frozen_sample(swaps);
