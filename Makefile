@@ -168,6 +168,18 @@ signoff: finish views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every own check and the sign-off command passed"
 
+# Every bench run at core periods from the speed grade's to release 1.0's,
+# on the selection of DESIGN_JSON
+BENCH_PERIODS := 0.800 0.810 0.820 0.840 0.860 0.880 0.900 0.941
+BENCH_PERIODS_DIR := $(BUILD)/bench_periods
+BENCH_JOBS := 8
+
+.PHONY: bench_periods
+bench_periods:
+	rm -rf $(BENCH_PERIODS_DIR)
+	python3 scripts/bench_periods.py --design $(DESIGN_JSON) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		--periods '$(BENCH_PERIODS)' --run '$(bench_command)' --jobs $(BENCH_JOBS) --out $(BENCH_PERIODS_DIR)
+
 # Proof of the saturating adder
 formal:
 	$(MAKE) -C tests/formal prove
