@@ -37,6 +37,7 @@ mkdir -p build/ci
 
 run_step function signoff_verdict build/ci/function.log signoff/autonoe_pre.toml \
     --only lock,design,bench,mutants,coverage --out build/ci/function -j "$threads"
+run_step bench_periods make bench_periods BENCH_JOBS="$threads"
 run_step formal make formal
 run_step placement make place THREADS="$threads"
 run_step floorplan_check make check THREADS="$threads"
@@ -54,6 +55,7 @@ run_step compact_early make VARIANT=compact early THREADS="$threads"
 # The 1.25 GHz speed grade, from its own design description
 run_step fast_function signoff_verdict build/ci/fast_function.log signoff/autonoe_pre_fast.toml \
     --only lock,design,bench,mutants,coverage --out build/ci/fast_function -j "$threads"
+run_step fast_bench_periods make VARIANT=fast bench_periods BENCH_JOBS="$threads"
 run_step fast_placement make VARIANT=fast place THREADS="$threads"
 run_step fast_floorplan_check make VARIANT=fast check THREADS="$threads"
 run_step fast_bad_inputs make VARIANT=fast bad_inputs_early THREADS="$threads"
