@@ -416,18 +416,19 @@ whole sign-off was recorded.
      - ``core_resets`` at 800 ps (resets of 1, 10 and 60 cycles); the
        placed and final netlists proved equal to the RTL with the define
    * - 34
-     - The locked testbench's ``control`` run fails at 800 ps on both RTL
+     - The testbench's ``control`` run fails at 800 ps on both RTL
        selections (seeds 1 to 3): the block's stop ends before the bench's
        ``CONFIG`` write, the write is accepted as the interface requires,
        hold mode clears, and the bench reads a frozen set that a second
        swap replaces.
      - Serious
-     - The design is not changed. The section states the miss and its
-       cause, and the run stands as an open item of the speed grade. The
-       bench's stop case must follow the outcome of its write, or make it
-       while the capture is open counted in ``clk`` cycles.
-     - ``control`` at 0.80, 0.81, 0.82 and 0.88 ns (fail) and 0.84, 0.86,
-       0.90 and 0.941 ns (pass)
+     - The design is not changed. The bench's stop case holds its capture
+       open until cycle 491 after the grant, so that its ``RUN`` and
+       ``CONFIG`` writes end inside it at every period, fails if the
+       capture closes first, and follows the outcome of each write.
+     - ``control`` on both selections at 0.800, 0.810, 0.820, 0.840, 0.860,
+       0.880, 0.900 and 0.941 ns (``make bench_periods``), and the fault
+       ``config_during_stop``, caught at 800 and 941 ps
    * - 35
      - "141 ps from every stage" does not hold for the register stage after
        the derate, which loses 134 ps (711 to 577 ps), and the 941 ps

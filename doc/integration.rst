@@ -397,6 +397,11 @@ keeps the cell name ``autonoe_pre``, so a chip uses one configuration.
 in ``views/fast/``. Take every view from the configuration that you place,
 since the netlist, the layout, the grid and the chains differ.
 
+The speed grade is signed off at commit 5d806de, after release 1.2 (commit
+cad2683), whose sign-off of it was open on one testbench run. The RTL,
+constraints and flow did not change between the two, so the layout and the
+views of release 1.2 are the ones that were signed off.
+
 .. list-table::
    :header-rows: 1
 

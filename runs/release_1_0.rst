@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8ac8ea9, tagged ``v1.0``. ``make signoff
+Release 1.0 is commit 8ac8ea9. ``make signoff
 SIGNOFF_FLAGS=--release`` ran in a clean checkout of that commit, on an empty
 build folder. It rebuilt every stage from the RTL to the GDS and the views,
 passed every own check with its bad-input cases, and the sign-off command

@@ -45,7 +45,7 @@ gathered each hand-off::
 Release runs on afa33d2
 -----------------------
 
-Release 1.1 is commit afa33d2, tagged ``v1.1``. It differs from c50630d in
+Release 1.1 is commit afa33d2. It differs from c50630d in
 documents and in the bad-input script, which gained the equivalence case
 that runs only when named. A clean checkout of afa33d2, beside the locked
 limits and with an empty build folder, ran ``make signoff

@@ -3,8 +3,7 @@ Release 1.2
 
 Release 1.2 carries three configurations of one flow: release 1.0
 (``autonoe_pre``), the compact derivative (``autonoe_pre_compact``) and the
-1.25 GHz speed grade (``autonoe_pre_fast``). Release 1.2 is commit cad2683,
-tagged ``v1.2``.
+1.25 GHz speed grade (``autonoe_pre_fast``). Release 1.2 is commit cad2683.
 
 Clean-checkout sign-off of cad2683
 ----------------------------------

@@ -98,7 +98,7 @@ the typical-only SRAM views are estimates.
      - 0 router, 0 deck
      - 8,486.2 (final)
    * - `Release 1.0 <release_1_0.rst>`_, clean checkout, release bars
-     - GDS, SIGNOFF PASS (commit 8ac8ea9, tag v1.0)
+     - GDS, SIGNOFF PASS (commit 8ac8ea9, release 1.0)
      - +32.1 (extracted)
      - 0
      - +7.3 (FF, extracted)
@@ -149,7 +149,7 @@ the typical-only SRAM views are estimates.
      - 8,463.3 (final)
    * - `Release 1.1 <release_1_1.rst>`_, clean checkout, release bars, both
        outlines
-     - GDS, SIGNOFF PASS (commit afa33d2, tag v1.1)
+     - GDS, SIGNOFF PASS (commit afa33d2, release 1.1)
      - +32.1 and +40.0 (extracted)
      - 0
      - +7.3 and +8.1 (FF, extracted)
@@ -195,7 +195,7 @@ the typical-only SRAM views are estimates.
      - 8,712.6 (final)
    * - `Release 1.2 <release_1_2.rst>`_, clean checkout, release 1.0 and
        compact outline, with and without the release bars
-     - GDS, SIGNOFF PASS (commit cad2683, tag v1.2)
+     - GDS, SIGNOFF PASS (commit cad2683, release 1.2)
      - +32.1 and +40.0 (extracted)
      - 0
      - +7.3 and +8.1 (FF, extracted)
@@ -211,3 +211,12 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,712.6 (final)
+   * - `Testbench stop case across core periods <bench_periods.rst>`_,
+       whole sign-off of the three configurations
+     - GDS, SIGNOFF PASS for all three (commit 5d806de)
+     - +32.1, +40.0 and +15.6 (extracted)
+     - 0
+     - +7.3, +8.1 and +7.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2, 8,463.3 and 8,712.6 (final)

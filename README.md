@@ -10,31 +10,30 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.2 (commit cad2683, tag `v1.2`) holds three
-configurations of one flow, two of them signed off.** Release 1.0
+**Status: all three configurations of one flow are signed off at commit
+5d806de; the last release, 1.2, is commit cad2683.** Release 1.0
 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. From a clean checkout of commit cad2683, `make signoff` and
-`make VARIANT=compact signoff` rebuilt each design to GDS and its views,
-passed every own check with its bad-input cases, and ended with `SIGNOFF
-PASS`, and with `SIGNOFF_FLAGS=--release` both passed the release bars with
-nothing open. Their final DEFs and views are those of release 1.1.
+power grid. With the RTL, testbench, flow and sign-off configurations of
+commit 5d806de, `make signoff`, `make VARIANT=compact signoff` and `make
+VARIANT=fast signoff` each rebuilt its design to GDS and its views, passed
+every own check with its bad-input cases, and ended with `SIGNOFF PASS` (31
+checks passed each). Release 1.0's and the compact outline's views are those
+of release 1.1, and their figures repeat. Later commits change documents
+only.
 
-The speed grade is **not signed off**. It meets every timing, drop, layout
-and equivalence target and passes every own check, but the locked
-testbench's `control` run fails at 800 ps on a race in its own stop case:
-the design accepts a `CONFIG` write once its stop has ended, as the
-interface requires, and the bench then reads a frozen set that a free swap
-replaces. Coverage, mutants and the netlist simulations cannot be judged
-while that run fails. Its clean-checkout run ended with `SIGNOFF OPEN` (26
-checks passed, open only the five rows of `signoff/pending`), and its
-release run with `SIGNOFF FAIL` on those items alone. The figures below come
-from those runs and `runs/signoff.csv`
-([runs/release_1_2.rst](runs/release_1_2.rst)). Slack, power and drop rest
-on the typical-only SRAM views and the stated SRAM power, so they are
-estimates.
+The speed grade is signed off but not yet released. In release 1.2 its
+testbench's `control` run failed at 800 ps on a race in the bench's own stop
+case, which made its writes a fixed number of APB accesses after the stop
+and could miss the capture that keeps the stop in progress. The stop case
+now holds the capture open until both writes have been refused, and every
+run of the bench passes on both RTL selections at eight core periods from
+0.800 to 0.941 ns ([runs/bench_periods.rst](runs/bench_periods.rst)). The
+figures below come from these runs and `runs/signoff.csv`. Slack, power and
+drop rest on the typical-only SRAM views and the stated SRAM power, so they
+are estimates.
 
 ## Targets and measured results
 
@@ -52,7 +51,7 @@ estimates.
 | SLVT share | <= 35% | 10.2% of final cells | 11.7% | 10.5% | SLVT check |
 | Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.87% VDD, 2.01% VSS | 1.96% VDD, 1.63% VSS | 0.65% VDD, 0.59% VSS | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | none in 59 of 294 sampled windows; LVS pass | sign-off drc, lvs |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 99.49% branches, 30 of 30 and 20 of 20 mutants | the same | 11 of 12 runs; `control` fails at 800 ps on a race in the locked testbench, so coverage and mutants are not judged | sign-off function checks |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 99.49% branches, 30 of 30 and 20 of 20 mutants | the same | 12 runs, 99.20% lines, 99.50% branches, 30 of 30 and 20 of 20 mutants | sign-off function checks |
 | Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 26 of 26,885 compare points, which rest on 20,000 random cycles | the same, 27 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 25 of 27,239 points | own equiv_final, sign-off equiv, rtl |
 | Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | 16 chains, 8,743 flops, shifted through every chain | scan shift check |
 | Power | reported | 68.76 mW at TT on the workload | 68.99 mW | 81.3 mW | sign-off power |
@@ -88,19 +87,17 @@ grade) derives its budgets and changes, and
 [runs/fast_signoff.rst](runs/fast_signoff.rst) record the runs.
 
 Closed: specification, model, RTL (frozen for release 1.0 and the compact
-outline, the speed grade's selection added), testbench (locked),
-constraints, the flow from synthesis to GDS with the post-route ECO stage
-for all three configurations, the hand-off views and folders, the project's
-own checks and their bad-input cases, the whole sign-off of release 1.0 and
-the compact outline, releases 1.0, 1.1 and 1.2. Open, in `signoff/pending`:
-the speed grade's `control` run on the RTL and on both netlists, and its
-coverage and mutants, all held by the locked testbench's stop case at
-800 ps.
+outline, the speed grade's selection added), testbench (its stop case timed
+against the capture since release 1.2), constraints, the flow from synthesis
+to GDS with the post-route ECO stage for all three configurations, the
+hand-off views and folders, the project's own checks and their bad-input
+cases, the whole sign-off of all three configurations, releases 1.0, 1.1 and
+1.2. Nothing is open in `signoff/pending`. The speed grade's sign-off is not
+part of a release yet.
 
 ## Release 1.2
 
-Release 1.2 is commit cad2683, tagged `v1.2`. The commits after it
-change documents only. It adds the speed grade (`make VARIANT=fast`, views
+Release 1.2 is commit cad2683. It adds the speed grade (`make VARIANT=fast`, views
 in `views/fast/`, configuration `signoff/autonoe_pre_fast.toml`) to release
 1.1. Release 1.0 and the compact outline rebuild to the same final DEFs and
 views as in release 1.1. All three configurations contain the RTL (the speed
@@ -114,8 +111,10 @@ manifest. The speed grade's hand-off is a layout that is not signed off.
 
 Known limits of the release:
 
-- The speed grade is not signed off, for the testbench's `control` run at
-  800 ps (see the status above). Its coverage and mutants were not judged.
+- The speed grade is not signed off in release 1.2, for the testbench's
+  `control` run at 800 ps. Its coverage and mutants were not judged there.
+  The mended stop case and the speed grade's sign-off came after it (see
+  the status above).
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
@@ -132,8 +131,8 @@ Known limits of the release:
   configuration.
 
 The integration notes (sections Compact outline, Speed grade and Known
-limits) give the limits that concern the chip. Release 1.1 (commit afa33d2,
-tag `v1.1`) is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
+limits) give the limits that concern the chip. Release 1.1 (commit afa33d2)
+is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Using the repository
 
@@ -142,11 +141,12 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks for release 1.0 and the speed grade, the formal proof of the
-saturating adder, and for each configuration the flow through placement with its floorplan and scan check and bad-input
-cases, the equivalence proof of the placed netlist against the RTL, and the
-sign-off command's early check on the placed layout. It ends with one line,
-`N passed, N failed`.
+checks for release 1.0 and the speed grade, every testbench run at eight
+core periods on both RTL selections, the formal proof of the saturating
+adder, and for each configuration the flow through placement with its
+floorplan and scan check and bad-input cases, the equivalence proof of the
+placed netlist against the RTL, and the sign-off command's early check on
+the placed layout. It ends with one line, `N passed, N failed`.
 
 `make signoff` rebuilds every stage from the RTL to the GDS and the hand-off
 views, runs the project's own checks, and runs the whole sign-off. Every
@@ -172,6 +172,7 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | `make picture` | the placement picture in runs/, cells coloured by unit |
 | `make congestion_picture` | the global route's congestion map in runs/ |
 | `make routed_picture` | the routed layout pictures above |
+| `make bench_periods` | every testbench run at core periods from 0.800 to 0.941 ns, with a table of verdicts in `build/autonoe_pre/bench_periods/` |
 | `make signoff` | every stage, the views, the own checks and the whole sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 Results go to `build/`, which may be a link to a cache folder. The GDS and
@@ -202,7 +203,7 @@ compact outline and the speed grade under `build/autonoe_pre_compact/` and
 | `designs/` | the speed grade's design description (release 1.0's is `design.json`) |
 | `tb/` | top-level testbench and the SRAM models |
 | `model/` | bit-exact reference model and the generator of the test cases |
-| `tests/` | generated test cases and the formal proof |
+| `tests/` | generated test cases, the formal proof and the deliberate faults that the sign-off plants |
 | `constraints/` | SDC for the functional and shift modes, by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings, make rules |
 | `scripts/` | the project's own checks |
