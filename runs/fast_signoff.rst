@@ -47,6 +47,11 @@ Every figure repeated, among them the drop of 0.65% on VDD and 0.59% on
 VSS. The speed grade is not signed off until the testbench's stop case is
 mended.
 
+The stop case was mended after release 1.2, and with it the speed grade
+ended ``SIGNOFF PASS`` (31 passed) on the same layout at commit 5d806de, with
+every figure within this record (`Testbench stop case across core periods
+<bench_periods.rst>`_).
+
 Against release 1.0
 -------------------
 
