@@ -215,5 +215,26 @@ with its lines 116 to 120.
 Release 1.0's coverage and mutant figures are those of release 1.2, so the
 mended stop case lost no coverage.
 
-Not run: the release bars (``--release``), since this work cuts no release,
-and a clean-checkout repeat of the three sign-offs.
+Clean checkout
+--------------
+
+A clean checkout of commit ae54a15 (the files of 5d806de with these
+documents), beside the locked limits and with an empty build folder, ran
+the three sign-offs again, one at a time. Each rebuilt its design to GDS and
+ended as above::
+
+    SIGNOFF PASS autonoe_pre: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS autonoe_pre_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS autonoe_pre_fast: 31 passed; not applicable: frozen, antenna, levels
+
+The three final DEFs were byte-identical to those of the working build. A
+second clean checkout of ae54a15 ran CI (``.ci/run`` with an empty home
+folder): 20 passed, 0 failed, among them both tables of ``make
+bench_periods``.
+
+The speed grade was also judged under the release bars in the working
+build (``signoff run signoff/autonoe_pre_fast.toml --release``), which it
+failed in release 1.2 on the control run and the checks that need it. It
+ended ``SIGNOFF PASS autonoe_pre_fast: 31 passed`` with ``release`` true in
+its report and nothing left out. Not run: the release bars on release 1.0
+and the compact outline at this commit, since this work cuts no release.

@@ -20,9 +20,10 @@ power grid. With the RTL, testbench, flow and sign-off configurations of
 commit 5d806de, `make signoff`, `make VARIANT=compact signoff` and `make
 VARIANT=fast signoff` each rebuilt its design to GDS and its views, passed
 every own check with its bad-input cases, and ended with `SIGNOFF PASS` (31
-checks passed each). Release 1.0's and the compact outline's views are those
-of release 1.1, and their figures repeat. Later commits change documents
-only.
+checks passed each), in the working build and again from a clean checkout
+of commit ae54a15, with byte-identical final DEFs. Release 1.0's and the
+compact outline's views are those of release 1.1, and their figures repeat.
+Commits after 5d806de change documents only.
 
 The speed grade is signed off but not yet released. In release 1.2 its
 testbench's `control` run failed at 800 ps on a race in the bench's own stop
