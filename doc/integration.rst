@@ -397,10 +397,10 @@ keeps the cell name ``autonoe_pre``, so a chip uses one configuration.
 in ``views/fast/``. Take every view from the configuration that you place,
 since the netlist, the layout, the grid and the chains differ.
 
-The speed grade is signed off at commit 5d806de, after release 1.2 (commit
-cad2683), whose sign-off of it was open on one testbench run. The RTL,
-constraints and flow did not change between the two, so the layout and the
-views of release 1.2 are the ones that were signed off.
+The speed grade is signed off in release 1.3. Release 1.2 handed it over
+with its sign-off open on one testbench run. The RTL, constraints and flow
+did not change between the two, so the layout and the views of release 1.2
+are the ones that release 1.3 signs off.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +440,35 @@ into 4.58 mW of clock network, 13.84 mW of flops, 17.01 mW of other logic and
 describes the layout at 800 ps: the ``clk`` minimum period at SS is
 792.9 ps, where sign-off measured +15.6 ps of setup slack. The apb_pclk
 insertion is that of release 1.0 within a picosecond.
+
+Releases
+--------
+
+Take the views of one release and one configuration together. Each release
+is named by its commit and rebuilds from it with ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Release
+     - Commit
+     - Contents
+   * - 1.0
+     - 8ac8ea9
+     - Release 1.0's outline at 1.0625 GHz, signed off
+   * - 1.1
+     - afa33d2
+     - Release 1.0 unchanged, and the compact outline, signed off
+   * - 1.2
+     - cad2683
+     - Releases 1.0 and 1.1 unchanged, and the speed grade at 1.25 GHz,
+       handed over but not signed off, because one testbench run failed at
+       800 ps on the bench's own stop case
+   * - 1.3
+     - recorded in the README
+     - The three configurations of release 1.2 with the same layouts and
+       views, all three signed off with the mended stop case
 
 Known limits
 ------------

@@ -10,33 +10,37 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: all three configurations of one flow are signed off at commit
-5d806de; the last release, 1.2, is commit cad2683.** Release 1.0
-(`autonoe_pre`, 28,777.5 um2) and the compact derivative
+**Status: release 1.3 signs off all three configurations of one flow.**
+Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. With the RTL, testbench, flow and sign-off configurations of
-commit 5d806de, `make signoff`, `make VARIANT=compact signoff` and `make
-VARIANT=fast signoff` each rebuilt its design to GDS and its views, passed
-every own check with its bad-input cases, and ended with `SIGNOFF PASS` (31
-checks passed each), in the working build and again from a clean checkout
-of commit ae54a15, with byte-identical final DEFs. Release 1.0's and the
-compact outline's views are those of release 1.1, and their figures repeat.
-Commits after 5d806de change documents only.
+power grid. Release 1.3 carries the RTL, testbench, flow and sign-off
+configurations of commit 5d806de, and later commits up to the release
+change documents only. With those files, `make signoff`, `make
+VARIANT=compact signoff` and `make VARIANT=fast signoff` each rebuilt its
+design to GDS and its views, passed every own check with its bad-input
+cases, and ended with `SIGNOFF PASS` (31 checks passed each), in the working
+build and again from a clean checkout of commit ae54a15, with byte-identical
+final DEFs. Release 1.0's and the compact outline's views are those of
+release 1.1, and their figures repeat. The release runs of release 1.3 are
+recorded in [runs/release_1_3.rst](runs/release_1_3.rst).
 
-The speed grade is signed off but not yet released. In release 1.2 its
+In release 1.2 (commit cad2683) the speed grade was not signed off. Its
 testbench's `control` run failed at 800 ps on a race in the bench's own stop
 case, which made its writes a fixed number of APB accesses after the stop
 and could miss the capture that keeps the stop in progress. The stop case
 now holds the capture open until both writes have been refused, and every
 run of the bench passes on both RTL selections at eight core periods from
 0.800 to 0.941 ns ([runs/bench_periods.rst](runs/bench_periods.rst)). The
-figures below come from these runs and `runs/signoff.csv`. Slack, power and
-drop rest on the typical-only SRAM views and the stated SRAM power, so they
-are estimates.
+figures below come from the sign-off runs of commit 5d806de and
+`runs/signoff.csv`. Slack, power and drop rest on the typical-only SRAM
+views and the stated SRAM power, so they are estimates.
 
 ## Targets and measured results
+
+The table gives the figures of release 1.3, from the whole sign-off of each
+configuration with the files of commit 5d806de.
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
@@ -92,30 +96,32 @@ outline, the speed grade's selection added), testbench (its stop case timed
 against the capture since release 1.2), constraints, the flow from synthesis
 to GDS with the post-route ECO stage for all three configurations, the
 hand-off views and folders, the project's own checks and their bad-input
-cases, the whole sign-off of all three configurations, releases 1.0, 1.1 and
-1.2. Nothing is open in `signoff/pending`. The speed grade's sign-off is not
-part of a release yet.
+cases, the whole sign-off of all three configurations, and releases 1.0,
+1.1, 1.2 and 1.3. Nothing is open in `signoff/pending`.
 
-## Release 1.2
+Open: power recovery. Release 1.0 draws 68.76 mW on the workload, of which
+39.14 mW are the SRAMs, and no power has yet been recovered from the clock
+gates, the SRAM enables or idle operands. The known limits of release 1.3
+below also stay open.
 
-Release 1.2 is commit cad2683. It adds the speed grade (`make VARIANT=fast`, views
-in `views/fast/`, configuration `signoff/autonoe_pre_fast.toml`) to release
-1.1. Release 1.0 and the compact outline rebuild to the same final DEFs and
-views as in release 1.1. All three configurations contain the RTL (the speed
-grade with its define), testbench, model and constraints, the flow from
-synthesis to GDS with its post-route ECO stage, the committed views
-(abstract LEF, Liberty at SS, TT and FF, SDC by mode, scan chains), and the
-specification, interface, design review and integration notes. `make
-handoff`, `make VARIANT=compact handoff` and `make VARIANT=fast handoff`
-gather each hand-off, GDS, scan netlist and SPEF by corner included, with a
-manifest. The speed grade's hand-off is a layout that is not signed off.
+## Release 1.3
+
+Release 1.3 is the first release in which all three configurations are
+signed off. It carries the design, flow, testbench and sign-off files of
+commit 5d806de, the same as release 1.2 but for the testbench's stop case,
+the runs of the bench across core periods and the deliberate fault that
+checks the stop case. Release 1.0 and the compact outline rebuild to the
+final DEFs and views of releases 1.1 and 1.2, and the speed grade to those
+of release 1.2. All three configurations contain the RTL (the speed grade
+with its define), testbench, model and constraints, the flow from synthesis
+to GDS with its post-route ECO stage, the committed views (abstract LEF,
+Liberty at SS, TT and FF, SDC by mode, scan chains), and the specification,
+interface, design review and integration notes. `make handoff`, `make
+VARIANT=compact handoff` and `make VARIANT=fast handoff` gather each
+hand-off, GDS, scan netlist and SPEF by corner included, with a manifest.
 
 Known limits of the release:
 
-- The speed grade is not signed off in release 1.2, for the testbench's
-  `control` run at 800 ps. Its coverage and mutants were not judged there.
-  The mended stop case and the speed grade's sign-off came after it (see
-  the status above).
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
@@ -131,9 +137,10 @@ Known limits of the release:
 - All three macros have the cell name `autonoe_pre`, so a chip uses one
   configuration.
 
-The integration notes (sections Compact outline, Speed grade and Known
-limits) give the limits that concern the chip. Release 1.1 (commit afa33d2)
-is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
+The integration notes (sections Releases, Compact outline, Speed grade and
+Known limits) give the limits that concern the chip. Release 1.2 (commit
+cad2683) is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and
+release 1.1 (commit afa33d2) in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Using the repository
 
