@@ -180,6 +180,17 @@ bench_periods:
 	python3 scripts/bench_periods.py --design $(DESIGN_JSON) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		--periods '$(BENCH_PERIODS)' --run '$(bench_command)' --jobs $(BENCH_JOBS) --out $(BENCH_PERIODS_DIR)
 
+# Power by unit, kind, clock gate, SRAM and clock-tree level, from the
+# per-instance table and activity of a sign-off power run on the final layout
+POWER_RUN_DIR ?= $(SIGNOFF_DIR)
+
+.PHONY: power_breakdown
+power_breakdown:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN_DIR)/power/instances.tsv \
+		--activity $(POWER_RUN_DIR)/activity/activity.tcl --netlist $(FINAL_NETLIST) \
+		--period-ps $(CORE_PERIOD) --json $(BUILD)/power/breakdown.json | tee $(BUILD)/power/breakdown.txt
+
 # Proof of the saturating adder
 formal:
 	$(MAKE) -C tests/formal prove
