@@ -6,7 +6,8 @@ The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
 the run control, reset and hold rules in the Autonoe-PRE interface. Later
-rows come from the reviews of the compact outline and of the speed grade.
+rows come from the reviews of the compact outline, the speed grade and the
+power recovery.
 The specification, the interface and the integration notes contain every
 fix.
 
@@ -490,3 +491,69 @@ whole sign-off was recorded.
      - The layers' use at global route is given, and the bank writer claim
        is replaced by what was measured (no end within 20 ps).
      - Overflow check; ends by unit in the first speed grade runs
+
+Review of the power recovery
+----------------------------
+
+The section Power recovery of the specification was reviewed before its RTL
+changes, by a reviewer who had not written it and who read only the
+requirements and that section. The reviewer worked a burst's start and end,
+a stop mid-burst, a reset of each domain alone, scan shift, hold-mode reads
+and back-to-back bursts through the plan, and recomputed its gains. Rows 43
+to 47 give the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 43
+     - The section did not say which of the bias unit's flops sit under its
+       pipeline gate. With the step counter under the gate, a burst start
+       would set the first valid flag while the operand registers got no
+       edge, and the first term of every burst would be taken from the
+       previous burst's operands.
+     - Serious
+     - The counter, the buffer pair and every valid flag stay on the free
+       clock. The gate clocks only the stage registers and is enabled while
+       the counter runs or a stage is valid, so the operand registers first
+       load at the edge after the start, as before.
+     - Runs ``dc_offsets``, ``workload`` and ``core_resets`` (every tap
+       against the model); mutants; final-netlist equivalence
+   * - 44
+     - Gains were rounded or taken from the wrong shares: 15.7 mW for
+       15.8 mW in release 1.0, and 0.8 mW for about 0.7 mW in the speed
+       grade's bias unit, which works longer at 800 ps.
+     - Minor
+     - Recomputed from the measured shares. The speed grade's 17.68 mW of
+       SRAM power at full load is the locked 3.53 and 1.77 mW, rounded up
+       from 17.64 mW.
+     - Sign-off ``power`` of each configuration
+   * - 45
+     - A reset asserted inside the gate latch's setup window would give a
+       macro a runt clock pulse while its address and write enable change,
+       so the contents would not be kept.
+     - Minor
+     - None needed. The core reset is registered at its pin and reaches
+       every flop at a clock edge, so the enables change only at edges. The
+       section says so.
+     - Four-state reset simulation; run ``core_resets``
+   * - 46
+     - The section said that the core's enables do not depend on the APB
+       side, but tap reads start there.
+     - Minor
+     - Reworded: a tap read reaches a bank only through the register
+       file's request in the core domain, and the gate follows the bank's
+       enable.
+     - Run ``apb_reset``
+   * - 47
+     - The section gave no slack for the three paths that the gates move:
+       the enable at the gate, the macro's read stage and its input hold.
+     - Minor
+     - The run record gives their slack at SS and FF before and after, and
+       the clock tree's repair and the ECO stage size the gates.
+     - Sign-off slack at SS and FF; the power recovery run record

@@ -1411,6 +1411,164 @@ selection as on release 1.0's. The speed grade's RTL reaches 99.20% of lines
 and 99.50% of branches, and the bench catches 30 of 30 mutants and 20 of 20
 in control logic.
 
+Power recovery
+--------------
+
+Release 1.3 draws 68.76 mW at TT on the sign-off workload in release 1.0,
+81.3 mW in the speed grade and 68.99 mW in the compact outline. Of these,
+15 mW (17.68 mW in the speed grade) is the SRAMs' power at full load as the
+requirements state it, which the design cannot change. The rest was measured
+on release 1.3's routed layouts with the workload's activity, and is split
+below by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind
+     - Release 1.0 (mW)
+     - Speed grade (mW)
+   * - SRAM clock pins and reads, from the macros' Liberty
+     - 23.10
+     - 27.17
+   * - Combinational logic
+     - 13.95
+     - 16.95
+   * - Flop clock pins
+     - 6.73
+     - 7.92
+   * - Flop data and outputs
+     - 5.16
+     - 5.90
+   * - Clock network (buffers and gates)
+     - 3.72
+     - 4.57
+   * - Leakage (1.03 mW of it in the macros)
+     - 1.11
+     - 1.12
+   * - Total that the design can change
+     - 53.76
+     - 63.62
+
+The activity comes from a zero-delay simulation, so glitch power is left out.
+The record of the measurement gives the figures by unit, gate and clock-tree
+level, and how each was obtained.
+
+Two wastes stand out. The macros' Liberty charges 1.345 pJ for every edge at
+the clock pin, whatever the chip enable, and every macro's clock runs in
+every cycle. The sample and decision buffers are enabled in 47% of the
+workload's cycles and the tap banks in 15%, which is what the pass schedule,
+the write-back and the tap reads need, so 2.86 mW of each macro's clock power
+(3.36 mW at 800 ps) buys nothing in the other cycles. Second, 472 flops of
+the bias unit (590 in the speed grade) sit on the free clock, while the unit
+works for 48 cycles of a 704-cycle burst and their data changes in 0.4% of
+cycles.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Change
+     - What it does
+     - Expected gain, release 1.0
+     - Expected gain, speed grade
+   * - SRAM clock gates
+     - Each SRAM wrapper gates its macro's clock with the macro's chip
+       enable, through the ``clock_gate`` wrapper with its test enable on
+       ``scan_en``
+     - 15.8 mW
+     - 18.7 mW
+   * - Bias unit clock gates
+     - One gate clocks the bias unit's operand, product and part-sum
+       registers while a burst's terms are being formed, and one clocks the
+       stored terms in the cycles that write one
+     - 0.5 mW
+     - 0.7 mW
+
+The gain of a macro gate is its clock power times the share of cycles in
+which the macro is idle: 2.86 mW x (4 x 0.53 + 4 x 0.85) = 15.8 mW at
+941 ps, and 3.36 mW x (4 x 0.535 + 4 x 0.853) = 18.7 mW at 800 ps. The gain
+of the bias unit's gates is its flops' clock-pin power, 0.58 mW (0.85 mW at
+800 ps), times the share of cycles in which the unit is idle, 656 of 704
+(about 620 of 704 at 800 ps, with its two more stages). Together the
+changes are expected to take 16.3 mW (30%) from release 1.0 and 19.4 mW
+(30%) from the speed grade, against goals of 5.38 and 6.36 mW. The compact
+outline has the same netlist and gains about the same as release 1.0.
+
+A gated macro clock runs in exactly the cycles in which the macro's chip
+enable is set, which are the only cycles in which the macro reads, writes or
+changes its read output. What every macro does is therefore unchanged, cycle
+by cycle, in every case below, and no enable, address or schedule changes.
+
+* Burst start and end. The capture unit's writes and the sequencer's reads
+  set the enables as before, including the priming reads of the next
+  burst's decision buffer during the last pass of a burst.
+* Back-to-back bursts at 704 cycles. The passes of the next burst read the
+  other buffer pair in the next cycle, and its enable opens that pair's
+  gates in that cycle. A sample word read in the last cycle of a pass stays
+  on the macro's output until the read register takes it, because the
+  output holds while the clock is stopped.
+* A stop in the middle of a burst. The capture and the passes end as the
+  interface states, and the gates follow the enables that remain.
+* A reset of the core alone. The core reset is registered at its pin and
+  reaches every flop at a clock edge, so the enables change only at edges.
+  They are driven from flops that reset to idle, so every macro's clock
+  stops in the cycle after the reset is taken and the contents are kept,
+  as they were with the enable low.
+* A reset of the APB side alone. It can end a tap read as the interface
+  states. The read reaches a bank only through the register file's
+  request, in the core clock domain, and the bank's gate follows that
+  bank's enable as before.
+* Scan shift. The test enable runs every gated clock, as with the other
+  gates, so the macros are clocked with whatever the scan flops drive, as
+  before. Their contents are not kept across a scan test.
+* Tap reads in hold mode. A tap read sets its bank's enable in its read
+  cycle, which runs that bank's clock in that cycle. The read word is taken
+  from the macro's output in the next cycle, as before.
+
+Each macro's gate is placed at its clock pin. The clock tree is built
+without the gates, and each gate is then connected to the input net of the
+register leaf buffer nearest to its macro, where release 1.3 placed a copy
+of that buffer. The macro thus keeps the registers' clock depth, with the
+gate's delay in place of a leaf buffer's. Three paths move against release 1.3. The
+chip enable, an OR of flop outputs, must now meet the gate's setup one leaf
+buffer earlier than it met the macro's. The macro's clock moves by the
+gate's delay less the leaf buffer's, which comes off the read stage at SS
+if the gate is slower and off the macro's input hold at FF if it is faster.
+The clock tree's repair and the ECO stage then size the gates and repair
+these paths as any other, and the run record gives their slack before and
+after. The SLVT cap, uncertainty, derates and the ECO stage's margins stay
+as they are.
+
+The bias unit's step counter, its buffer pair and the valid flag of each
+stage stay on the free clock. Its pipeline gate clocks the operand,
+product and part-sum registers (and the selection and partial-product
+registers of the speed grade), and is enabled while the step counter runs
+or any stage is valid. A burst start sets the counter running at an edge,
+and the operand registers first load at the next edge, under the counter's
+running flag, exactly as they did before. Each stage's registers are read
+only in the cycle after they load under a valid flag, so holding them in
+idle cycles does not change a stored term. The store gate is enabled in the cycles that write a
+term, the last digit of each product's second part. A core reset clears the
+valid flags, which stay on the free clock, and so stops both gates. In shift
+the test enable runs them. The terms of the buffer pair being correlated are
+read as before, so hold-mode reads and back-to-back bursts are unaffected.
+
+Wastes measured but left in place:
+
+* The array's stage gates run in 87% of the workload's cycles, exactly the
+  cycles of its passes, so the array has no idle clocking to recover. In
+  the last pass of a burst, two of the six tap lanes compute taps +48 and
+  +49, which are discarded. Isolating their operands would save about
+  2/6 x 1/11 of the array's 23 mW, or about 0.7 mW, at the cost of logic in
+  the array's most congested stage.
+* 243 flops of the sequencer, capture unit, bank writer and register file
+  on the free clock draw about 0.27 mW at their clock pins, less than the
+  gates and enables they would need.
+
 Sizing parameter
 ----------------
 
