@@ -28,10 +28,10 @@ set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the tree. The tree builder would put them on a
-# macro tree of their own, clocked well ahead of the registers that they
-# talk to, which costs hold buffers at every SRAM input.
-set sram_clocks {}
+# Take the SRAM clock gates off the tree. The tree builder would put them on a
+# tree of their own, clocked well ahead of the registers that the macros talk
+# to, which costs hold buffers at every SRAM input.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -40,11 +40,16 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend sram_clocks [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "cts: the clock pin of [$inst getName] is driven by [$gate getName], not by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_gates [list $iterm $gate [$gate_clock getNet]]
+        $gate_clock disconnect
     }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+puts "cts: [llength $sram_gates] SRAM clock gates held off the tree"
 
 # Build the tree from LVT buffers
 clock_tree_synthesis \
@@ -52,9 +57,12 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each SRAM on the register tree: a copy of the leaf buffer nearest to
-# its clock pin, on that buffer's input net, drives the pin. The SRAM then
-# sits at the registers' depth instead of at the end of a leaf's longest wire.
+# Hang each SRAM's gate on the register tree. The gate moves to the macro's
+# clock pin and takes the input net of the register leaf buffer nearest to
+# it, or of that buffer's driver one level up: even the strongest gate is
+# slower into a macro pin than a leaf buffer (43 against 29 ps at SS), so
+# one level up lands the macro's clock near its registers' instead of about
+# 45 ps after it, which would cost hold buffers at every SRAM input.
 proc register_leaves {net {depth 0}} {
     set leaves {}
     set drives_registers 0
@@ -76,10 +84,8 @@ proc register_leaves {net {depth 0}} {
     return $leaves
 }
 
-set db [ord::get_db]
-set count 0
-foreach entry $sram_clocks {
-    lassign $entry iterm root
+foreach entry $sram_gates {
+    lassign $entry iterm gate root
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set best ""
     set best_distance -1
@@ -99,17 +105,18 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "cts: no register leaf under [$root getName] for [[$iterm getInst] getName]"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
-    set net [odb::dbNet_create $block "sram_clock_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s on a copy of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    incr count
+    set leaf_net [[$best findITerm A] getNet]
+    set tap_net $leaf_net
+    set driver [$leaf_net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set tap_net [[[$driver getInst] findITerm A] getNet]
+    }
+    replace_cell [$gate getName] $::env(SRAM_CLOCK_GATE)
+    [$gate findITerm CLK] connect $tap_net
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s gated by %s on %s, above %s %.1f um away" [[$iterm getInst] getName] \
+        [$gate getName] [$tap_net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 detailed_placement
 

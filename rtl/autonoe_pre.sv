@@ -235,6 +235,7 @@ module autonoe_pre #(
   bias_unit u_bias_unit (
     .clk           (clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .burst_start   (burst_start),
     .burst_pair    (burst_pair),
     .sample_sums   (sample_sums),
@@ -338,6 +339,7 @@ module autonoe_pre #(
   // Sample buffers
   sram_64x256 u_sample_buffer_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (sample_buffer_enable[0]),
     .write_enable (sample_buffer_write[0]),
     .address      (sample_buffer_address[0]),
@@ -347,6 +349,7 @@ module autonoe_pre #(
 
   sram_64x256 u_sample_buffer_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (sample_buffer_enable[1]),
     .write_enable (sample_buffer_write[1]),
     .address      (sample_buffer_address[1]),
@@ -357,6 +360,7 @@ module autonoe_pre #(
   // Decision buffers
   sram_128x64 u_decision_buffer_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (decision_buffer_enable[0]),
     .write_enable (decision_buffer_write[0]),
     .address      (decision_buffer_address[0]),
@@ -366,6 +370,7 @@ module autonoe_pre #(
 
   sram_128x64 u_decision_buffer_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (decision_buffer_enable[1]),
     .write_enable (decision_buffer_write[1]),
     .address      (decision_buffer_address[1]),
@@ -376,6 +381,7 @@ module autonoe_pre #(
   // Tap banks, one for each polarization pair
   sram_128x64 u_tap_bank_0 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[0]),
@@ -385,6 +391,7 @@ module autonoe_pre #(
 
   sram_128x64 u_tap_bank_1 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[1]),
@@ -394,6 +401,7 @@ module autonoe_pre #(
 
   sram_128x64 u_tap_bank_2 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[2]),
@@ -403,6 +411,7 @@ module autonoe_pre #(
 
   sram_128x64 u_tap_bank_3 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[3]),

@@ -3,6 +3,7 @@
 module bias_unit (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  burst_start,
   input  logic                  burst_pair,
   input  logic [1:0][3:0][16:0] sample_sums,
@@ -41,6 +42,18 @@ module bias_unit (
     end
   end
 
+  // Clock the pipeline only while a term is in flight; its registers matter
+  // only in the cycle after their stage is valid, so idle cycles may hold them
+  logic pipeline_busy;
+  logic pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_busy),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // Pick the operands, SI DI + SQ DQ for the real part and SQ DI - SI DQ for the imaginary part
   logic               sample_polarization;
   logic               decision_polarization;
@@ -70,7 +83,7 @@ module bias_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     select_index       <= product_index;
     select_digit       <= digit;
     select_code_sum    <= decision_sums[pair][{product_index[2], product_index[0]}];
@@ -137,7 +150,7 @@ module bias_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
 `ifdef AUTONOE_FAST
     operand_index  <= select_index;
     operand_digit  <= select_digit;
@@ -179,7 +192,7 @@ module bias_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     partial_step   <= operand_index;
     partial_digit  <= operand_digit;
     partial_low    <= sample_operand * $signed({1'b0, digit_operand[1:0]});
@@ -199,12 +212,18 @@ module bias_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     product_step   <= operand_index;
     product_digit  <= operand_digit;
     product        <= sample_operand * digit_operand;
     product_offset <= operand_offset;
   end
+`endif
+
+`ifdef AUTONOE_FAST
+  assign pipeline_busy = active || select_valid || operand_valid || partial_valid || product_valid;
+`else
+  assign pipeline_busy = active || operand_valid || product_valid;
 `endif
 
   // Sum the digit products of a part onto the rounding constant and offset
@@ -221,7 +240,7 @@ module bias_unit (
   assign part_addend = {{9{product[21]}}, product} <<< (4 * product_digit);
   assign part_sum_next = (part_first ? part_start : part_sum) + part_addend;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (product_valid) begin
       part_sum <= part_sum_next;
     end
@@ -229,9 +248,20 @@ module bias_unit (
 
   // Store the terms for each buffer pair, so the previous burst keeps its own
   logic [1:0][3:0][1:0][20:0] bias_store;
+  logic                       store_write;
+  logic                       store_clk;
 
-  always_ff @(posedge clk) begin
-    if (product_valid && part_last) begin
+  assign store_write = product_valid && part_last;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_write),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (store_write) begin
       bias_store[pair][product_step[3:2]][product_step[1]] <= part_sum_next[29:9];
     end
   end

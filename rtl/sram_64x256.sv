@@ -2,6 +2,7 @@
 
 module sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
@@ -9,8 +10,18 @@ module sram_64x256 (
   output logic [255:0] read_data
 );
 
+  // Run the macro's clock only in the cycles that read or write it
+  logic macro_clock;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),
