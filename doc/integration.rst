@@ -466,7 +466,7 @@ is named by its commit and rebuilds from it with ``make handoff``.
        handed over but not signed off, because one testbench run failed at
        800 ps on the bench's own stop case
    * - 1.3
-     - recorded in the README
+     - b5384ec
      - The three configurations of release 1.2 with the same layouts and
        views, all three signed off with the mended stop case
 

@@ -220,3 +220,12 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,486.2, 8,463.3 and 8,712.6 (final)
+   * - `Release 1.3 <release_1_3.rst>`_, clean checkout, release bars, all
+       three configurations
+     - GDS, SIGNOFF PASS (commit b5384ec, release 1.3)
+     - +32.1, +40.0 and +15.6 (extracted)
+     - 0
+     - +7.3, +8.1 and +7.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,486.2, 8,463.3 and 8,712.6 (final)

@@ -10,7 +10,8 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.3 signs off all three configurations of one flow.**
+**Status: release 1.3 (commit b5384ec) signs off all three configurations
+of one flow.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -23,8 +24,10 @@ design to GDS and its views, passed every own check with its bad-input
 cases, and ended with `SIGNOFF PASS` (31 checks passed each), in the working
 build and again from a clean checkout of commit ae54a15, with byte-identical
 final DEFs. Release 1.0's and the compact outline's views are those of
-release 1.1, and their figures repeat. The release runs of release 1.3 are
-recorded in [runs/release_1_3.rst](runs/release_1_3.rst).
+release 1.1, and their figures repeat. From a clean checkout of b5384ec all
+three ended with `SIGNOFF PASS` under the release bars, with the final DEFs
+of release 1.2, and each hand-off's manifest matched the committed views
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 In release 1.2 (commit cad2683) the speed grade was not signed off. Its
 testbench's `control` run failed at 800 ps on a race in the bench's own stop
@@ -39,8 +42,9 @@ views and the stated SRAM power, so they are estimates.
 
 ## Targets and measured results
 
-The table gives the figures of release 1.3, from the whole sign-off of each
-configuration with the files of commit 5d806de.
+The table gives the figures of release 1.3 (commit b5384ec), from the
+release runs of each configuration, which equal those of the sign-off runs
+of commit 5d806de.
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
@@ -106,8 +110,8 @@ below also stay open.
 
 ## Release 1.3
 
-Release 1.3 is the first release in which all three configurations are
-signed off. It carries the design, flow, testbench and sign-off files of
+Release 1.3 is commit b5384ec, the first release in which all three
+configurations are signed off. It carries the design, flow, testbench and sign-off files of
 commit 5d806de, the same as release 1.2 but for the testbench's stop case,
 the runs of the bench across core periods and the deliberate fault that
 checks the stop case. Release 1.0 and the compact outline rebuild to the
