@@ -116,9 +116,14 @@ $(EQUIV_DIR)/equiv.pass: $(PLACE_DB)
 	@$(call equiv_command,$(PLACE_NETLIST),$(EQUIV_DIR))
 	@touch $@
 
+# Scan chains, clock tree, routing, final layout and views
+include flow/backend.mk
+
 # Equivalence of the final netlist with the RTL, clock tree, repair and ECO
 # cells included
 EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+# The rule follows the include that defines the final netlist, so that a
+# new netlist is proved again
 .PHONY: equiv_final
 equiv_final: $(EQUIV_FINAL_DIR)/equiv.pass
 
@@ -127,9 +132,6 @@ $(EQUIV_FINAL_DIR)/equiv.pass: $(FINAL_NETLIST)
 	@rm -f $@
 	@$(call equiv_command,$(FINAL_NETLIST),$(EQUIV_FINAL_DIR))
 	@touch $@
-
-# Scan chains, clock tree, routing, final layout and views
-include flow/backend.mk
 
 # Own checks on bad inputs
 include scripts/bad_inputs.mk
