@@ -1529,11 +1529,14 @@ by cycle, in every case below, and no enable, address or schedule changes.
   cycle, which runs that bank's clock in that cycle. The read word is taken
   from the macro's output in the next cycle, as before.
 
-Each macro's gate is placed at its clock pin. The clock tree is built
-without the gates, and each gate is then connected to the input net of the
-register leaf buffer nearest to its macro, where release 1.3 placed a copy
-of that buffer. The macro thus keeps the registers' clock depth, with the
-gate's delay in place of a leaf buffer's. Three paths move against release 1.3. The
+The clock tree is built without the macros' gates. Each gate is then
+connected to the input net of the driver of the register leaf buffer
+nearest to its macro, one level above the leaf, and placed beside that
+driver, so that the gate drives the wire to the macro's clock pin. The
+strongest gate (ICGx8DC) is used. It is slower into a macro pin than a
+leaf buffer (43 against 29 ps at SS), so one level up lands the macro's
+clock close to its registers'. Release 1.3 instead drove each macro with a
+copy of the nearest leaf buffer, placed at the pin. Three paths move against release 1.3. The
 chip enable, an OR of flop outputs, must now meet the gate's setup one leaf
 buffer earlier than it met the macro's. The macro's clock moves by the
 gate's delay less the leaf buffer's, which comes off the read stage at SS

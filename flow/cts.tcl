@@ -57,9 +57,9 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
-# Hang each SRAM's gate on the register tree. The gate moves to the macro's
-# clock pin and takes the input net of the register leaf buffer nearest to
-# it, or of that buffer's driver one level up: even the strongest gate is
+# Hang each SRAM's gate on the register tree. The gate takes the input net of
+# the register leaf buffer nearest to the macro's clock pin, or of that
+# buffer's driver one level up: even the strongest gate is
 # slower into a macro pin than a leaf buffer (43 against 29 ps at SS), so
 # one level up lands the macro's clock near its registers' instead of about
 # 45 ps after it, which would cost hold buffers at every SRAM input.
@@ -107,13 +107,20 @@ foreach entry $sram_gates {
     }
     set leaf_net [[$best findITerm A] getNet]
     set tap_net $leaf_net
+    set anchor $best
     set driver [$leaf_net getFirstOutput]
     if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set tap_net [[[$driver getInst] findITerm A] getNet]
+        set anchor [$driver getInst]
+        set tap_net [[$anchor findITerm A] getNet]
     }
     replace_cell [$gate getName] $::env(SRAM_CLOCK_GATE)
     [$gate findITerm CLK] connect $tap_net
-    $gate setLocation $pin_x $pin_y
+
+    # Place the gate beside the buffer whose input it shares, so that the
+    # gate drives the wire to the macro. At the macro, that wire loaded the
+    # tapped net and slowed the registers hanging from it.
+    lassign [$anchor getLocation] anchor_x anchor_y
+    $gate setLocation $anchor_x $anchor_y
     $gate setPlacementStatus PLACED
     puts [format "cts: %s gated by %s on %s, above %s %.1f um away" [[$iterm getInst] getName] \
         [$gate getName] [$tap_net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
