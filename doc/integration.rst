@@ -320,6 +320,15 @@ it may count part of their power twice. The activity comes from a simulation
 without cell delays, which leaves glitch power out. The Liberty models carry
 no power, so take the block's power from this table.
 
+The table gives release 1.3. After it, each SRAM's clock is gated with its
+chip enable and the bias unit's registers with their valid flags, which is
+not yet released. The same run then gives 52.29 mW in release 1.0: 3.49 mW
+of clock network, 10.97 mW of flops, 14.40 mW of other logic and 23.42 mW
+of SRAMs (8.42 mW from their Liberty). The speed grade draws 61.77 mW
+(4.04, 12.96, 17.55 and 27.22 mW), and the compact outline 52.29 mW.
+The block's static drop falls to 1.25% (VDD) and 1.10% (VSS) in release
+1.0, which leaves the DSP's grid 1.75%.
+
 Two instances
 -------------
 
@@ -353,7 +362,7 @@ above, and its small text views are committed in ``views/compact/``.
      - 205.362 x 136.350 um
    * - West pins (326, M4 and M6)
      - y = 50.06 to 69.04 um
-     - y = 48.97 to 82.45 um
+     - y = 48.97 to 81.42 um
    * - South pins (117, M5)
      - x = 89.96 to 152.84 um
      - x = 103.88 to 176.56 um

@@ -229,3 +229,32 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,486.2, 8,463.3 and 8,712.6 (final)
+   * - `Power recovery <power_recovery.rst>`_, run 1, ICGx1 at each macro,
+       release 1.0
+     - GDS, sign-off power (52.30 mW)
+     - +19.0 (ECO stage)
+     - 0
+     - +8.5 (FF, ECO stage)
+     - 0 (adjustment 0)
+     - not judged
+     - not judged
+   * - `Power recovery <power_recovery.rst>`_, run 3, ICGx8DC one level up
+       at the macro pin, whole sign-off of release 1.0, compact outline and
+       speed grade
+     - GDS, SIGNOFF PASS (release 1.0, compact), SIGNOFF FAIL on the speed
+       grade's port-register skew (73.3 ps)
+     - +37.3, +33.0 and +18.6 (extracted)
+     - 0
+     - +9.2, +4.5 and +7.3 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,460.7, 8,472.1 and 8,757.7 (final)
+   * - `Power recovery <power_recovery.rst>`_, run 4, gates beside the
+       tapped buffer (kept), all three configurations
+     - GDS, SIGNOFF PASS for all three
+     - +32.1, +32.1 and +16.6 (extracted)
+     - 0
+     - +8.3, +8.7 and +8.8 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,515.4, 8,418.4 and 8,880.1 (final)

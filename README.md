@@ -11,7 +11,8 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
 **Status: release 1.3 (commit b5384ec) signs off all three configurations
-of one flow.**
+of one flow. The power recovery that followed it is signed off in all three
+and not yet released.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -103,10 +104,33 @@ hand-off views and folders, the project's own checks and their bad-input
 cases, the whole sign-off of all three configurations, and releases 1.0,
 1.1, 1.2 and 1.3. Nothing is open in `signoff/pending`.
 
-Open: power recovery. Release 1.0 draws 68.76 mW on the workload, of which
-39.14 mW are the SRAMs, and no power has yet been recovered from the clock
-gates, the SRAM enables or idle operands. The known limits of release 1.3
-below also stay open.
+Power recovery came after release 1.3 and is signed off but not yet
+released (see below). The known limits of release 1.3 stay open.
+
+## Power recovery after release 1.3
+
+The macros' Liberty charges every clock edge whatever the chip enable, and
+release 1.3 clocked all eight SRAMs in every cycle while the schedule uses
+them in 47% (buffers) and 15% (tap banks) of cycles. Each SRAM wrapper now
+gates its macro's clock with the chip enable, and the bias unit's 472 flops
+(590 in the speed grade), which worked in 48 of 704 cycles, sit under two
+gates. The specification (section Power recovery) derives both changes and
+[runs/power_recovery.rst](runs/power_recovery.rst) gives the measurement,
+the runs and the figures. With the files of the commit that records it,
+`make signoff SIGNOFF_FLAGS=--record` ended with `SIGNOFF PASS` in all three
+configurations.
+
+| Figure | Release 1.0 | Compact | Speed grade |
+|---|---|---|---|
+| Power at TT on the workload, release 1.3 | 68.76 mW | 68.99 mW | 81.30 mW |
+| Power now | 52.29 mW | 52.29 mW | 61.77 mW |
+| Goal (10% of what the design can change) | at most 63.38 mW | at most 63.59 mW | at most 74.94 mW |
+| Setup and hold slack, extracted | +32.1 ps, +8.3 ps | +32.1 ps, +8.7 ps | +16.6 ps, +8.8 ps |
+| Static drop, VDD and VSS | 1.25%, 1.10% | 1.25%, 1.09% | 0.42%, 0.39% |
+| SLVT share, placed cells | 9.5%, 54,908 | 9.0%, 53,612 | 9.9%, 57,004 |
+| Coverage, lines and branches | 99.18%, 98.99% | the same | 99.20%, 98.99% |
+
+Open: release 1.4, the release runs of these layouts from a clean checkout.
 
 ## Release 1.3
 
