@@ -83,9 +83,10 @@ they serve only with the block's own netlist.
 
 The scan netlist is proved equal to the RTL with ``scan_en`` held at 0, by
 the equivalence run that ``make signoff`` makes on the final netlist. The
-sign-off command's own comparison proves all but a few compare points of the
-bias unit's multiplier (26 of 26,885 for release 1.0, 27 for the compact
-layout) and leaves those to random simulation, and that equivalence run
+sign-off command's own comparison proves all but a few compare points and
+leaves those to random simulation (21 of 26,893 in the bias unit's
+multiplier for release 1.0, 26 for the compact layout, and 16 of 27,247 in
+the capture unit's beat sums for the speed grade), and that equivalence run
 covers them.
 
 The Liberty models rest on the typical-only timing of the SRAMs, which they
@@ -126,9 +127,10 @@ to the DSP's grid along their length. The specification's 3% static drop on
 each rail counts from the cells to these pins, and the block's own drop is
 measured by the sign-off run (see the README). The drop of the DSP's grid, up
 to the block's M9 pins, adds to it at the cells, so you must keep that drop
-within 3% of the supply less the block's measured static drop. The signed-off
-layout drops 1.87% on ``VDD`` and 2.01% on ``VSS`` (run 568b5c5), so the
-DSP's grid may drop at most 0.99% up to the block's pins.
+within 3% of the supply less the block's measured static drop. The layout
+of release 1.4 drops 1.25% on ``VDD`` and 1.10% on ``VSS`` (sign-off run of
+commit d1b354f), so the DSP's grid may drop at most 1.75% up to the block's
+pins. Release 1.3's layout dropped 1.87% and 2.01%, which left 0.99%.
 
 Halo and routing over the block
 -------------------------------
@@ -204,9 +206,11 @@ The Liberty models give the block's clock insertion delay as clock tree path
 arcs on ``clk`` and ``apb_pclk``. Balance the chip's clock tree so that the
 equalizer's registers receive ``clk`` within that range. Clocked at the
 block's ``clk`` pin instead, with no delay on the stream wires, the stream
-inputs miss hold by about 93 ps at FF and 115 ps at SS. The figures below are
-taken at a 20 ps clock slew from the views of the layout signed off in run
-62a759f.
+inputs miss hold, since the Liberty models require them to hold for up to
+136 ps at SS and 93 ps at FF after the edge at the pin (``eq_sample_data``,
+20 ps slews), far more than a register's clock-to-output. The figures below
+are taken at a 20 ps clock slew from the committed views of release 1.4,
+written from the layout of the sign-off run of commit d1b354f.
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +220,17 @@ taken at a 20 ps clock slew from the views of the layout signed off in run
      - ``apb_pclk`` insertion (ps)
      - ``clk`` minimum period (ps)
    * - SS
-     - 186 to 251
+     - 188 to 250
      - 60 to 70
-     - 920.4
+     - 918.9
    * - TT
-     - 142 to 189
+     - 142 to 186
      - 46 to 52
-     - 656.5
+     - 663.9
    * - FF
-     - 115 to 153
+     - 114 to 150
      - 37 to 41
-     - 521.7
+     - 527.1
 
 Scan
 ----
@@ -286,48 +290,53 @@ takes about five ``apb_pclk`` cycles.
 Power
 -----
 
-The figures below come from the whole sign-off run at commit 62a759f, at TT
-on the sustained workload (30.5 us of traffic at the signed-off clock
-periods). The clean-checkout run at commit 568b5c5, on the same layout, gave
-the same total of 68.76 mW.
+The figures below come from the whole sign-off run of release 1.4's files
+(commit d1b354f), at TT on the sustained workload (30.5 us of traffic at the
+signed-off clock periods), beside those of release 1.3 (run 62a759f, and the
+same total of 68.76 mW from a clean checkout of commit 568b5c5). The
+workload and the clock are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Release 1.4 (mW)
      - Share
+     - Release 1.3 (mW)
    * - Clock network
+     - 3.49
+     - 7%
      - 3.72
-     - 5%
    * - Flops
+     - 10.97
+     - 21%
      - 11.90
-     - 17%
    * - Other logic
+     - 14.40
+     - 28%
      - 14.00
-     - 20%
    * - Eight SRAMs
+     - 23.42
+     - 45%
      - 39.14
-     - 57%
    * - Block
-     - 68.76
+     - 52.29
      -
+     - 68.76
 
 Every figure is an estimate. The SRAM figure adds the 15 mW that the
 specification states for the SRAMs at full load (3.0 mW for each 64x256 and
-1.5 mW for each 128x64) to the 24.1 mW that their typical Liberty gives, so
-it may count part of their power twice. The activity comes from a simulation
-without cell delays, which leaves glitch power out. The Liberty models carry
-no power, so take the block's power from this table.
+1.5 mW for each 128x64) to what their typical Liberty gives (8.42 mW in
+release 1.4, 24.1 mW in release 1.3), so it may count part of their power
+twice. The activity comes from a simulation without cell delays, which
+leaves glitch power out. The Liberty models carry no power, so take the
+block's power from this table.
 
-The table gives release 1.3. After it, each SRAM's clock is gated with its
-chip enable and the bias unit's registers with their valid flags, which is
-not yet released. The same run then gives 52.29 mW in release 1.0: 3.49 mW
-of clock network, 10.97 mW of flops, 14.40 mW of other logic and 23.42 mW
-of SRAMs (8.42 mW from their Liberty). The speed grade draws 61.77 mW
-(4.04, 12.96, 17.55 and 27.22 mW), and the compact outline 52.29 mW.
-The block's static drop falls to 1.25% (VDD) and 1.10% (VSS) in release
-1.0, which leaves the DSP's grid 1.75%.
+Release 1.4 gates each SRAM's clock with its chip enable, so a macro is
+clocked only in the cycles in which it is read or written, and the bias
+unit's registers with their valid flags. The macros' Liberty charges every
+clock edge, so their part fell by 15.7 mW. The compact outline and the
+speed grade give their own figures in their sections below.
 
 Two instances
 -------------
@@ -373,22 +382,23 @@ above, and its small text views are committed in ``views/compact/``.
      - 16 ``VDD``, 17 ``VSS``
      - 19 of each
    * - Static drop of the block, VDD and VSS
-     - 1.96%, 1.63%
-     - 1.87%, 2.01%
+     - 1.25%, 1.09%
+     - 1.25%, 1.10%
    * - Drop left for the DSP's grid
-     - 1.04%
-     - 0.99%
+     - 1.75%
+     - 1.75%
    * - Power at TT on the workload
-     - 68.99 mW
-     - 68.76 mW
+     - 52.29 mW (68.99 mW in release 1.3)
+     - 52.29 mW (68.76 mW in release 1.3)
 
 The keep-out keeps its size, because the sensor and monitor keep theirs, so
 on this outline it is 28.9% of the height rather than a quarter. The halo
 rules, the routing over the block and the abstract's openings in the
 keep-out are those of release 1.0. The compact layout's power splits into
-3.67 mW of clock network, 11.57 mW of flops, 14.47 mW of other logic and
-39.27 mW of SRAMs, with the same caveats as above. The figures come from
-the compact layout's whole sign-off run (see the README). Its Liberty, SDC
+3.47 mW of clock network, 11.03 mW of flops, 14.25 mW of other logic and
+23.55 mW of SRAMs (release 1.3: 3.67, 11.57, 14.47 and 39.27 mW), with the
+same caveats as above. The figures come from the compact layout's whole
+sign-off run with release 1.4's files (commit d1b354f). Its Liberty, SDC
 and scan chain views differ from release 1.0's, because the layout and the
 chains differ, so take every view from the same outline.
 
@@ -406,10 +416,10 @@ keeps the cell name ``autonoe_pre``, so a chip uses one configuration.
 in ``views/fast/``. Take every view from the configuration that you place,
 since the netlist, the layout, the grid and the chains differ.
 
-The speed grade is signed off in release 1.3. Release 1.2 handed it over
-with its sign-off open on one testbench run. The RTL, constraints and flow
-did not change between the two, so the layout and the views of release 1.2
-are the ones that release 1.3 signs off.
+The speed grade has been signed off since release 1.3. Release 1.2 handed
+it over with its sign-off open on one testbench run. Release 1.4 adds the
+clock gates of the power recovery, as in release 1.0, so its layout and
+views are new.
 
 .. list-table::
    :header-rows: 1
@@ -421,34 +431,35 @@ are the ones that release 1.3 signs off.
      - 800 ps
      - 941 ps
    * - ``clk`` insertion at SS, TT, FF (Liberty, 20 ps clock slew)
-     - 202 to 286, 152 to 207, 123 to 163 ps
-     - 186 to 251, 142 to 189, 115 to 153 ps
+     - 192 to 268, 145 to 197, 116 to 158 ps
+     - 188 to 250, 142 to 186, 114 to 150 ps
    * - ``clk`` minimum period at SS (Liberty)
-     - 792.9 ps
-     - 920.4 ps
+     - 791.7 ps
+     - 918.9 ps
    * - Supply straps on M9
      - 38 ``VDD``, 38 ``VSS``, every 5.4 um
      - 19 of each, every 10.8 um
    * - Static drop of the block, VDD and VSS
-     - 0.65%, 0.59%
-     - 1.87%, 2.01%
+     - 0.42%, 0.39%
+     - 1.25%, 1.10%
    * - Drop left for the DSP's grid
-     - 2.35%
-     - 0.99%
+     - 2.58%
+     - 1.75%
    * - Power at TT on the workload
-     - 81.3 mW
-     - 68.76 mW
+     - 61.77 mW (81.30 mW in release 1.3)
+     - 52.29 mW (68.76 mW in release 1.3)
 
 The speed grade's grid has twice the straps on M8 and M9 and twice the M5
 straps over the SRAMs, so the block drops far less than its 1.83% share.
-The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.35%
+The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.58%
 that the block leaves. The power counts the SRAMs at 3.53 mW for each 64x256
 and 1.77 mW for each 128x64 at full load, scaled with the clock, and splits
-into 4.58 mW of clock network, 13.84 mW of flops, 17.01 mW of other logic and
-45.88 mW of SRAMs, with the caveats of the Power section. Its Liberty
-describes the layout at 800 ps: the ``clk`` minimum period at SS is
-792.9 ps, where sign-off measured +15.6 ps of setup slack. The apb_pclk
-insertion is that of release 1.0 within a picosecond.
+into 4.04 mW of clock network, 12.96 mW of flops, 17.55 mW of other logic and
+27.22 mW of SRAMs (release 1.3: 4.58, 13.84, 17.01 and 45.88 mW), with the
+caveats of the Power section. Its Liberty describes the layout at 800 ps:
+the ``clk`` minimum period at SS is 791.7 ps, where sign-off measured
++16.6 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
+within a picosecond.
 
 Releases
 --------
@@ -478,6 +489,11 @@ is named by its commit and rebuilds from it with ``make handoff``.
      - b5384ec
      - The three configurations of release 1.2 with the same layouts and
        views, all three signed off with the mended stop case
+   * - 1.4
+     - recorded in the README
+     - The three configurations with the SRAM clocks and the bias unit's
+       registers gated, about 30% less of the power that the design can
+       change, new layouts and views, all three signed off
 
 Known limits
 ------------
@@ -489,15 +505,15 @@ This release was signed off with the limits below.
   chip must place real SRAM layout in them before its own DRC and LVS. The
   block's DRC and LVS took them as their LEF pins.
 * DRC ran on a sample of 59 of the die's 294 windows in the whole sign-off,
-  and four more draws found nothing either, so part of the die is unchecked
-  by the deck. The kit has no antenna rules. It has no LVS deck either, so
+  and four more draws on release 1.0's first layout found nothing either,
+  so part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
   LVS traced the metal and vias of the GDS to the cells' pins without
   extracting devices.
 * The three SPEF files come from one extraction with the platform's single
   set of RC rules and differ only in rounding.
 * The Liberty models rest on the layout tool's extraction, which reads setup
   about 10 ps worse than sign-off's. Their ``clk`` minimum period at SS is
-  920.4 ps, where sign-off measured +32.1 ps of slack at 941 ps.
+  918.9 ps, where sign-off measured +32.1 ps of slack at 941 ps.
 * The Liberty models cover the ``func`` mode alone, with ``scan_en`` held at
   0, so ``scan_en`` and the eleven APB input bits that the block never reads
   have no arc. Time the shift mode with the netlist, SPEF and shift SDC.

@@ -10,66 +10,60 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.3 (commit b5384ec) signs off all three configurations
-of one flow. The power recovery that followed it is signed off in all three
-and not yet released.**
+**Status: release 1.4 signs off all three configurations of one flow, with
+about 30% less of the power that the design can change than release 1.3.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. Release 1.3 carries the RTL, testbench, flow and sign-off
-configurations of commit 5d806de, and later commits up to the release
-change documents only. With those files, `make signoff`, `make
-VARIANT=compact signoff` and `make VARIANT=fast signoff` each rebuilt its
-design to GDS and its views, passed every own check with its bad-input
-cases, and ended with `SIGNOFF PASS` (31 checks passed each), in the working
-build and again from a clean checkout of commit ae54a15, with byte-identical
-final DEFs. Release 1.0's and the compact outline's views are those of
-release 1.1, and their figures repeat. From a clean checkout of b5384ec all
-three ended with `SIGNOFF PASS` under the release bars, with the final DEFs
-of release 1.2, and each hand-off's manifest matched the committed views
-([runs/release_1_3.rst](runs/release_1_3.rst)).
+power grid. Release 1.4 carries the RTL, testbench, flow and sign-off
+configurations of commit d1b354f, and later commits up to the release
+change documents only. With those files, `make signoff
+SIGNOFF_FLAGS=--record`, `make VARIANT=compact signoff
+SIGNOFF_FLAGS=--record` and `make VARIANT=fast signoff
+SIGNOFF_FLAGS=--record` each rebuilt its design to GDS and its views,
+passed every own check with its bad-input cases, and ended with `SIGNOFF
+PASS` (30 checks passed each, the comparison with the recorded figures not
+applicable while they are renewed). The release runs of release 1.4 are
+recorded in [runs/release_1_4.rst](runs/release_1_4.rst).
 
-In release 1.2 (commit cad2683) the speed grade was not signed off. Its
-testbench's `control` run failed at 800 ps on a race in the bench's own stop
-case, which made its writes a fixed number of APB accesses after the stop
-and could miss the capture that keeps the stop in progress. The stop case
-now holds the capture open until both writes have been refused, and every
-run of the bench passes on both RTL selections at eight core periods from
-0.800 to 0.941 ns ([runs/bench_periods.rst](runs/bench_periods.rst)). The
-figures below come from the sign-off runs of commit 5d806de and
-`runs/signoff.csv`. Slack, power and drop rest on the typical-only SRAM
-views and the stated SRAM power, so they are estimates.
+Against release 1.3 (commit b5384ec), each SRAM wrapper gates its macro's
+clock with the chip enable, the bias unit's registers sit under two clock
+gates, and the clock tree places each SRAM gate beside the buffer whose
+input net it shares. The ports, the schedule of 704 cycles a burst and every
+register's behaviour are unchanged, and the testbench and its cases are
+those of release 1.3. The figures below come from the sign-off runs of
+commit d1b354f and `runs/signoff.csv`. Slack, power and drop rest on the
+typical-only SRAM views and the stated SRAM power, so they are estimates.
 
 ## Targets and measured results
 
-The table gives the figures of release 1.3 (commit b5384ec), from the
-release runs of each configuration, which equal those of the sign-off runs
-of commit 5d806de.
+The table gives the figures of release 1.4, from the whole sign-off of each
+configuration with the files of commit d1b354f.
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +32.1 ps, extracted | +40.0 ps, extracted | +15.6 ps at 800 ps, extracted | sign-off slack |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.3 ps | +8.1 ps | +7.4 ps | sign-off slack |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +32.1 ps, extracted | +32.1 ps, extracted | +16.6 ps at 800 ps, extracted | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.3 ps | +8.7 ps | +8.8 ps | sign-off slack |
 | Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
 | Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | 704 cycles | sign-off goals |
-| Placed cells | about 50,000 | 54,373 after the clock tree and routing | 53,825 | 55,638 | sign-off size |
-| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | 207.765 x 138.510 um, 47.05% with its own netlist | floorplan check, sign-off goals |
+| Placed cells | about 50,000 | 54,908 after the clock tree and routing | 53,612 | 57,004 | sign-off size |
+| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | 207.765 x 138.510 um, 47.22% with its own netlist | floorplan check, sign-off goals |
 | Keep-out | northeast; a quarter of the height in release 1.0, the same 34.628 um in the compact outline | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same as release 1.0 | floorplan check |
-| Global-route overflow | 0 | 0 at layer adjustment 0 (15.2% used); derates of 0.05 to 0.25 on M3 to M7 leave 1 to 16 tracks over | 0 at layer adjustment 0 (21.5% used) | 0 at layer adjustment 0 (16.9% used) | overflow check |
+| Global-route overflow | 0 | 0 at layer adjustment 0 (15.3% used); in release 1.3's layout, derates of 0.05 to 0.25 on M3 to M7 left 1 to 16 tracks over | 0 at layer adjustment 0 (20.8% used) | 0 at layer adjustment 0 (17.2% used) | overflow check |
 | Signals M1 to M7, grid M8 and M9 | met | met | met | met | sign-off routing, floorplan check |
-| SLVT share | <= 35% | 10.2% of final cells | 11.7% | 10.5% | SLVT check |
-| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.87% VDD, 2.01% VSS | 1.96% VDD, 1.63% VSS | 0.65% VDD, 0.59% VSS | sign-off ir |
+| SLVT share | <= 35% | 9.5% of final cells | 9.0% | 9.9% | SLVT check |
+| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS | 1.25% VDD, 1.09% VSS | 0.42% VDD, 0.39% VSS | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | none in 59 of 294 sampled windows; LVS pass | sign-off drc, lvs |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 99.49% branches, 30 of 30 and 20 of 20 mutants | the same | 12 runs, 99.20% lines, 99.50% branches, 30 of 30 and 20 of 20 mutants | sign-off function checks |
-| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 26 of 26,885 compare points, which rest on 20,000 random cycles | the same, 27 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 25 of 27,239 points | own equiv_final, sign-off equiv, rtl |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | the same | 12 runs, 99.20% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | sign-off function checks |
+| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 21 of 26,893 compare points, which rest on 20,000 random cycles | the same, 26 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 16 of 27,247 points | own equiv_final, sign-off equiv, rtl |
 | Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | 16 chains, 8,743 flops, shifted through every chain | scan shift check |
-| Power | reported | 68.76 mW at TT on the workload | 68.99 mW | 81.3 mW | sign-off power |
+| Power | reported | 52.29 mW at TT on the workload (68.76 mW in release 1.3) | 52.29 mW (68.99 mW) | 61.77 mW (81.30 mW) | sign-off power |
 | Hand-off views | committed, equal to the build | 7 of 7 in `views/` | 7 of 7 in `views/compact/` | 7 of 7 in `views/fast/` | sign-off rebuilt |
-| Post-route ECO | runs, repairs below its margins | nothing under 0 ps setup and 2 ps hold | the same | the same | ECO stage |
+| Post-route ECO | runs, repairs below its margins | one hold end at FF repaired (-3.1 to +8.6 ps, layout tool's extraction), nothing under 0 ps setup | nothing under 0 ps setup and 2 ps hold | the same | ECO stage |
 
-The sign-off RTL comparison leaves 26 compare points of the bias unit's
-multiplier (27 in the compact layout, 25 of the capture unit's beat sums in
+The sign-off RTL comparison leaves 21 compare points of the bias unit's
+multiplier (26 in the compact layout, 16 of the capture unit's beat sums in
 the speed grade) to random simulation. The project's own proof of the final
 netlist against the RTL (`make equiv_final`, part of `make signoff`) covers
 them.
@@ -97,17 +91,15 @@ grade) derives its budgets and changes, and
 [runs/fast_signoff.rst](runs/fast_signoff.rst) record the runs.
 
 Closed: specification, model, RTL (frozen for release 1.0 and the compact
-outline, the speed grade's selection added), testbench (its stop case timed
-against the capture since release 1.2), constraints, the flow from synthesis
-to GDS with the post-route ECO stage for all three configurations, the
-hand-off views and folders, the project's own checks and their bad-input
-cases, the whole sign-off of all three configurations, and releases 1.0,
-1.1, 1.2 and 1.3. Nothing is open in `signoff/pending`.
+outline, the speed grade's selection added, the clock gates of the power
+recovery added to both), testbench (its stop case timed against the capture
+since release 1.2), constraints, the flow from synthesis to GDS with the
+post-route ECO stage for all three configurations, the hand-off views and
+folders, the project's own checks and their bad-input cases, the whole
+sign-off of all three configurations, the power recovery, and releases 1.0
+to 1.3. Nothing is open in `signoff/pending`.
 
-Power recovery came after release 1.3 and is signed off but not yet
-released (see below). The known limits of release 1.3 stay open.
-
-## Power recovery after release 1.3
+## Power recovery in release 1.4
 
 The macros' Liberty charges every clock edge whatever the chip enable, and
 release 1.3 clocked all eight SRAMs in every cycle while the schedule uses
@@ -116,37 +108,37 @@ gates its macro's clock with the chip enable, and the bias unit's 472 flops
 (590 in the speed grade), which worked in 48 of 704 cycles, sit under two
 gates. The specification (section Power recovery) derives both changes and
 [runs/power_recovery.rst](runs/power_recovery.rst) gives the measurement,
-the runs and the figures. With the files of the commit that records it,
-`make signoff SIGNOFF_FLAGS=--record` ended with `SIGNOFF PASS` in all three
-configurations.
+the runs and the figures. The power comes from the sign-off power check at
+TT on the sign-off workload, at the same clock as release 1.3, and leaves
+glitch power out.
 
 | Figure | Release 1.0 | Compact | Speed grade |
 |---|---|---|---|
-| Power at TT on the workload, release 1.3 | 68.76 mW | 68.99 mW | 81.30 mW |
-| Power now | 52.29 mW | 52.29 mW | 61.77 mW |
-| Goal (10% of what the design can change) | at most 63.38 mW | at most 63.59 mW | at most 74.94 mW |
-| Setup and hold slack, extracted | +32.1 ps, +8.3 ps | +32.1 ps, +8.7 ps | +16.6 ps, +8.8 ps |
-| Static drop, VDD and VSS | 1.25%, 1.10% | 1.25%, 1.09% | 0.42%, 0.39% |
-| SLVT share, placed cells | 9.5%, 54,908 | 9.0%, 53,612 | 9.9%, 57,004 |
-| Coverage, lines and branches | 99.18%, 98.99% | the same | 99.20%, 98.99% |
+| Power, release 1.3 | 68.76 mW | 68.99 mW | 81.30 mW |
+| Power, release 1.4 | 52.29 mW | 52.29 mW | 61.77 mW |
+| Goal (10% less of what the design can change) | at most 63.38 mW | at most 63.59 mW | at most 74.94 mW |
+| Clock network, 1.3 and 1.4 | 3.72, 3.49 mW | 3.67, 3.47 mW | 4.58, 4.04 mW |
+| Flops, 1.3 and 1.4 | 11.90, 10.97 mW | 11.57, 11.03 mW | 13.84, 12.96 mW |
+| Other logic, 1.3 and 1.4 | 14.00, 14.40 mW | 14.47, 14.25 mW | 17.01, 17.55 mW |
+| SRAMs with the stated full-load figure, 1.3 and 1.4 | 39.14, 23.42 mW | 39.27, 23.55 mW | 45.88, 27.22 mW |
+| Setup and hold slack, extracted, 1.4 | +32.1 ps, +8.3 ps | +32.1 ps, +8.7 ps | +16.6 ps, +8.8 ps |
+| Static drop, VDD and VSS, 1.4 | 1.25%, 1.10% | 1.25%, 1.09% | 0.42%, 0.39% |
 
-Open: release 1.4, the release runs of these layouts from a clean checkout.
+## Release 1.4
 
-## Release 1.3
-
-Release 1.3 is commit b5384ec, the first release in which all three
-configurations are signed off. It carries the design, flow, testbench and sign-off files of
-commit 5d806de, the same as release 1.2 but for the testbench's stop case,
-the runs of the bench across core periods and the deliberate fault that
-checks the stop case. Release 1.0 and the compact outline rebuild to the
-final DEFs and views of releases 1.1 and 1.2, and the speed grade to those
-of release 1.2. All three configurations contain the RTL (the speed grade
-with its define), testbench, model and constraints, the flow from synthesis
-to GDS with its post-route ECO stage, the committed views (abstract LEF,
-Liberty at SS, TT and FF, SDC by mode, scan chains), and the specification,
-interface, design review and integration notes. `make handoff`, `make
-VARIANT=compact handoff` and `make VARIANT=fast handoff` gather each
-hand-off, GDS, scan netlist and SPEF by corner included, with a manifest.
+Release 1.4 carries the design, flow, testbench and sign-off files of
+commit d1b354f: release 1.3's with the clock gates of the power recovery in
+the SRAM wrappers and the bias unit, the clock tree's placing of the SRAM
+gates, the final-netlist equivalence rule that follows its netlist, and
+the power breakdown script. The testbench, its cases and the locked limits
+are those of release 1.3. All three configurations contain the RTL (the
+speed grade with its define), testbench, model and constraints, the flow
+from synthesis to GDS with its post-route ECO stage, the committed views
+(abstract LEF, Liberty at SS, TT and FF, SDC by mode, scan chains), and the
+specification, interface, design review and integration notes. `make
+handoff`, `make VARIANT=compact handoff` and `make VARIANT=fast handoff`
+gather each hand-off, GDS, scan netlist and SPEF by corner included, with a
+manifest.
 
 Known limits of the release:
 
@@ -156,19 +148,26 @@ Known limits of the release:
   release 1.0 and the speed grade, 44 of 216 for the compact layout), and
   the rest of the die is unchecked by the deck. The kit has no antenna rules
   and no LVS deck.
-- Zero global-route overflow holds only without a derate on M3 to M7
-  ([runs/routing_margin.rst](runs/routing_margin.rst)); no derate was tried
-  on the compact outline or the speed grade.
+- Zero global-route overflow was shown without a derate only. Derates on
+  M3 to M7 were tried on release 1.3's layout of release 1.0
+  ([runs/routing_margin.rst](runs/routing_margin.rst)), and on no layout of
+  release 1.4.
 - The four-state reset check runs on the RTL, so it cannot see a register
   whose branch on an unknown reset assigns it anyway.
+- The hold branch of the bias unit's stored terms is reached only in scan
+  shift, so the bench does not cover it (98.99% of branches).
+- The power figures leave glitch power out, since the activity comes from a
+  simulation without cell delays.
 - The Liberty models cover the functional mode alone and carry no power.
 - All three macros have the cell name `autonoe_pre`, so a chip uses one
   configuration.
 
-The integration notes (sections Releases, Compact outline, Speed grade and
-Known limits) give the limits that concern the chip. Release 1.2 (commit
-cad2683) is recorded in [runs/release_1_2.rst](runs/release_1_2.rst) and
-release 1.1 (commit afa33d2) in [runs/release_1_1.rst](runs/release_1_1.rst).
+The integration notes (sections Releases, Power, Compact outline, Speed
+grade and Known limits) give the limits that concern the chip. Release 1.3
+(commit b5384ec) is recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
+release 1.2 (commit cad2683) in [runs/release_1_2.rst](runs/release_1_2.rst)
+and release 1.1 (commit afa33d2) in
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Using the repository
 
