@@ -490,7 +490,7 @@ is named by its commit and rebuilds from it with ``make handoff``.
      - The three configurations of release 1.2 with the same layouts and
        views, all three signed off with the mended stop case
    * - 1.4
-     - recorded in the README
+     - 472d413
      - The three configurations with the SRAM clocks and the bias unit's
        registers gated, about 30% less of the power that the design can
        change, new layouts and views, all three signed off
@@ -504,9 +504,10 @@ This release was signed off with the limits below.
   holds ``fakeram7_64x256`` and ``fakeram7_128x64`` as empty cells, so the
   chip must place real SRAM layout in them before its own DRC and LVS. The
   block's DRC and LVS took them as their LEF pins.
-* DRC ran on a sample of 59 of the die's 294 windows in the whole sign-off,
-  and four more draws on release 1.0's first layout found nothing either,
-  so part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
+* DRC ran on a sample of 59 of the die's 294 windows in the whole sign-off
+  (44 of 216 for the compact layout). Two more draws on each layout of
+  release 1.4, and four on release 1.0's first layout, found nothing
+  either, so part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
   LVS traced the metal and vias of the GDS to the cells' pins without
   extracting devices.
 * The three SPEF files come from one extraction with the platform's single

@@ -451,5 +451,6 @@ drew was caught, among them three in the new gates of release 1.0's draw
 ``u_tap_bank_2`` inverted, and the enable of ``u_sample_buffer_0``'s gate
 inverted at the macro's ``ce_in``).
 
-What was not run: the power of run 2, the release runs of these layouts
-from a clean checkout (release 1.4), and glitch power.
+What was not run: the power of run 2 and glitch power. The release runs of
+these layouts from a clean checkout (release 1.4, commit 472d413) are
+recorded in ``runs/release_1_4.rst``.

@@ -258,3 +258,12 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,515.4, 8,418.4 and 8,880.1 (final)
+   * - `Release 1.4 <release_1_4.rst>`_, clean checkout, release bars, all
+       three configurations
+     - GDS, SIGNOFF PASS (commit 472d413, release 1.4)
+     - +32.1, +32.1 and +16.6 (extracted)
+     - 0
+     - +8.3, +8.7 and +8.8 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,515.4, 8,418.4 and 8,880.1 (final)

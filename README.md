@@ -10,8 +10,9 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.4 signs off all three configurations of one flow, with
-about 30% less of the power that the design can change than release 1.3.**
+**Status: release 1.4 (commit 472d413) signs off all three configurations
+of one flow, with about 30% less of the power that the design can change
+than release 1.3.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -24,8 +25,11 @@ SIGNOFF_FLAGS=--record` and `make VARIANT=fast signoff
 SIGNOFF_FLAGS=--record` each rebuilt its design to GDS and its views,
 passed every own check with its bad-input cases, and ended with `SIGNOFF
 PASS` (30 checks passed each, the comparison with the recorded figures not
-applicable while they are renewed). The release runs of release 1.4 are
-recorded in [runs/release_1_4.rst](runs/release_1_4.rst).
+applicable while they are renewed). From a clean checkout of 472d413 all
+three ended with `SIGNOFF PASS` under the release bars (31 checks passed
+each), with the final DEFs of those runs, and each hand-off's manifest
+matched the committed views
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 Against release 1.3 (commit b5384ec), each SRAM wrapper gates its macro's
 clock with the chip enable, the bias unit's registers sit under two clock
@@ -97,7 +101,7 @@ since release 1.2), constraints, the flow from synthesis to GDS with the
 post-route ECO stage for all three configurations, the hand-off views and
 folders, the project's own checks and their bad-input cases, the whole
 sign-off of all three configurations, the power recovery, and releases 1.0
-to 1.3. Nothing is open in `signoff/pending`.
+to 1.4. Nothing is open in `signoff/pending`.
 
 ## Power recovery in release 1.4
 
@@ -126,7 +130,7 @@ glitch power out.
 
 ## Release 1.4
 
-Release 1.4 carries the design, flow, testbench and sign-off files of
+Release 1.4 is commit 472d413. It carries the design, flow, testbench and sign-off files of
 commit d1b354f: release 1.3's with the clock gates of the power recovery in
 the SRAM wrappers and the bias unit, the clock tree's placing of the SRAM
 gates, the final-netlist equivalence rule that follows its netlist, and
@@ -145,8 +149,9 @@ Known limits of the release:
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
-  release 1.0 and the speed grade, 44 of 216 for the compact layout), and
-  the rest of the die is unchecked by the deck. The kit has no antenna rules
+  release 1.0 and the speed grade, 44 of 216 for the compact layout). Two
+  more draws on each layout of release 1.4 found nothing either, and the
+  rest of the die is unchecked by the deck. The kit has no antenna rules
   and no LVS deck.
 - Zero global-route overflow was shown without a derate only. Derates on
   M3 to M7 were tried on release 1.3's layout of release 1.0
