@@ -229,3 +229,16 @@ $(CHECKS_DIR)/overflow.pass: $(GLOBAL_ROUTE_DB) scripts/check_overflow.py
 	@rm -f $@
 	python3 scripts/check_overflow.py $(GLOBAL_ROUTE_DIR)/global_route.log
 	@mkdir -p $(CHECKS_DIR) && touch $@
+
+# Hold ends of the routed layout on extracted wires, and the census of cells
+# and hold buffers, for the run records
+HOLD_DIR := $(BUILD)/hold
+.PHONY: hold_ends hold_census
+hold_ends: $(ROUTE_DB) flow/hold_ends.tcl flow/reports.tcl
+	@mkdir -p $(HOLD_DIR)
+	@LABEL=routed PARASITICS=extracted IN=$(ROUTE_DB) OUT=$(HOLD_DIR) \
+		$(call backend_layout_command,flow/hold_ends.tcl,$(HOLD_DIR)/routed.log)
+
+hold_census: hold_ends scripts/hold_census.py
+	python3 scripts/hold_census.py --build $(BUILD) --design $(DESIGN) --margin $(HOLD_MARGIN) \
+		$(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) -o $(HOLD_DIR)/census.rpt

@@ -136,6 +136,8 @@ set_propagated_clock [all_clocks]
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
+source flow/reports.tcl
+report_hold_ends $out_dir/hold_before_repair $::env(HOLD_MARGIN) 100
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -143,12 +145,12 @@ check_placement -verbose
 # Report the tree and the timing
 estimate_parasitics -placement
 report_cts -out_file $out_dir/cts_structure.rpt
+report_hold_ends $out_dir/hold_after_repair $::env(HOLD_MARGIN) 100
 set report $out_dir/cts.rpt
 set handle [open $report w]
 puts $handle "Clock tree of $design\n"
 puts $handle [exec cat $out_dir/cts_structure.rpt]
 close $handle
-source flow/reports.tcl
 report_corners $report
 puts [exec cat $report]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \

@@ -41,6 +41,8 @@ estimate_parasitics -global_routing
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
 report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 50 -digits 1 > $out_dir/setup_ends_before_repair.rpt
+source flow/reports.tcl
+report_hold_ends $out_dir/hold_before_repair $::env(HOLD_MARGIN) 100
 repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -51,11 +53,11 @@ global_route -allow_congestion -verbose -early_end 1 \
 
 # Report timing, limits and area
 estimate_parasitics -global_routing
+report_hold_ends $out_dir/hold_after_repair $::env(HOLD_MARGIN) 100
 set report $out_dir/global_route.rpt
 set handle [open $report w]
 puts $handle "Global route of $design"
 close $handle
-source flow/reports.tcl
 report_corners $report
 puts [exec cat $report]
 report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \

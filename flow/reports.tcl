@@ -27,3 +27,14 @@ proc report_corners {path} {
     report_design_area >> $path
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }
+
+# Hold ends under a slack, one path for each end and corner: whole paths as
+# JSON under the first figure, endpoint and slack under the second
+proc report_hold_ends {prefix json_max list_max} {
+    foreach corner {slow fast} {
+        report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $json_max -format json > ${prefix}_$corner.json
+        report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $list_max -format end -digits 2 > ${prefix}_$corner.ends
+    }
+}
