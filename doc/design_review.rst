@@ -6,8 +6,8 @@ The reviewers worked concrete cases through it and recomputed its budgets, and
 each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
 the run control, reset and hold rules in the Autonoe-PRE interface. Later
-rows come from the reviews of the compact outline, the speed grade and the
-power recovery.
+rows come from the reviews of the compact outline, the speed grade, the
+power recovery and the area recovery.
 The specification, the interface and the integration notes contain every
 fix.
 
@@ -557,3 +557,106 @@ to 47 give the result.
      - The run record gives their slack at SS and FF before and after, and
        the clock tree's repair and the ECO stage size the gates.
      - Sign-off slack at SS and FF; the power recovery run record
+
+Area recovery review
+--------------------
+
+The section Area recovery of the specification was reviewed before the flow
+changed, by a reviewer who had no part in it and was given only the
+requirements and that section. The reviewer worked the clock tree, the scan
+chains, the SRAM gates, the port-register skew and the slack at both corners
+in both modes through the plan, and recomputed its figures against the
+goal. Rows 48 to 58 give the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 48
+     - Nothing in the plan kept an SRAM gate off a gated net. A gate hung
+       below the capture unit's data gate would clock the sample buffer
+       only while both enables are set, and a pass would read a held word.
+     - Serious
+     - The search for the gate's net follows buffers of the register tree
+       only. The clock tree stage now stops unless each macro's clock
+       passes exactly its own gate from the ``clk`` port; it stopped when a
+       gate was connected below the data gate on purpose.
+     - Clock tree stage check; sign-off ``gatesim`` and ``bench`` on the
+       final netlist
+   * - 49
+     - Read strictly, the goal asks the cells and area to fall by at least
+       what the removed buffers took. The compact outline falls 173 cells
+       and 21.4 um2 short, and release 1.0 4.6 um2 short.
+     - Serious
+     - The goal is stated that way and the section gives the miss and its
+       cause, the repair cells that the clock tree stage no longer takes
+       out and the cells that hold repair sizes up.
+     - The area recovery run record; README
+   * - 50
+     - Fewer cells raise the SLVT share, and the plan gave none.
+     - Serious
+     - The section gives the share of each configuration (9.3, 10.3 and
+       10.6% against 35%).
+     - Own SLVT check
+   * - 51
+     - Longer chains, hold buffers after the global route and longer SRAM
+       clock wires could overflow, and the plan gave no figure.
+     - Serious
+     - The section gives the overflow (0 in all three) and use.
+     - Own overflow check on the final route
+   * - 52
+     - The plan did not say which modes and corners the global route
+       stage's hold repair sees; the equalizer inputs fail at SS and the
+       shift hops are shift paths.
+     - Serious
+     - The stage times the flow's constraints with ``scan_en`` free at SS
+       and FF together, as the clock tree stage did. The section gives the
+       sign-off slack by mode and corner.
+     - Sign-off ``slack``, 36 items in each configuration
+   * - 53
+     - The port-register skew had no figure, with the input registers
+       31 ps after the mean at SS on estimated wires.
+     - Minor
+     - The section gives the sign-off figure against the 5% limit.
+     - Sign-off ``clocks``
+   * - 54
+     - Ordering by gate might end a chain on a synchronizer's first stage,
+       and the hand-off might not follow the new order.
+     - Minor
+     - None needed in the flow: a synchronizer pair is one unit in the
+       order and the stitching stops if a chain ends on a first stage. The
+       chain file, netlist and shift simulation come from the reordered
+       layout. The section says so.
+     - Own chains check and scan shift simulation; sign-off ``rebuilt``
+   * - 55
+     - The new SRAM clock wires had no length or slew figure.
+     - Minor
+     - The section gives the longest wire (86.6 um) and slowest edge
+       (88.4 ps at SS).
+     - Sign-off ``electrical`` and ``clocks``
+   * - 56
+     - The release 1.4 table's compact column sums to 5,478, the gate order
+       removed 1,968 shift buffers but the total fell 1,743, and the kept
+       layouts had no table by end.
+     - Minor
+     - Shared buffers are counted in shares and rounded; those shared with
+       a functional end stay with it once the shift end needs none. The
+       section gives the kept layouts by end.
+     - The area recovery run record
+   * - 57
+     - The enables were said to meet setup one level earlier, where the
+       gate moved two levels, with no earlier figure.
+     - Minor
+     - Corrected, with release 1.4's figures beside the new ones.
+     - Sign-off ``slack``
+   * - 58
+     - "Release 1.0" names both a release and a configuration.
+     - Minor
+     - Kept, since the project names the full-size configuration so
+       throughout; the section says so once.
+     - None needed

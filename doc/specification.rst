@@ -573,6 +573,11 @@ enable tied to ``scan_en`` so that every gated clock runs during shift. They
 gate the capture registers, every pipeline stage of the array, the pass
 accumulators, the bank writer and the register file.
 
+The chains are stitched on the placed design. The clk flops are cut into 15
+strips of equal count from west to east, and within each strip the flops
+behind one clock gate follow each other, so that a shift path joins
+registers whose clocks come from one subtree.
+
 Floorplan
 ---------
 
@@ -1531,8 +1536,9 @@ by cycle, in every case below, and no enable, address or schedule changes.
 
 The clock tree is built without the macros' gates. Each gate is then
 connected to the input net of the driver of the register leaf buffer
-nearest to its macro, one level above the leaf, and placed beside that
-driver, so that the gate drives the wire to the macro's clock pin. The
+nearest to its macro, one level above the leaf (three levels since the area
+recovery below), and placed beside that driver, so that the gate drives the
+wire to the macro's clock pin. The
 strongest gate (ICGx8DC) is used. It is slower into a macro pin than a
 leaf buffer (43 against 29 ps at SS), so one level up lands the macro's
 clock close to its registers'. Release 1.3 instead drove each macro with a
@@ -1571,6 +1577,233 @@ Wastes measured but left in place:
 * 243 flops of the sequencer, capture unit, bank writer and register file
   on the free clock draw about 0.27 mW at their clock pins, less than the
   gates and enables they would need.
+
+Area recovery
+-------------
+
+Release 1.4's layouts carry many more cells than their netlists. Release
+1.0 synthesizes to 44,632 cells and places 54,908, and 6,442 of the
+additions are hold buffers (527.5 um2, 6.2% of the standard-cell area). The
+compact outline has 5,479 (449.9 um2) and the speed grade 6,245
+(511.5 um2). The run record of the area recovery counts every cell by kind
+and stage, and traces every hold buffer to the ends that it serves. The
+table gives the hold buffers by end and configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ends that the buffers serve
+     - Release 1.0
+     - Compact
+     - Speed grade
+   * - Scan inputs (shift paths between neighbours on a chain)
+     - 2,159
+     - 2,323
+     - 2,253
+   * - SRAM inputs (write data and address)
+     - 2,428
+     - 1,181
+     - 2,746
+   * - Flop data inputs (functional paths)
+     - 1,779
+     - 1,899
+     - 1,230
+   * - Other logic inputs
+     - 76
+     - 75
+     - 16
+   * - Total
+     - 6,442
+     - 5,479
+     - 6,245
+
+A buffer that serves several ends is shared among them, so a column can miss
+its total by one. The clock tree stage's repair added 5,264 of release 1.0's
+buffers, the global route stage's 930 and the post-route ECO 248. The flow
+times repair with the sign-off derates and clock reconvergence pessimism
+removal, since both come from the same constraints. On the ends compared in
+the run record, the flow's report and the sign-off report agree to within
+0.1 ps on uncertainty, pessimism removal, library hold and slack. Three
+causes account for most of the buffers.
+
+* Shift paths join flops behind different clock gates. The chains were
+  ordered by position alone, and the array and bank writer interleave flops
+  of several gates in every strip. At FF, 1,672 of the 1,727 shift ends
+  under the margin joined two gated subtrees whose clocks arrive about
+  20 ps apart, against a data path of 32 ps. Most of these ends met hold
+  and fell only under the 10 ps margin.
+* The SRAM gates' wires are priced as signal wires. The tree is built
+  without the SRAM gates, which are then hung on it, so the placement
+  estimate takes each gate's wire to its macro (up to 60 um) as a signal
+  wire on the lower layers: 46.8 ps at FF to ``u_tap_bank_3``, against
+  20.0 ps once routed on the clock layers. The clock tree stage's repair
+  saw every macro's clock that much late and padded every SRAM input,
+  which needs 50 ps of hold behind a data path of one inverter. Routed,
+  these ends came out a median 22.7 ps above what the stage predicted.
+* Copies between gated register banks. The bank writer's result registers
+  copy the pass accumulators with one inverter between them, and the
+  result gate's subtree arrives 19 to 24 ps after the accumulator gate's at
+  FF (305 ends). The equalizer input registers, behind the capture unit's
+  data gate, are clocked about 31 ps after the mean arrival at SS, while
+  their inputs may change 0 ps after it (323 ends).
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Change
+     - What it does
+     - Hold buffers, release 1.0 (trial layouts)
+   * - Chain order by clock gate
+     - Each chain's strip is cut as before. Within it, the flops of each
+       gate (or of the free clock) follow each other as a U over the
+       strip, and the gates follow each other in name order.
+     - 6,442 to 4,699; shift ends 2,159 to 191
+   * - Hold repair after the global route
+     - The clock tree stage repairs setup only. The global route stage
+       repairs setup and hold on the routes' parasitics, with the 10 ps
+       margin, and routes again as before.
+     - 4,699 to 3,553
+   * - SRAM gates three levels up
+     - Each SRAM gate takes the input net of the buffer three levels above
+       the register leaf nearest its macro (one before), and is placed
+       beside that buffer.
+     - 3,553 to 2,364 (two levels: 2,862)
+
+The goal in each configuration is at most half of release 1.4's hold
+buffers, with the placed cells and the standard-cell area lower by at least
+the count and area of the buffers removed, so that no other cell takes
+their place. The table gives the layouts with all three changes. Release
+1.0 names the full-size configuration (``autonoe_pre``) throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0
+     - Compact
+     - Speed grade
+   * - Hold buffers, release 1.4 and now (goal)
+     - 6,442 to 2,364 (3,221)
+     - 5,479 to 2,268 (2,739)
+     - 6,245 to 2,183 (3,122)
+   * - Their area (um2)
+     - 527.5 to 200.2
+     - 449.9 to 185.6
+     - 511.5 to 189.2
+   * - Placed cells, fall against buffers removed
+     - 54,908 to 50,754: 4,154 against 4,078
+     - 53,612 to 50,574: 3,038 against 3,211
+     - 57,004 to 52,703: 4,301 against 4,062
+   * - Standard-cell area (um2), fall against area removed
+     - 8,515.4 to 8,192.7: 322.7 against 327.3
+     - 8,418.4 to 8,175.5: 242.9 against 264.3
+     - 8,880.1 to 8,541.4: 338.7 against 322.3
+   * - Hold buffers now at shift, SRAM, flop data and other inputs
+     - 178, 189, 1,979, 18
+     - 180, 67, 2,017, 4
+     - 165, 206, 1,784, 28
+   * - SLVT share of cells
+     - 9.3% (9.5%)
+     - 10.3% (9.0%)
+     - 10.6% (9.9%)
+   * - Global route, overflow and use
+     - 0, 14.9% (15.3%)
+     - 0, 21.4% (20.8%)
+     - 0, 16.8% (17.2%)
+
+The speed grade meets all three parts of the goal. Release 1.0 meets the
+count and misses the area by 4.6 um2, and the compact outline meets the
+count of hold buffers and misses both falls (173 cells, 21.4 um2). What
+limits them is the other repair cells. The clock tree stage, when it
+repaired setup and hold in one pass, took out more of placement's repair
+buffers than its setup repair alone does (a net 239 in the compact
+outline's release 1.4 layout, 4 now), and the hold repair sizes up cells
+whose setup its buffers took (7.6 um2 of synthesized logic in release
+1.0). The figures in parentheses are release 1.4's. Hold buffers that
+served a shift end and a functional end at once were shared between them
+in the count, so the functional share rises once the shift ends need none.
+
+Each change was judged on layouts built to the post-route ECO. Three other
+candidates did not pay.
+
+* A hold margin of 6 ps in place of 10 ps, which is about the 2nd
+  percentile of the routed layout's shift from the global route's estimate
+  (-5.1 ps at FF, -5.8 ps at SS). It saved 29 buffers and moved 479 into
+  the post-route ECO.
+* A skew target of 25 ps in place of 40 ps gave the same tree, and 20 ps
+  cost 9 ps of setup for 356 fewer buffers. The local skew that the hold
+  ends see (about 20 ps at FF) is the gated subtrees' offset, which the
+  target does not bound.
+* Hanging the result gate one level up took 522 more buffers from release
+  1.0 but added 35 um2 of upsized logic, and in the speed grade it added
+  151 buffers and took 2.4 ps of setup. Hanging the capture unit's data
+  gate as well moved the copies into the carry register and the sample
+  buffers' write data closer to the clock, and added 64 buffers. Both
+  gates stay where the tree puts them.
+
+Effects
+~~~~~~~
+
+* Clock tree. Nothing changes but the SRAM gates' nets. The search for a
+  gate's net follows buffers of the register tree only and never passes a
+  clock gate, and the clock tree stage stops with an error unless each
+  macro's clock passes exactly one gate, its own, on the way from the
+  ``clk`` port (seen to stop when a gate was connected below the capture
+  unit's data gate). The longest gate-to-macro wire is 86.6 um
+  (``u_tap_bank_3``, 58.4 um in release 1.4) and the slowest macro clock
+  edge 88.4 ps at SS (``u_sample_buffer_1``, 86.6 ps in release 1.4), within
+  the sign-off slew limits. On the routed trial layouts at FF, each macro is
+  clocked a median 5.6, 24.0 and 12.5 ps ahead of the registers that write
+  it (release 1.0, compact, speed grade), where release 1.4 clocked it 20.4,
+  8.1 and 32.9 ps after them. Hold at the macro inputs keeps +12.1 ps at FF
+  and +81.4 ps at SS in release 1.0, with 189 buffers. Setup into the macro
+  inputs keeps +232.9 ps at SS (release 1.4: +245.4 ps), and the read stage
+  gains (+504.0 against +458.1 ps). In the speed grade the figures are
+  +159.4 and +331.4 ps. The gates' enables meet their setup two levels
+  earlier than before, with +588.8, +563.7 and +429.6 ps at SS (release 1.4:
+  +585.6, +570.9 and +446.4 ps).
+* Scan chains. There are still 16 chains with every flop, chain 15 with the
+  ``apb_pclk`` flops, the same strips and lengths (569 or 570 flops in
+  release 1.0), and both ends of every chain at the south edge. A
+  synchronizer's two stages stay one unit in the order, first stage then
+  second, so no chain can end on a first stage, and the stitching stops with
+  an error if one does. The chain file, the scan-inserted netlist of the
+  hand-off and the shift simulation are all taken from the reordered layout.
+  The chains run 22.5 mm between flops instead of 14.9 mm. Shift runs at 200
+  MHz (5 ns), so the longer hops take a small share of the period. A hop
+  between two gates may still need a hold buffer, and a chain has at most 10
+  such hops.
+* SRAM clock gates of release 1.4. Their enables, cells and the cycles in
+  which they open are unchanged, so every macro's reads and writes are the
+  same cycle by cycle. Only their place in the tree moves.
+* Port-register skew. No port register changes its gate or leaf. The SRAM
+  gates now load nets higher in the tree, where the gate's input pin is the
+  only new load. The sign-off clock check holds the port registers within 5%
+  of the period of the mean arrival (47.05 ps, 40.0 ps in the speed grade);
+  release 1.0's trial layout measures 19.8 ps (release 1.4: 18.8 ps).
+* Slack. The global route stage repairs with the flow's constraints, which
+  leave ``scan_en`` free so that the shift paths are timed along with the
+  functional ones, at SS and FF together, as the clock tree stage did
+  before. Setup and hold must stay non-negative at SS and FF in both modes,
+  which the sign-off slack check judges. In release 1.0's trial layout it
+  measures setup +34.1 ps at SS (shift +174.4 ps) and hold +8.4 ps at FF in
+  both modes (+27.7 ps at SS). In the trial layouts the post-route ECO stage
+  reads, before any change, setup +25.3, +28.0 and +12.3 ps at SS (release
+  1.4: +23.4, +21.9 and +10.1 ps) and hold +8.8, +9.3 and +9.1 ps at FF, in
+  release 1.0, the compact outline and the speed grade. The 8 ps hold and 28
+  ps setup uncertainty, the derates, the post-route ECO's margins and the
+  SLVT cap stay as they are.
+
+What remains is mostly the equalizer input registers (978, 1,061 and 1,273
+buffers) and the result registers' copy (980 and 917 in release 1.0 and the
+compact outline). Both are set by where the tree puts the capture unit's
+data gate and the bank writer's result gate.
 
 Sizing parameter
 ----------------
