@@ -89,7 +89,10 @@ def main():
                 copied += 1
     print(f"merge_gds: {copied} pin shapes drawn on their metal layers")
 
-    merged.write(args.output)
+    # Write no dates, so that a rebuild of the same commit gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.output, options)
     print(f"merge_gds: wrote {args.output}, {sum(1 for _ in merged.each_cell())} cells, black boxes: {' '.join(black_boxes) or 'none'}")
 
 
