@@ -13,9 +13,18 @@ FLOW_SDC := flow/timing.tcl
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 # The strongest clock gate, whose delay into a macro clock pin is closest to
-# a leaf buffer's
+# a leaf buffer's. It hangs three buffer levels above the register leaf
+# nearest its macro, so that the macro is clocked ahead of the registers
+# that write it: every macro input needs 50 ps of hold behind a data path of
+# one inverter, and one or two levels up left 1,410 and 780 hold buffers at
+# the macro inputs of release 1.0 where three levels left 190.
 SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
+SRAM_GATE_LEVELS := 3
 CTS_MAX_SKEW := 40
+# Hold margin of the global route stage's repair. The routed, extracted hold
+# slack of release 1.4 came within -5.1 ps (FF) and -5.8 ps (SS) of that
+# stage's estimate at the 2nd percentile; a 6 ps margin moved 480 buffers
+# into the post-route ECO and saved 29.
 HOLD_MARGIN := 10
 
 # Routing. M2's followpin rails already block their tracks, so a derate there
@@ -72,7 +81,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ABSTRACT := $(VIEWS_DIR)/$(DESIGN).lef
 LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
-export BACKEND_THREADS FUNC_SDC SHIFT_SDC FLOW_SDC CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_GATE CTS_MAX_SKEW HOLD_MARGIN \
+export BACKEND_THREADS FUNC_SDC SHIFT_SDC FLOW_SDC CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_GATE SRAM_GATE_LEVELS CTS_MAX_SKEW HOLD_MARGIN \
 	ROUTE_ADJUSTMENTS ROUTE_SETUP_LIMIT ROUTE_HOLD_LIMIT ROUTE_END_ITERATION FILL_CELLS \
 	ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN VIEWS_COMMAND
 
@@ -106,7 +115,7 @@ chains: $(STITCH_DB)
 
 # Clock tree and repair at both corners
 $(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
-	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl flow/reports.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SRAM_CLOCK_GATE) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
+	@$(call stamp,$< $(SDC_FILES) $(FLOW_SDC) flow/cts.tcl flow/reports.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(FAST_LIBS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SRAM_CLOCK_GATE) $(SRAM_GATE_LEVELS) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree: $(DESIGN)"

@@ -58,11 +58,8 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW)
 
 # Hang each SRAM's gate on the register tree. The gate takes the input net of
-# the register leaf buffer nearest to the macro's clock pin, or of that
-# buffer's driver one level up: even the strongest gate is
-# slower into a macro pin than a leaf buffer (43 against 29 ps at SS), so
-# one level up lands the macro's clock near its registers' instead of about
-# 45 ps after it, which would cost hold buffers at every SRAM input.
+# a buffer SRAM_GATE_LEVELS levels above the register leaf nearest to the
+# macro's clock pin, so that the macro is clocked ahead of its registers.
 proc register_leaves {net {depth 0}} {
     set leaves {}
     set drives_registers 0
@@ -105,11 +102,13 @@ foreach entry $sram_gates {
     if {$best eq ""} {
         error "cts: no register leaf under [$root getName] for [[$iterm getInst] getName]"
     }
-    set leaf_net [[$best findITerm A] getNet]
-    set tap_net $leaf_net
     set anchor $best
-    set driver [$leaf_net getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set tap_net [[$best findITerm A] getNet]
+    for {set level 0} {$level < $::env(SRAM_GATE_LEVELS)} {incr level} {
+        set driver [$tap_net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
         set anchor [$driver getInst]
         set tap_net [[$anchor findITerm A] getNet]
     }
@@ -125,6 +124,32 @@ foreach entry $sram_gates {
     puts [format "cts: %s gated by %s on %s, above %s %.1f um away" [[$iterm getInst] getName] \
         [$gate getName] [$tap_net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Check that each macro's clock passes its own gate and no other, so that
+# no other gate's enable can stop the macro
+foreach entry $sram_gates {
+    set iterm [lindex $entry 0]
+    set net [$iterm getNet]
+    set gates 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^ICG} [$master getName]]} {
+            incr gates
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } elseif {[regexp {^BUF} [$master getName]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            error "cts: the clock of [[$iterm getInst] getName] passes [[$driver getInst] getName] ([$master getName])"
+        }
+    }
+    if {$gates != 1 || [llength [$net getBTerms]] != 1} {
+        error "cts: the clock of [[$iterm getInst] getName] passes $gates clock gates from [$net getName]"
+    }
+}
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the mean clock
@@ -133,12 +158,15 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold at both corners
+# Repair setup at both corners. Hold waits for the global route: on
+# placement estimates the SRAM gates' wires to their macros are priced as
+# signal wires (47 against 20 ps routed at FF), and repair here padded
+# every macro input for a clock that came about 23 ps earlier once routed.
 estimate_parasitics -placement
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
 source flow/reports.tcl
 report_hold_ends $out_dir/hold_before_repair $::env(HOLD_MARGIN) 100
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -129,11 +129,13 @@ proc units_of {names partner flops} {
         if {$name in $seconds} {
             continue
         }
-        lassign [centre [dict get $flops $name]] x y
+        set inst [dict get $flops $name]
+        lassign [centre $inst] x y
+        set gate [[[$inst findITerm CLK] getNet] getName]
         if {[dict exists $partner $name]} {
-            lappend units [list $x $y [list $name [dict get $partner $name]]]
+            lappend units [list $x $y [list $name [dict get $partner $name]] $gate]
         } else {
-            lappend units [list $x $y [list $name]]
+            lappend units [list $x $y [list $name] $gate]
         }
     }
     return $units
@@ -169,6 +171,22 @@ proc u_order {units band} {
     set names {}
     foreach unit $order {
         lappend names {*}[lindex $unit 2]
+    }
+    return $names
+}
+
+# Order a strip gate by gate, each gate's flops as a U. Hold repair added
+# about 2,000 buffers on shift paths between flops behind different clock
+# gates, whose subtrees arrive some 20 ps apart; within one gate they
+# arrive together.
+proc gate_order {units band} {
+    set groups [dict create]
+    foreach unit $units {
+        dict lappend groups [lindex $unit 3] $unit
+    }
+    set names {}
+    foreach gate [lsort [dict keys $groups]] {
+        lappend names {*}[u_order [dict get $groups $gate] $band]
     }
     return $names
 }
@@ -209,7 +227,7 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
         lappend strip $unit
         incr count [llength [lindex $unit 2]]
     }
-    lappend strips [u_order $strip $band]
+    lappend strips [gate_order $strip $band]
 }
 
 # Give the strips to the chains in the west-to-east order of their pins
@@ -222,7 +240,7 @@ set chains [dict create]
 foreach entry [lsort -integer -index 1 $by_pins] strip $strips {
     dict set chains [lindex $entry 0] $strip
 }
-dict set chains $apb_chain [u_order [units_of [dict get $domains apb_pclk] $partner $flops] $band]
+dict set chains $apb_chain [gate_order [units_of [dict get $domains apb_pclk] $partner $flops] $band]
 
 # Connect the chains: scan_in to the first SI, each QN to the next SI, and
 # the last QN to scan_out through the port's own buffer

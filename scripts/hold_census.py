@@ -259,6 +259,13 @@ def main():
         area = sum(areas[k] for k in kinds if k not in ("physical", "macro"))
         say(f"{stage:14s}" + "".join(f"{counts[k]:>12d} {areas[k]:>9.1f} um2" for k in kinds) + f"{placed:>10d}{area:>14.1f}")
     say("")
+    say("of these, scan flops (synthesized logic) and clock gates (clock tree)")
+    for stage, counts, areas, added, removed, components in rows:
+        flops = [m for m in components.values() if m.startswith("SDF")]
+        gates = [m for m in components.values() if m.startswith("ICG")]
+        say(f"{stage:14s} scan flops {len(flops):6d} {sum(sizes[m] for m in flops):9.1f} um2   clock gates {len(gates):4d} {sum(sizes[m] for m in gates):7.1f} um2")
+    say("physical cells are the tap and row-end cells; the fillers of the final layout are not counted")
+    say("")
     say("added (+) and removed (-) by each stage")
     for stage, counts, areas, added, removed, components in rows[1:]:
         say(f"{stage:14s}" + "  ".join(f"{k} +{added[k]} -{removed[k]}" for k in kinds if added[k] or removed[k]))
