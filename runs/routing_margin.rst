@@ -196,3 +196,64 @@ Not checked
 
 Derates were judged at one placement draw. The settings with a non-zero
 derate were not taken through the whole sign-off.
+
+Release 1.5's layout
+--------------------
+
+The derates were run again on release 1.5's layout of release 1.0, which
+carries 4,078 fewer hold buffers and chains stitched clock gate by clock
+gate (see the area recovery record). Each run took the flow's clock tree
+database through the global route stage with ``ROUTE_ADJUSTMENTS`` set as
+below, the escape channel at 8.1 um, and was judged by the overflow check
+on its last route. Setup and hold are the stage's report at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting of M3 to M7
+     - Final overflow (tracks)
+     - Use
+     - Setup at global route (ps)
+     - Hold (ps)
+   * - 0 (the flow's)
+     - 0
+     - 14.9%
+     - +10.6
+     - +9.8
+   * - 0.05
+     - 0
+     - 16.2%
+     - +19.8
+     - +9.7
+   * - 0.10
+     - 0
+     - 16.9%
+     - +18.6
+     - +9.4
+   * - 0.10 on M3, M5, M7 and 0.15 on M4, M6
+     - 0
+     - 17.2%
+     - +11.9
+     - +9.7
+   * - 0.15
+     - 4 (M7, in the array near x = 100 um)
+     - 17.9%
+     - +9.3
+     - +9.6
+   * - 0.20
+     - 4 (M6)
+     - 18.7%
+     - +12.1
+     - +9.6
+   * - 0.25
+     - 23 (M6)
+     - 19.7%
+     - +12.8
+     - +9.0
+
+The freed room takes a uniform derate of 0.10, and the mixed setting, with
+no overflow, where release 1.3's layout left 4 and 1 tracks over. At 0.15
+and above a few tracks stay over on the array's nets (``u_correlator``, near
+x = 100 um and x = 84 um) rather than at the sample buffers' pin faces. The
+flow keeps adjustment 0, and the derated routes were not detail-routed or
+signed off.

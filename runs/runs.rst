@@ -267,3 +267,31 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,515.4, 8,418.4 and 8,880.1 (final)
+   * - `Area recovery <area_recovery.rst>`_, trials on release 1.0 (chain
+       order, hold margin, skew target, hold repair stage, SRAM gate level,
+       result and data gates)
+     - Post-route ECO
+     - +14.2 to +32.2 (ECO stage)
+     - 0
+     - -2.9 to +9.1 (FF, ECO stage)
+     - 0 (adjustment 0)
+     - not judged
+     - 8,192.7 to 8,512.7 (eco)
+   * - `Area recovery <area_recovery.rst>`_, kept flow (commit 0a8224a),
+       whole sign-off with ``--record``, all three configurations
+     - GDS, SIGNOFF PASS for all three
+     - +34.1, +38.9 and +17.4 (extracted)
+     - 0
+     - +8.4, +9.3 and +7.9 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,192.7, 8,175.5 and 8,541.4 (final)
+   * - `Routing margin <routing_margin.rst>`_, derates 0.05 to 0.25 on
+       release 1.5's layout of release 1.0
+     - Global route
+     - +9.3 to +19.8 (global route)
+     - 0
+     - +9.0 to +9.7 (global route)
+     - 0 up to 0.10, 4 to 23 from 0.15
+     - not run
+     - not judged

@@ -1,43 +1,43 @@
 name,figure,value
 autonoe_pre,bench_burst_cycles,704
-autonoe_pre,cell_area_um2,8515.39
+autonoe_pre,cell_area_um2,8192.69
 autonoe_pre,core_area_um2,28001.1
 autonoe_pre,die_area_um2,28777.5
 autonoe_pre,excepted_endpoints,644
 autonoe_pre,exceptions,14
-autonoe_pre,hold_slack_ns,0.008328
+autonoe_pre,hold_slack_ns,0.008413
 autonoe_pre,max_delays_ns,0.941
 autonoe_pre,period_ns,0.941
-autonoe_pre,power_mw,52.2852
-autonoe_pre,setup_slack_ns,0.032095
+autonoe_pre,power_mw,52.0162
+autonoe_pre,setup_slack_ns,0.034108
 autonoe_pre,synth_cells,44632
 autonoe_pre,timed_endpoints,36600
-autonoe_pre,wire_length_um,428481
+autonoe_pre,wire_length_um,416638
 autonoe_pre_compact,bench_burst_cycles,704
-autonoe_pre_compact,cell_area_um2,8418.45
+autonoe_pre_compact,cell_area_um2,8175.53
 autonoe_pre_compact,core_area_um2,20914.1
 autonoe_pre_compact,die_area_um2,21556.8
 autonoe_pre_compact,excepted_endpoints,644
 autonoe_pre_compact,exceptions,14
-autonoe_pre_compact,hold_slack_ns,0.008656
+autonoe_pre_compact,hold_slack_ns,0.009255
 autonoe_pre_compact,max_delays_ns,0.941
 autonoe_pre_compact,period_ns,0.941
-autonoe_pre_compact,power_mw,52.2934
-autonoe_pre_compact,setup_slack_ns,0.032063
+autonoe_pre_compact,power_mw,52.1646
+autonoe_pre_compact,setup_slack_ns,0.038885
 autonoe_pre_compact,synth_cells,44632
 autonoe_pre_compact,timed_endpoints,36600
-autonoe_pre_compact,wire_length_um,409941
+autonoe_pre_compact,wire_length_um,420129
 autonoe_pre_fast,bench_burst_cycles,704
-autonoe_pre_fast,cell_area_um2,8880.09
+autonoe_pre_fast,cell_area_um2,8541.37
 autonoe_pre_fast,core_area_um2,28001.1
 autonoe_pre_fast,die_area_um2,28777.5
 autonoe_pre_fast,excepted_endpoints,644
 autonoe_pre_fast,exceptions,14
-autonoe_pre_fast,hold_slack_ns,0.008761
+autonoe_pre_fast,hold_slack_ns,0.007881
 autonoe_pre_fast,max_delays_ns,0.8
 autonoe_pre_fast,period_ns,0.8
-autonoe_pre_fast,power_mw,61.7731
-autonoe_pre_fast,setup_slack_ns,0.016582
+autonoe_pre_fast,power_mw,61.521
+autonoe_pre_fast,setup_slack_ns,0.017411
 autonoe_pre_fast,synth_cells,46760
 autonoe_pre_fast,timed_endpoints,37072
-autonoe_pre_fast,wire_length_um,450681
+autonoe_pre_fast,wire_length_um,439442
