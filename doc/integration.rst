@@ -128,9 +128,10 @@ each rail counts from the cells to these pins, and the block's own drop is
 measured by the sign-off run (see the README). The drop of the DSP's grid, up
 to the block's M9 pins, adds to it at the cells, so you must keep that drop
 within 3% of the supply less the block's measured static drop. The layout
-of release 1.4 drops 1.25% on ``VDD`` and 1.10% on ``VSS`` (sign-off run of
-commit d1b354f), so the DSP's grid may drop at most 1.75% up to the block's
-pins. Release 1.3's layout dropped 1.87% and 2.01%, which left 0.99%.
+of release 1.5 drops 1.25% on ``VDD`` and 1.10% on ``VSS`` (sign-off run of
+commit 1af3fb6), as release 1.4's did, so the DSP's grid may drop at most
+1.75% up to the block's pins. Release 1.3's layout dropped 1.87% and 2.01%,
+which left 0.99%.
 
 Halo and routing over the block
 -------------------------------
@@ -209,8 +210,11 @@ block's ``clk`` pin instead, with no delay on the stream wires, the stream
 inputs miss hold, since the Liberty models require them to hold for up to
 136 ps at SS and 93 ps at FF after the edge at the pin (``eq_sample_data``,
 20 ps slews), far more than a register's clock-to-output. The figures below
-are taken at a 20 ps clock slew from the committed views of release 1.4,
-written from the layout of the sign-off run of commit d1b354f.
+are taken at a 20 ps clock slew from the committed views of release 1.5,
+written from the layout of the sign-off run of commit 1af3fb6. The early end
+of the ``clk`` range is the SRAMs' clock pins, which release 1.5 clocks ahead
+of the registers that write them (release 1.4: 188 to 250 ps at SS). The
+stream registers lie inside the range.
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +224,17 @@ written from the layout of the sign-off run of commit d1b354f.
      - ``apb_pclk`` insertion (ps)
      - ``clk`` minimum period (ps)
    * - SS
-     - 188 to 250
+     - 138 to 256
      - 60 to 70
-     - 918.9
+     - 916.6
    * - TT
-     - 142 to 186
+     - 105 to 190
      - 46 to 52
-     - 663.9
+     - 654.7
    * - FF
-     - 114 to 150
-     - 37 to 41
-     - 527.1
+     - 85 to 155
+     - 38 to 42
+     - 523.2
 
 Scan
 ----
@@ -290,44 +294,43 @@ takes about five ``apb_pclk`` cycles.
 Power
 -----
 
-The figures below come from the whole sign-off run of release 1.4's files
-(commit d1b354f), at TT on the sustained workload (30.5 us of traffic at the
-signed-off clock periods), beside those of release 1.3 (run 62a759f, and the
-same total of 68.76 mW from a clean checkout of commit 568b5c5). The
+The figures below come from the whole sign-off run of release 1.5's files
+(commit 1af3fb6), at TT on the sustained workload (30.5 us of traffic at the
+signed-off clock periods), beside those of release 1.4 (commit d1b354f). The
 workload and the clock are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.4 (mW)
+     - Release 1.5 (mW)
      - Share
-     - Release 1.3 (mW)
+     - Release 1.4 (mW)
    * - Clock network
-     - 3.49
+     - 3.51
      - 7%
-     - 3.72
+     - 3.49
    * - Flops
-     - 10.97
+     - 11.11
      - 21%
-     - 11.90
+     - 10.97
    * - Other logic
+     - 13.98
+     - 27%
      - 14.40
-     - 28%
-     - 14.00
    * - Eight SRAMs
      - 23.42
      - 45%
-     - 39.14
+     - 23.42
    * - Block
-     - 52.29
+     - 52.02
      -
-     - 68.76
+     - 52.29
 
 Every figure is an estimate. The SRAM figure adds the 15 mW that the
 specification states for the SRAMs at full load (3.0 mW for each 64x256 and
 1.5 mW for each 128x64) to what their typical Liberty gives (8.42 mW in
-release 1.4, 24.1 mW in release 1.3), so it may count part of their power
+releases 1.4 and 1.5, 24.1 mW in release 1.3), so it may count part of their power
 twice. The activity comes from a simulation without cell delays, which
 leaves glitch power out. The Liberty models carry no power, so take the
 block's power from this table.
@@ -388,17 +391,19 @@ above, and its small text views are committed in ``views/compact/``.
      - 1.75%
      - 1.75%
    * - Power at TT on the workload
-     - 52.29 mW (68.99 mW in release 1.3)
-     - 52.29 mW (68.76 mW in release 1.3)
+     - 52.16 mW (52.29 mW in release 1.4)
+     - 52.02 mW (52.29 mW in release 1.4)
 
 The keep-out keeps its size, because the sensor and monitor keep theirs, so
 on this outline it is 28.9% of the height rather than a quarter. The halo
 rules, the routing over the block and the abstract's openings in the
 keep-out are those of release 1.0. The compact layout's power splits into
-3.47 mW of clock network, 11.03 mW of flops, 14.25 mW of other logic and
-23.55 mW of SRAMs (release 1.3: 3.67, 11.57, 14.47 and 39.27 mW), with the
+3.47 mW of clock network, 11.19 mW of flops, 13.96 mW of other logic and
+23.55 mW of SRAMs (release 1.4: 3.47, 11.03, 14.25 and 23.55 mW), with the
 same caveats as above. The figures come from the compact layout's whole
-sign-off run with release 1.4's files (commit d1b354f). Its Liberty, SDC
+sign-off run with release 1.5's files (commit 1af3fb6). Its ``clk`` insertion
+in the Liberty models is 139 to 256 ps at SS, 104 to 191 ps at TT and 84 to
+154 ps at FF, with a minimum period of 914.2 ps at SS. Its Liberty, SDC
 and scan chain views differ from release 1.0's, because the layout and the
 chains differ, so take every view from the same outline.
 
@@ -418,8 +423,8 @@ since the netlist, the layout, the grid and the chains differ.
 
 The speed grade has been signed off since release 1.3. Release 1.2 handed
 it over with its sign-off open on one testbench run. Release 1.4 adds the
-clock gates of the power recovery, as in release 1.0, so its layout and
-views are new.
+clock gates of the power recovery, as in release 1.0, and release 1.5 the
+flow of the area recovery, so its layout and views are new in both.
 
 .. list-table::
    :header-rows: 1
@@ -431,34 +436,34 @@ views are new.
      - 800 ps
      - 941 ps
    * - ``clk`` insertion at SS, TT, FF (Liberty, 20 ps clock slew)
-     - 192 to 268, 145 to 197, 116 to 158 ps
-     - 188 to 250, 142 to 186, 114 to 150 ps
+     - 145 to 259, 109 to 196, 89 to 161 ps
+     - 138 to 256, 105 to 190, 85 to 155 ps
    * - ``clk`` minimum period at SS (Liberty)
-     - 791.7 ps
-     - 918.9 ps
+     - 787.8 ps
+     - 916.6 ps
    * - Supply straps on M9
      - 38 ``VDD``, 38 ``VSS``, every 5.4 um
      - 19 of each, every 10.8 um
    * - Static drop of the block, VDD and VSS
-     - 0.42%, 0.39%
+     - 0.43%, 0.39%
      - 1.25%, 1.10%
    * - Drop left for the DSP's grid
-     - 2.58%
+     - 2.57%
      - 1.75%
    * - Power at TT on the workload
-     - 61.77 mW (81.30 mW in release 1.3)
-     - 52.29 mW (68.76 mW in release 1.3)
+     - 61.52 mW (61.77 mW in release 1.4)
+     - 52.02 mW (52.29 mW in release 1.4)
 
 The speed grade's grid has twice the straps on M8 and M9 and twice the M5
 straps over the SRAMs, so the block drops far less than its 1.83% share.
-The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.58%
+The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.57%
 that the block leaves. The power counts the SRAMs at 3.53 mW for each 64x256
 and 1.77 mW for each 128x64 at full load, scaled with the clock, and splits
-into 4.04 mW of clock network, 12.96 mW of flops, 17.55 mW of other logic and
-27.22 mW of SRAMs (release 1.3: 4.58, 13.84, 17.01 and 45.88 mW), with the
+into 4.07 mW of clock network, 13.10 mW of flops, 17.15 mW of other logic and
+27.20 mW of SRAMs (release 1.4: 4.04, 12.96, 17.55 and 27.22 mW), with the
 caveats of the Power section. Its Liberty describes the layout at 800 ps:
-the ``clk`` minimum period at SS is 791.7 ps, where sign-off measured
-+16.6 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
+the ``clk`` minimum period at SS is 787.8 ps, where sign-off measured
++17.4 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
 within a picosecond.
 
 Releases
@@ -494,6 +499,11 @@ is named by its commit and rebuilds from it with ``make handoff``.
      - The three configurations with the SRAM clocks and the bias unit's
        registers gated, about 30% less of the power that the design can
        change, new layouts and views, all three signed off
+   * - 1.5
+     - recorded in the README
+     - The same RTL with about 60% fewer hold buffers (scan chains by clock
+       gate, hold repair after the global route, SRAM gates higher in the
+       tree), new layouts and views, all three signed off
 
 Known limits
 ------------
@@ -507,14 +517,15 @@ This release was signed off with the limits below.
 * DRC ran on a sample of 59 of the die's 294 windows in the whole sign-off
   (44 of 216 for the compact layout). Two more draws on each layout of
   release 1.4, and four on release 1.0's first layout, found nothing
-  either, so part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
+  either, and release 1.5's layouts had the one draw of their sign-off, so
+  part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
   LVS traced the metal and vias of the GDS to the cells' pins without
   extracting devices.
 * The three SPEF files come from one extraction with the platform's single
   set of RC rules and differ only in rounding.
 * The Liberty models rest on the layout tool's extraction, which reads setup
   about 10 ps worse than sign-off's. Their ``clk`` minimum period at SS is
-  918.9 ps, where sign-off measured +32.1 ps of slack at 941 ps.
+  916.6 ps, where sign-off measured +34.1 ps of slack at 941 ps.
 * The Liberty models cover the ``func`` mode alone, with ``scan_en`` held at
   0, so ``scan_en`` and the eleven APB input bits that the block never reads
   have no arc. Time the shift mode with the netlist, SPEF and shift SDC.

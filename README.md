@@ -10,65 +10,64 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.4 (commit 472d413) signs off all three configurations
-of one flow, with about 30% less of the power that the design can change
-than release 1.3.**
+**Status: release 1.5 signs off all three configurations
+of one flow, with about 60% fewer hold buffers than release 1.4.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. Release 1.4 carries the RTL, testbench, flow and sign-off
-configurations of commit d1b354f, and later commits up to the release
-change documents only. With those files, `make signoff
-SIGNOFF_FLAGS=--record`, `make VARIANT=compact signoff
+power grid. Release 1.5 carries the RTL, testbench and sign-off
+configurations of release 1.4 and the flow of commit 1af3fb6, and later
+commits up to the release change documents only. With those files, `make
+signoff SIGNOFF_FLAGS=--record`, `make VARIANT=compact signoff
 SIGNOFF_FLAGS=--record` and `make VARIANT=fast signoff
 SIGNOFF_FLAGS=--record` each rebuilt its design to GDS and its views,
 passed every own check with its bad-input cases, and ended with `SIGNOFF
 PASS` (30 checks passed each, the comparison with the recorded figures not
-applicable while they are renewed). From a clean checkout of 472d413 all
-three ended with `SIGNOFF PASS` under the release bars (31 checks passed
-each), with the final DEFs of those runs, and each hand-off's manifest
-matched the committed views
-([runs/release_1_4.rst](runs/release_1_4.rst)).
+applicable while they are renewed). The runs of the release bars from a
+clean checkout of the release commit are recorded in
+[runs/release_1_5.rst](runs/release_1_5.rst).
 
-Against release 1.3 (commit b5384ec), each SRAM wrapper gates its macro's
-clock with the chip enable, the bias unit's registers sit under two clock
-gates, and the clock tree places each SRAM gate beside the buffer whose
-input net it shares. The ports, the schedule of 704 cycles a burst and every
-register's behaviour are unchanged, and the testbench and its cases are
-those of release 1.3. The figures below come from the sign-off runs of
-commit d1b354f and `runs/signoff.csv`. Slack, power and drop rest on the
+Against release 1.4 (commit 472d413), only the flow changed: the scan chains
+are stitched clock gate by clock gate, hold is repaired after the global
+route instead of on the clock tree stage's placement estimate, and each
+SRAM clock gate hangs three buffer levels above its register leaf. The RTL,
+the ports, the schedule of 704 cycles a burst and every register's
+behaviour are unchanged. The figures below come from the sign-off runs of
+commit 1af3fb6 and `runs/signoff.csv`. Slack, power and drop rest on the
 typical-only SRAM views and the stated SRAM power, so they are estimates.
 
 ## Targets and measured results
 
-The table gives the figures of release 1.4, from the whole sign-off of each
-configuration with the files of commit d1b354f.
+The table gives the figures of release 1.5 from the whole sign-off of each
+configuration with the files of commit 1af3fb6, and release 1.4's in
+parentheses (sign-off runs of commit d1b354f).
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +32.1 ps, extracted | +32.1 ps, extracted | +16.6 ps at 800 ps, extracted | sign-off slack |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.3 ps | +8.7 ps | +8.8 ps | sign-off slack |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +34.1 ps, extracted (+32.1) | +38.9 ps (+32.1) | +17.4 ps at 800 ps (+16.6) | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.4 ps (+8.3) | +9.3 ps (+8.7) | +7.9 ps (+8.8) | sign-off slack |
 | Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
 | Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | 704 cycles | sign-off goals |
-| Placed cells | about 50,000 | 54,908 after the clock tree and routing | 53,612 | 57,004 | sign-off size |
+| Placed cells | about 50,000 | 50,754 after the clock tree and routing (54,908) | 50,574 (53,612) | 52,703 (57,004) | sign-off size |
+| Hold buffers | at most half of release 1.4's | 2,364 (6,442) | 2,268 (5,479) | 2,183 (6,245) | hold census |
 | Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | 207.765 x 138.510 um, 47.22% with its own netlist | floorplan check, sign-off goals |
 | Keep-out | northeast; a quarter of the height in release 1.0, the same 34.628 um in the compact outline | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same as release 1.0 | floorplan check |
-| Global-route overflow | 0 | 0 at layer adjustment 0 (15.3% used); in release 1.3's layout, derates of 0.05 to 0.25 on M3 to M7 left 1 to 16 tracks over | 0 at layer adjustment 0 (20.8% used) | 0 at layer adjustment 0 (17.2% used) | overflow check |
+| Global-route overflow | 0 | 0 at layer adjustment 0 (14.9% used); with derates of 0.05 and 0.10 on M3 to M7 also 0, from 0.15 up 4 to 23 tracks over | 0 at layer adjustment 0 (21.4% used) | 0 at layer adjustment 0 (16.8% used) | overflow check |
 | Signals M1 to M7, grid M8 and M9 | met | met | met | met | sign-off routing, floorplan check |
-| SLVT share | <= 35% | 9.5% of final cells | 9.0% | 9.9% | SLVT check |
-| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS | 1.25% VDD, 1.09% VSS | 0.42% VDD, 0.39% VSS | sign-off ir |
+| SLVT share | <= 35% | 9.3% of final cells (9.5%) | 10.3% (9.0%) | 10.6% (9.9%) | SLVT check |
+| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS (1.25%, 1.10%) | 1.25% VDD, 1.09% VSS (1.25%, 1.09%) | 0.43% VDD, 0.39% VSS (0.42%, 0.39%) | sign-off ir |
 | DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | none in 59 of 294 sampled windows; LVS pass | sign-off drc, lvs |
 | Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | the same | 12 runs, 99.20% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | sign-off function checks |
-| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 21 of 26,893 compare points, which rest on 20,000 random cycles | the same, 26 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 16 of 27,247 points | own equiv_final, sign-off equiv, rtl |
+| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 21 of 26,893 compare points, which rest on 20,000 random cycles | the same, 28 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 23 of 27,247 points | own equiv_final, sign-off equiv, rtl |
 | Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | 16 chains, 8,743 flops, shifted through every chain | scan shift check |
-| Power | reported | 52.29 mW at TT on the workload (68.76 mW in release 1.3) | 52.29 mW (68.99 mW) | 61.77 mW (81.30 mW) | sign-off power |
+| Power | reported | 52.02 mW at TT on the workload (52.29 mW) | 52.16 mW (52.29 mW) | 61.52 mW (61.77 mW) | sign-off power |
 | Hand-off views | committed, equal to the build | 7 of 7 in `views/` | 7 of 7 in `views/compact/` | 7 of 7 in `views/fast/` | sign-off rebuilt |
-| Post-route ECO | runs, repairs below its margins | one hold end at FF repaired (-3.1 to +8.6 ps, layout tool's extraction), nothing under 0 ps setup | nothing under 0 ps setup and 2 ps hold | the same | ECO stage |
+| Post-route ECO | runs, repairs below its margins | nothing under 0 ps setup and 2 ps hold | the same | the same | ECO stage |
 
 The sign-off RTL comparison leaves 21 compare points of the bias unit's
-multiplier (26 in the compact layout, 16 of the capture unit's beat sums in
-the speed grade) to random simulation. The project's own proof of the final
+multiplier (28 in the compact layout, 23 in the speed
+grade) to random simulation. The project's own proof of the final
 netlist against the RTL (`make equiv_final`, part of `make signoff`) covers
 them.
 
@@ -100,63 +99,78 @@ recovery added to both), testbench (its stop case timed against the capture
 since release 1.2), constraints, the flow from synthesis to GDS with the
 post-route ECO stage for all three configurations, the hand-off views and
 folders, the project's own checks and their bad-input cases, the whole
-sign-off of all three configurations, the power recovery, and releases 1.0
-to 1.4. Nothing is open in `signoff/pending`.
+sign-off of all three configurations, the power and area recoveries, and
+releases 1.0 to 1.5. Nothing is open in `signoff/pending`. Open against
+the area recovery's goal: the placed cells and standard-cell area of
+release 1.0 and the compact outline (below).
 
-## Power recovery in release 1.4
+## Area recovery in release 1.5
 
-The macros' Liberty charges every clock edge whatever the chip enable, and
-release 1.3 clocked all eight SRAMs in every cycle while the schedule uses
-them in 47% (buffers) and 15% (tap banks) of cycles. Each SRAM wrapper now
-gates its macro's clock with the chip enable, and the bias unit's 472 flops
-(590 in the speed grade), which worked in 48 of 704 cycles, sit under two
-gates. The specification (section Power recovery) derives both changes and
-[runs/power_recovery.rst](runs/power_recovery.rst) gives the measurement,
-the runs and the figures. The power comes from the sign-off power check at
-TT on the sign-off workload, at the same clock as release 1.3, and leaves
-glitch power out.
+Release 1.4's layouts carried 6,442, 5,479 and 6,245 hold buffers, about
+0.6 for every flop. Traced to the ends they served, a third sat on shift
+paths between flops behind different clock gates, whose subtrees arrive
+about 20 ps apart, and most of the rest at the SRAM inputs, which the clock
+tree stage padded for a macro clock that its placement estimate put up to
+27 ps too late. The specification (section Area recovery) derives the three
+changes and [runs/area_recovery.rst](runs/area_recovery.rst) gives the
+measurement, the trials and the figures. The goal in each configuration is
+at most half of release 1.4's hold buffers, with the placed cells and the
+standard-cell area lower by at least the count and area of the buffers
+removed, and power no higher than release 1.4's.
 
 | Figure | Release 1.0 | Compact | Speed grade |
 |---|---|---|---|
-| Power, release 1.3 | 68.76 mW | 68.99 mW | 81.30 mW |
-| Power, release 1.4 | 52.29 mW | 52.29 mW | 61.77 mW |
-| Goal (10% less of what the design can change) | at most 63.38 mW | at most 63.59 mW | at most 74.94 mW |
-| Clock network, 1.3 and 1.4 | 3.72, 3.49 mW | 3.67, 3.47 mW | 4.58, 4.04 mW |
-| Flops, 1.3 and 1.4 | 11.90, 10.97 mW | 11.57, 11.03 mW | 13.84, 12.96 mW |
-| Other logic, 1.3 and 1.4 | 14.00, 14.40 mW | 14.47, 14.25 mW | 17.01, 17.55 mW |
-| SRAMs with the stated full-load figure, 1.3 and 1.4 | 39.14, 23.42 mW | 39.27, 23.55 mW | 45.88, 27.22 mW |
-| Setup and hold slack, extracted, 1.4 | +32.1 ps, +8.3 ps | +32.1 ps, +8.7 ps | +16.6 ps, +8.8 ps |
-| Static drop, VDD and VSS, 1.4 | 1.25%, 1.10% | 1.25%, 1.09% | 0.42%, 0.39% |
+| Hold buffers, release 1.4 and 1.5 (goal) | 6,442, 2,364 (3,221) | 5,479, 2,268 (2,739) | 6,245, 2,183 (3,122) |
+| Their area | 527.5, 200.2 um2 | 449.9, 185.6 um2 | 511.5, 189.2 um2 |
+| Placed cells, release 1.4 and 1.5 | 54,908, 50,754 | 53,612, 50,574 | 57,004, 52,703 |
+| Fall in cells against buffers removed | 4,154 against 4,078, met | 3,038 against 3,211, missed by 173 | 4,301 against 4,062, met |
+| Standard-cell area, release 1.4 and 1.5 | 8,515.4, 8,192.7 um2 | 8,418.4, 8,175.5 um2 | 8,880.1, 8,541.4 um2 |
+| Fall in area against the buffers' area | 322.7 against 327.3 um2, missed by 4.6 | 242.9 against 264.3 um2, missed by 21.4 | 338.7 against 322.3 um2, met |
+| Power at TT on the workload, release 1.4 and 1.5 | 52.29, 52.02 mW | 52.29, 52.16 mW | 61.77, 61.52 mW |
 
-## Release 1.4
+The hold buffers are cut to well under half in all three configurations
+and the power falls, but in release 1.0 and the compact outline other
+repair cells take part of the room back: the clock tree stage's setup
+repair now takes out fewer of placement's repair buffers than its joint
+setup and hold repair did (a net 4 against 239 in the compact outline), and
+the hold repair sizes up cells whose setup its buffers took. Three other
+changes were tried and not kept (a smaller hold margin, a tighter skew
+target and hanging the result and data gates higher); the record gives
+their figures. What remains is mostly at the equalizer input registers and
+the result registers' copy of the pass accumulators.
 
-Release 1.4 is commit 472d413. It carries the design, flow, testbench and sign-off files of
-commit d1b354f: release 1.3's with the clock gates of the power recovery in
-the SRAM wrappers and the bias unit, the clock tree's placing of the SRAM
-gates, the final-netlist equivalence rule that follows its netlist, and
-the power breakdown script. The testbench, its cases and the locked limits
-are those of release 1.3. All three configurations contain the RTL (the
-speed grade with its define), testbench, model and constraints, the flow
-from synthesis to GDS with its post-route ECO stage, the committed views
-(abstract LEF, Liberty at SS, TT and FF, SDC by mode, scan chains), and the
-specification, interface, design review and integration notes. `make
-handoff`, `make VARIANT=compact handoff` and `make VARIANT=fast handoff`
-gather each hand-off, GDS, scan netlist and SPEF by corner included, with a
-manifest.
+## Release 1.5
+
+Release 1.5 is the commit that adds this section. It carries the design, testbench and sign-off
+files of release 1.4 and the flow of commit 1af3fb6: the chain order by clock
+gate, hold repair after the global route, the SRAM gates three levels up
+with a check that each macro's clock passes its own gate alone, the hold
+reports of each repair stage with `make hold_census`, and a GDS merge that
+writes no dates, so that a rebuild of the same commit gives the same GDS.
+All three configurations contain the RTL (the speed grade with its
+define), testbench, model and constraints, the flow from synthesis to GDS
+with its post-route ECO stage, the committed views (abstract LEF, Liberty
+at SS, TT and FF, SDC by mode, scan chains), and the specification,
+interface, design review and integration notes. `make handoff`, `make
+VARIANT=compact handoff` and `make VARIANT=fast handoff` gather each
+hand-off, GDS, scan netlist and SPEF by corner included, with a manifest.
 
 Known limits of the release:
 
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
-  release 1.0 and the speed grade, 44 of 216 for the compact layout). Two
-  more draws on each layout of release 1.4 found nothing either, and the
-  rest of the die is unchecked by the deck. The kit has no antenna rules
-  and no LVS deck.
-- Zero global-route overflow was shown without a derate only. Derates on
-  M3 to M7 were tried on release 1.3's layout of release 1.0
-  ([runs/routing_margin.rst](runs/routing_margin.rst)), and on no layout of
-  release 1.4.
+  release 1.0 and the speed grade, 44 of 216 for the compact layout), and
+  the rest of the die is unchecked by the deck. The kit has no antenna
+  rules and no LVS deck.
+- The flow routes without a derate. On release 1.5's layout of release 1.0,
+  derates of 0.05 and 0.10 on M3 to M7 also route with zero overflow, and
+  0.15 to 0.25 leave 4 to 23 tracks over
+  ([runs/routing_margin.rst](runs/routing_margin.rst)); the derated routes
+  were not signed off.
+- The area recovery's goal is missed on the fall in placed cells of the
+  compact outline (173 short) and on the fall in standard-cell area of
+  release 1.0 (4.6 um2) and the compact outline (21.4 um2).
 - The four-state reset check runs on the RTL, so it cannot see a register
   whose branch on an unknown reset assigns it anyway.
 - The hold branch of the bias unit's stored terms is reached only in scan
@@ -168,8 +182,10 @@ Known limits of the release:
   configuration.
 
 The integration notes (sections Releases, Power, Compact outline, Speed
-grade and Known limits) give the limits that concern the chip. Release 1.3
-(commit b5384ec) is recorded in [runs/release_1_3.rst](runs/release_1_3.rst),
+grade and Known limits) give the limits that concern the chip. Release 1.4
+(commit 472d413) is recorded in [runs/release_1_4.rst](runs/release_1_4.rst)
+with its power recovery in [runs/power_recovery.rst](runs/power_recovery.rst),
+release 1.3 (commit b5384ec) in [runs/release_1_3.rst](runs/release_1_3.rst),
 release 1.2 (commit cad2683) in [runs/release_1_2.rst](runs/release_1_2.rst)
 and release 1.1 (commit afa33d2) in
 [runs/release_1_1.rst](runs/release_1_1.rst).
@@ -212,6 +228,7 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | `make picture` | the placement picture in runs/, cells coloured by unit |
 | `make congestion_picture` | the global route's congestion map in runs/ |
 | `make routed_picture` | the routed layout pictures above |
+| `make hold_census` | the routed layout's hold ends on extracted wires, and the cells by kind and stage with the hold buffers by the ends they serve, in `build/autonoe_pre/hold/census.rpt` |
 | `make bench_periods` | every testbench run at core periods from 0.800 to 0.941 ns, with a table of verdicts in `build/autonoe_pre/bench_periods/` |
 | `make signoff` | every stage, the views, the own checks and the whole sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
