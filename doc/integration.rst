@@ -500,7 +500,7 @@ is named by its commit and rebuilds from it with ``make handoff``.
        registers gated, about 30% less of the power that the design can
        change, new layouts and views, all three signed off
    * - 1.5
-     - recorded in the README
+     - c67863c
      - The same RTL with about 60% fewer hold buffers (scan chains by clock
        gate, hold repair after the global route, SRAM gates higher in the
        tree), new layouts and views, all three signed off
@@ -517,8 +517,8 @@ This release was signed off with the limits below.
 * DRC ran on a sample of 59 of the die's 294 windows in the whole sign-off
   (44 of 216 for the compact layout). Two more draws on each layout of
   release 1.4, and four on release 1.0's first layout, found nothing
-  either, and release 1.5's layouts had the one draw of their sign-off, so
-  part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
+  either, and one more draw on each layout of release 1.5 (two on release
+  1.0's) found nothing, so part of the die is unchecked by the deck. The kit has no antenna rules. It has no LVS deck either, so
   LVS traced the metal and vias of the GDS to the cells' pins without
   extracting devices.
 * The three SPEF files come from one extraction with the platform's single

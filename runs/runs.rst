@@ -295,3 +295,12 @@ the typical-only SRAM views are estimates.
      - 0 up to 0.10, 4 to 23 from 0.15
      - not run
      - not judged
+   * - `Release 1.5 <release_1_5.rst>`_, clean checkout, release bars, all
+       three configurations
+     - GDS, SIGNOFF PASS (commit c67863c, release 1.5)
+     - +34.1, +38.9 and +17.4 (extracted)
+     - 0
+     - +8.4, +9.3 and +7.9 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,192.7, 8,175.5 and 8,541.4 (final)

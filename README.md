@@ -10,7 +10,7 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.5 signs off all three configurations
+**Status: release 1.5 (commit c67863c) signs off all three configurations
 of one flow, with about 60% fewer hold buffers than release 1.4.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
@@ -24,9 +24,11 @@ SIGNOFF_FLAGS=--record` and `make VARIANT=fast signoff
 SIGNOFF_FLAGS=--record` each rebuilt its design to GDS and its views,
 passed every own check with its bad-input cases, and ended with `SIGNOFF
 PASS` (30 checks passed each, the comparison with the recorded figures not
-applicable while they are renewed). The runs of the release bars from a
-clean checkout of the release commit are recorded in
-[runs/release_1_5.rst](runs/release_1_5.rst).
+applicable while they are renewed). From a clean checkout of c67863c all
+three ended with `SIGNOFF PASS` under the release bars (31 checks passed
+each), with the final DEFs and GDS of those runs byte for byte, and each
+hand-off's manifest matched the committed views
+([runs/release_1_5.rst](runs/release_1_5.rst)).
 
 Against release 1.4 (commit 472d413), only the flow changed: the scan chains
 are stitched clock gate by clock gate, hold is repaired after the global
@@ -141,7 +143,7 @@ the result registers' copy of the pass accumulators.
 
 ## Release 1.5
 
-Release 1.5 is the commit that adds this section. It carries the design, testbench and sign-off
+Release 1.5 is commit c67863c. It carries the design, testbench and sign-off
 files of release 1.4 and the flow of commit 1af3fb6: the chain order by clock
 gate, hold repair after the global route, the SRAM gates three levels up
 with a check that each macro's clock passes its own gate alone, the hold
@@ -160,8 +162,9 @@ Known limits of the release:
 - The SRAM views are typical only and the GDS holds the SRAMs as empty
   cells, so slack, power and drop that involve them are estimates.
 - The deck runs on a sample of windows in a whole run (59 of 294 for
-  release 1.0 and the speed grade, 44 of 216 for the compact layout), and
-  the rest of the die is unchecked by the deck. The kit has no antenna
+  release 1.0 and the speed grade, 44 of 216 for the compact layout). One more
+  draw on each layout of release 1.5, and a second on release 1.0's, found
+  nothing either, and the rest of the die is unchecked by the deck. The kit has no antenna
   rules and no LVS deck.
 - The flow routes without a derate. On release 1.5's layout of release 1.0,
   derates of 0.05 and 0.10 on M3 to M7 also route with zero overflow, and
