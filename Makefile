@@ -151,8 +151,9 @@ $(PICTURE): $(CTS_DEF) scripts/unit_picture.py
 
 # Whole sign-off: every stage, the hand-off views, the project's own checks and
 # the sign-off command, which goes on after a failed own check so that every
-# miss of a run is known. Only the verdict SIGNOFF PASS passes; OPEN, with
-# every miss on the pending list, still fails here.
+# miss of a run is known, then the same for the ECO 1 layout. Only the
+# verdict SIGNOFF PASS passes; OPEN, with every miss on the pending list,
+# still fails here.
 SIGNOFF_DIR := build/signoff/$(NAME)
 SIGNOFF_THREADS := 4
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
@@ -167,8 +168,9 @@ signoff: finish views
 	done; \
 	signoff run signoff/$(NAME).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR).log; \
 	tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco1_signoff || failed="$$failed eco1_signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every own check and the sign-off command passed"
+	echo "make signoff: every own check and the sign-off command passed, base and ECO 1"
 
 # Every bench run at core periods from the speed grade's to release 1.0's,
 # on the selection of DESIGN_JSON
@@ -205,3 +207,6 @@ versions:
 
 clean:
 	rm -rf $(BUILD) $(EARLY_DIR) $(HANDOFF_DIR)
+
+# ECO 1 on release 1.5's final layouts
+include eco/eco1.mk

@@ -1805,6 +1805,219 @@ buffers) and the result registers' copy (980 and 917 in release 1.0 and the
 compact outline). Both are set by where the tree puts the capture unit's
 data gate and the bank writer's result gate.
 
+ECO 1: overflow interrupt
+-------------------------
+
+Release 1.5 reports a saturated estimate only in ``STATUS.OVERFLOW``, which
+firmware sees only if it reads ``STATUS`` after every swap. ECO 1 adds an
+event flag and an interrupt enable for it, and a design revision field, so
+that firmware that waits on ``irq`` hears of a saturated estimate and can
+tell the two designs apart. It is made as a change on release 1.5's routed
+layouts. The RTL, testbench, model, constraints and flow of release 1.5 are
+not changed, so that make still rebuilds release 1.5 exactly. The RTL and
+testbench changes are patches in ``eco/``, which make applies to copies in
+the build folder, and the layout change is a script on release 1.5's final
+database.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Field
+     - Access
+     - Behaviour
+   * - ``STATUS.OVERFLOW_EVENT`` (bit 8)
+     - read, write 1 to clear
+     - Set by each swap after which ``STATUS.OVERFLOW`` is nonzero. Reset
+       value 0
+   * - ``CONTROL.IRQ_OVERFLOW`` (bit 3)
+     - read/write
+     - Enables the interrupt from ``STATUS.OVERFLOW_EVENT``. Reset value 0
+   * - ``PARAMETERS.REVISION`` (bits 19:16)
+     - read
+     - Design revision: 0 in release 1.5, 1 with ECO 1
+
+The flag is set at the clock edge of the swap itself, the edge at which
+``STATUS.FROZEN_FULL`` is set, ``STATUS.SWAP_COUNT`` increments and
+``STATUS.OVERFLOW`` changes to the flags of the new frozen set. The register
+file takes the set that becomes frozen from the sequencer's tap set select,
+which during the swap cycle already names the finished set, and ORs that
+set's four overflow flags. No bank write goes to the finished set once its
+accumulation has ended, so the flags that the swap sees are the ones that
+``STATUS.OVERFLOW`` shows after it. A read of ``STATUS`` therefore never shows
+a nonzero ``OVERFLOW`` of a new frozen set together with an event flag that
+this swap has not yet set. A swap after which ``STATUS.OVERFLOW`` is zero
+leaves the flag as it is, so a flag that an earlier swap set stays set until
+you clear it.
+
+A ``STATUS`` write with bit 8 set clears the flag. A swap that sets it in the
+same cycle wins, as for ``FROZEN_FULL`` and ``STREAM_ERROR``: the flag ends set.
+The write that clears ``FROZEN_FULL`` in hold mode can let a held swap run in
+the same cycle, so ``STATUS`` written as 0x0000_0101 while a swap is held
+clears both flags and the swap sets both again if its set overflowed.
+
+Only swaps set the flag. In hold mode a finished accumulation that waits for
+``FROZEN_FULL`` to clear sets it when its swap runs, not when its last bank
+write ends. A stop that drops a held swap, and an accumulation whose last bank
+write comes after ``RUN`` clears, make no swap and leave the flag as it is.
+
+``CONTROL.IRQ_OVERFLOW`` is written by every ``CONTROL`` write that is executed,
+like ``IRQ_SWAP`` and ``IRQ_ERROR``. A ``CONTROL`` write that ends with
+``apb_pslverr`` (one that would set ``RUN`` while a stop is in progress)
+changes none of them.
+
+The interrupt level register gains a third term. It is set while
+(``FROZEN_FULL`` and ``IRQ_SWAP``) or (``STREAM_ERROR`` and ``IRQ_ERROR``) or
+(``OVERFLOW_EVENT`` and ``IRQ_OVERFLOW``), and ``irq`` follows it through the same
+two-flop synchronizer into ``apb_pclk``. Its latency is unchanged: ``irq``
+rises one to three ``apb_pclk`` cycles after the cycle in which the level
+register sees the flag and the enable both set.
+
+``PARAMETERS`` reads 0x0001_0B06 with ECO 1, against 0x0000_0B06 in release
+1.5. Firmware written for release 1.5 never sets ``CONTROL`` bit 3, so
+``irq`` and every field it reads behave as before. It can see bit 8 of
+``STATUS`` set after an overflow and bit 16 of ``PARAMETERS`` set, both of
+which read 0 in release 1.5. A write of 1 to ``STATUS`` bit 8, which was
+ignored in release 1.5, now clears the flag.
+
+Resets
+~~~~~~
+
+Both new bits are core-domain registers. A core reset alone clears both,
+whatever the traffic. Its rules for APB accesses are those of every other
+register: an access that is waiting when the reset starts, or that starts in
+the first eight ``apb_pclk`` cycles after it ends, may end with
+``apb_pslverr`` and is then not executed, and an access that completes
+without the error was executed. A ``CONTROL`` or ``STATUS`` write that ends
+with the error therefore changes neither bit.
+
+An APB reset alone keeps both bits, as it keeps the rest of the core's
+configuration and status. ``irq`` is low while the bridge is in reset and
+shows the level register again within three ``apb_pclk`` cycles after it
+ends, so an event flag that is set and enabled raises ``irq`` again. An
+access in the first ``apb_pclk`` cycle after the APB reset ends is executed
+normally and reads both bits as they are.
+
+Layout change
+~~~~~~~~~~~~~
+
+The layout change is made by a script of the router's and database commands
+(``eco/eco1.tcl``) on each configuration's release 1.5 final database, which
+make rebuilds from committed files when it is absent. No netlist of the whole
+block enters the layout. Synthesis of the patched RTL, with release 1.5's
+script and settings, gives the new logic, and the script copies only the
+input cones of the six registers that the change adds or alters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Change
+   * - ``u_registers.overflow_event``
+     - New scan flop on the free ``clk``, beside the register file's status
+       flops
+   * - ``u_registers.irq_overflow``
+     - New scan flop on the configuration clock gate
+       (``u_registers.u_config_gate``), beside ``CONFIG.DELAY``'s flops
+   * - ``u_registers.irq_level``
+     - New input logic with the third term
+   * - ``u_registers.response_data[3]``, ``[8]``, ``[16]``
+     - New input logic, for the read data of ``CONTROL`` bit 3, ``STATUS``
+       bit 8 and ``PARAMETERS`` bit 16
+
+Each cone is cut at registers and macro pins, whose names the layout keeps,
+so its leaves are found in the layout by name. The cones hold 127 cells (125
+in the speed grade), most of them inverters on the leaves' inverted flop
+outputs and the address decode, the swap condition and the
+``CONTROL`` write enable, which the new flop needs because a refused write
+must not change it. The copied cells and their nets take the prefix
+``eco1_``. The four altered registers' old input logic is removed where it
+now drives nothing, 20 of the 74 cells of their old cones.
+
+The script places each new cell at the mean place of the cells it connects
+to, over a few rounds, and then legalizes the new cells alone, with every
+existing cell locked. Most new cells come to lie in the register file's
+region, south and east of the array, and beside the bank writer's overflow
+flags. The inverters on leaves far away, the capture, sequencer and array
+flops whose states make up ``STATUS.BUSY``, and the tap banks' read data,
+lie between those flops and the register file. Each new flop joins the clock leaf of the nearest flop on the same
+clock source, the free clock for the event flag and the configuration gate's
+leaf for the enable, so the tree keeps every cell and place. Each takes
+``scan_en`` from that flop's enable net and is stitched into the chain hop
+between two flops of its own clock source that it lengthens least. A hop
+into a synchronizer's second stage is never split. Two of the fifteen
+``clk`` chains grow by one flop each, and the chain file follows.
+
+The nets whose pins changed are routed again incrementally. The paths
+through the new logic are then repaired on extracted wires at both corners
+with new cells only: every existing cell is held dont_touch and the clock nets
+keep their tree. The fillers of the rows come out before legalization and
+are placed again at the end. Where no new cell landed they come back with the
+same names and places. In the gaps that took a new cell they are renamed by
+site, so they count neither as moved nor as removed cells.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Cells moved or resized
+     - 0
+     - Every existing cell is locked during legalization and dont_touch
+       during repair
+   * - Cells added
+     - at most 150
+     - The cones' 127 cells and the two new flops, and up to two repair
+       buffers on each of the ten new path ends (the data inputs of the six
+       registers, the scan inputs of the two new flops and of the two flops
+       that they now drive)
+   * - Cells removed
+     - at most 74
+     - Only cells of the altered registers' old cones can lose every load
+   * - Nets routed again
+     - at most 400
+     - One output net for each added cell (150), the 80 leaf nets that gain
+       a load, up to 80 input nets of removed cells and six clock, enable and
+       chain nets, about 316 nets whose pins change, and a quarter more for
+       neighbours that the router moves to make way
+   * - Setup and hold
+     - as release 1.5
+     - Every mode at SS and FF, with the same uncertainty, derates and
+       margins; the new paths have no timing exception
+
+Verification
+~~~~~~~~~~~~
+
+Each ECO layout has its own sign-off configuration
+(``signoff/autonoe_pre_eco1.toml``, ``signoff/autonoe_pre_compact_eco1.toml``
+and ``signoff/autonoe_pre_fast_eco1.toml``). Each includes the same locked
+limits as its base, takes the patched RTL and testbench through its own
+design description, and compares the layout with release 1.5's final layout
+of its base under a ``[frozen]`` table that keeps the ports, pins, pin order,
+outline, placement and clock tree. Its exceptions name the two new flops,
+which join the clock tree as sinks, and the old cells that the change
+removes. The equivalence of the ECO netlist with the synthesized patched RTL
+(sign-off ``equiv``), with the patched RTL (sign-off ``rtl``) and the
+project's own proof of the final netlist (``make eco1_equiv_final``) show
+that the script made the intended change and no other. The scan shift
+simulation runs through every chain of the ECO netlist with the ECO's chain
+file.
+
+The patched testbench replaces release 1.5's expectations where ECO 1
+changes them and adds checks of every rule above, folded into the existing
+runs on both RTL selections and at the eight core periods. Faults planted in
+the new logic, each of which the patched bench must catch, stand in the
+ECO configurations' fault list.
+
 Sizing parameter
 ----------------
 
