@@ -1,6 +1,6 @@
 # ECO 1: overflow interrupt, on release 1.5's final layouts
 
-ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO1_SOURCES := build/eco1
 ECO1_NAME := $(NAME)_eco1
 ECO1_BUILD := build/$(ECO1_NAME)

@@ -1,4 +1,4 @@
-include = ["signoff/autonoe_pre_compact.limits.toml", "signoff/eco1_common.toml"]
+include = ["signoff/autonoe_pre_compact.limits.toml", "signoff/eco1_common.toml", "signoff/eco1_faults.toml"]
 design = "designs/autonoe_pre_eco1.json"
 
 # Modes, with the configuration's core period in ps
@@ -22,8 +22,13 @@ gds = "build/autonoe_pre_compact_eco1/final/autonoe_pre.gds"
 [frozen]
 start = "build/autonoe_pre_compact/final/autonoe_pre.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "u_registers.overflow_event*", "u_registers.irq_overflow*", "FILLER_*"]
-reason = "ECO 1 adds the cells of eco1_* (the copied input logic of the changed registers and the repair of its paths) and the two new scan flops, which join a clock leaf and a scan chain each; it takes out the old input logic of the four changed registers, listed in the ECO report, and the fillers of the row gaps that took new cells, which are filled again and renamed by site"
+except = ["u_registers.overflow_event*", "u_registers.irq_overflow*",
+    "u_bank_writer._05958_", "u_bank_writer._05959_", "u_bank_writer._05964_", "u_bank_writer._05965_",
+    "u_bank_writer._06212_", "u_bank_writer._06213_", "u_bank_writer._06737_", "u_bank_writer._06738_",
+    "u_bank_writer._06743_", "u_bank_writer._06744_", "u_bank_writer._06882_", "u_bank_writer._06883_",
+    "u_registers._449_", "u_registers._464_", "u_registers._467_", "u_registers._511_",
+    "u_registers._527_", "u_registers._528_", "u_registers._575_", "u_sequencer._0725_"]
+reason = "the two new scan flops of ECO 1 join a clock leaf each, so the clock tree gains two sinks; the other cells listed are the old input logic of the four registers whose next state ECO 1 changes, which drives nothing once the copied logic replaces it (the ECO report lists them). Added cells and fillers are not start cells and need no entry"
 
 # The ECO's own targets, derived in the specification (section ECO 1)
 [[goal]]
@@ -33,6 +38,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 74
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
 
 [[rebuilt]]
 committed = "views/compact/eco1/autonoe_pre.lef"

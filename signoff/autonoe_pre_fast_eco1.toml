@@ -1,4 +1,4 @@
-include = ["signoff/autonoe_pre_fast.limits.toml", "signoff/eco1_common.toml"]
+include = ["signoff/autonoe_pre_fast.limits.toml", "signoff/eco1_common.toml", "signoff/eco1_faults.toml"]
 design = "designs/autonoe_pre_fast_eco1.json"
 
 # Modes, with the configuration's core period in ps
@@ -22,8 +22,13 @@ gds = "build/autonoe_pre_fast_eco1/final/autonoe_pre.gds"
 [frozen]
 start = "build/autonoe_pre_fast/final/autonoe_pre.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "u_registers.overflow_event*", "u_registers.irq_overflow*", "FILLER_*"]
-reason = "ECO 1 adds the cells of eco1_* (the copied input logic of the changed registers and the repair of its paths) and the two new scan flops, which join a clock leaf and a scan chain each; it takes out the old input logic of the four changed registers, listed in the ECO report, and the fillers of the row gaps that took new cells, which are filled again and renamed by site"
+except = ["u_registers.overflow_event*", "u_registers.irq_overflow*",
+    "u_bank_writer._06069_", "u_bank_writer._06070_", "u_bank_writer._06079_", "u_bank_writer._06080_",
+    "u_bank_writer._06094_", "u_bank_writer._06095_", "u_bank_writer._06554_", "u_bank_writer._06555_",
+    "u_bank_writer._06559_", "u_bank_writer._06560_", "u_bank_writer._06572_", "u_bank_writer._06692_",
+    "u_registers._427_", "u_registers._482_", "u_registers._483_", "u_registers._525_",
+    "u_registers._526_", "u_registers._573_", "u_registers._574_", "u_sequencer._0794_"]
+reason = "the two new scan flops of ECO 1 join a clock leaf each, so the clock tree gains two sinks; the other cells listed are the old input logic of the four registers whose next state ECO 1 changes, which drives nothing once the copied logic replaces it (the ECO report lists them). Added cells and fillers are not start cells and need no entry"
 
 # The ECO's own targets, derived in the specification (section ECO 1)
 [[goal]]
@@ -33,6 +38,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 74
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
 
 [[rebuilt]]
 committed = "views/fast/eco1/autonoe_pre.lef"
