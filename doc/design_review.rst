@@ -7,7 +7,7 @@ each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
 the run control, reset and hold rules in the Autonoe-PRE interface. Later
 rows come from the reviews of the compact outline, the speed grade, the
-power recovery and the area recovery.
+power recovery, the area recovery and ECO 1.
 The specification, the interface and the integration notes contain every
 fix.
 
@@ -659,4 +659,134 @@ goal. Rows 48 to 58 give the result.
      - Minor
      - Kept, since the project names the full-size configuration so
        throughout; the section says so once.
+     - None needed
+
+Review of ECO 1
+---------------
+
+One reviewer got the requirements and the specification's section ECO 1
+only, and worked through it the cases of the change request: a set and a
+clear in one cycle, held swaps, stops, each reset alone in mid-traffic and
+the first access after it, old firmware, the new paths' timing at both
+corners and modes, the scan chains and the frozen cells. Rows 59 to 71 give
+the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 59
+     - The repair covered only paths through the new logic, while the new
+       cones load 80 existing nets and two clock leaves gain a sink, so
+       an old path near its limit could go negative unrepaired.
+     - Serious
+     - The repair times the whole design on extracted wires and repairs
+       every path under the ECO margins, old or new, with new cells only.
+       The mode timing of each configuration before and after is in the
+       record: the worst shift-mode setup slack fell 7 to 15 ps at SS and
+       3 to 7 ps at FF and stays above 100 ps, and the functional-mode and
+       hold worst slacks moved at most 0.2 ps.
+     - ECO mode timing; sign-off ``slack``
+   * - 60
+     - Repair buffers came after the only legalization and routing, so
+       they would be left unplaced or move old cells.
+     - Serious
+     - The section now gives the order the script follows: the repair
+       cells are legalized alone with the old cells locked again and
+       their nets routed, and fill comes last.
+     - Sign-off ``frozen`` (0 moved), ``placement``, ``routing``
+   * - 61
+     - Fillers renamed by site would count as removed or resized cells,
+       or hide changes.
+     - Serious
+     - The frozen comparison leaves fillers out; the section says so and
+       the ECO report lists the fillers taken out and placed again as a
+       figure of its own.
+     - Sign-off ``frozen``; the ECO record
+   * - 62
+     - Firmware that compares the whole PARAMETERS or STATUS word, or
+       writes ones to reserved bits, sees a change, while the section
+       said old firmware saw none.
+     - Serious
+     - The section states the three changes plainly and the condition
+       (reserved bits written as 0, fields masked) under which firmware
+       sees none. The revision stays in PARAMETERS, as the change request
+       asks.
+     - ``+test=control`` and every run's PARAMETERS check
+   * - 63
+     - An APB reset alone during an access that has reached the core was
+       not specified for the new bits.
+     - Serious
+     - The section applies the interface's rule: such an access completes
+       in the core and its response is lost, so a clearing write still
+       clears the flag.
+     - ``+test=overflow`` (APB reset in mid-traffic, first access after
+       it); a write cut by an APB reset is not run
+   * - 64
+     - A STATUS write of 0x101 during a held swap of a set that did not
+       overflow leaves FROZEN_FULL set and the event flag clear, which
+       the text did not say.
+     - Minor
+     - The outcome is given for each flag, and the held swap runs in the
+       clearing cycle.
+     - ``+test=overflow`` (held swaps 2 and 6)
+   * - 65
+     - The flag's outcome at a stop that meets a held swap or the end of
+       an accumulation was not stated.
+     - Minor
+     - The flag follows the swaps exactly; the interface's run control
+       drops a held swap and an accumulation that ends after RUN clears,
+       and neither sets the flag.
+     - ``+test=overflow`` (dropped held swaps); the late last write is
+       not run
+   * - 66
+     - A CONTROL write waiting at a core reset had two possible outcomes
+       for the enable.
+     - Minor
+     - The section applies the interface's rule: the access has no effect
+       beyond the reset, so both bits read 0 after it.
+     - ``+test=overflow`` (core reset during a burst),
+       ``+test=core_resets``
+   * - 67
+     - The configuration gate's enable was not given, so the enable might
+       never be clocked or reset.
+     - Minor
+     - The section gives the gate's enable: core reset and every executed
+       CONTROL or CONFIG write.
+     - ``+test=core_resets``, ``+test=control``; fault
+       ``eco1_enable_no_reset``
+   * - 68
+     - Both new flops could join one chain, the chains' inversion
+       changes, and a split hop could strand its buffers.
+     - Minor
+     - The section gives the chains that grew (two different ones in each
+       layout, longest 571 and 579), that the chain file records the
+       inversion, and that the new flop takes the hop's last net, so no
+       buffer is stranded.
+     - Own scan shift simulation on the ECO netlist; sign-off ``frozen``
+   * - 69
+     - The nets bound was not derived from its parts and could be missed
+       with 74 removed cells, and slack, SLVT and the compact cone count
+       were missing.
+     - Minor
+     - The bound is derived from the cones' leaves and the old cones'
+       nets (364, 450 with the router's neighbours); slack at least 0,
+       the SLVT limit and each configuration's cone count are given.
+     - Sign-off ``goals``, ``slack``; own SLVT check
+   * - 70
+     - Paths into the tap banks' read data rest on typical-only macro
+       timing, and were not marked as estimates.
+     - Minor
+     - Marked as estimates.
+     - None needed
+   * - 71
+     - Colons and dashes outside lists, clauses in parentheses and
+       several 'X, so Y' sentences.
+     - Minor
+     - Rewritten.
      - None needed

@@ -1813,11 +1813,11 @@ firmware sees only if it reads ``STATUS`` after every swap. ECO 1 adds an
 event flag and an interrupt enable for it, and a design revision field, so
 that firmware that waits on ``irq`` hears of a saturated estimate and can
 tell the two designs apart. It is made as a change on release 1.5's routed
-layouts. The RTL, testbench, model, constraints and flow of release 1.5 are
-not changed, so that make still rebuilds release 1.5 exactly. The RTL and
-testbench changes are patches in ``eco/``, which make applies to copies in
-the build folder, and the layout change is a script on release 1.5's final
-database.
+layouts of all three configurations. The RTL, testbench, model, constraints
+and flow of release 1.5 are not changed, and make still rebuilds release 1.5
+exactly. The RTL and testbench changes are patches in ``eco/``, which make
+applies to copies in the build folder, and the layout change is a script on
+release 1.5's final database.
 
 Function
 ~~~~~~~~
@@ -1838,68 +1838,80 @@ Function
      - Enables the interrupt from ``STATUS.OVERFLOW_EVENT``. Reset value 0
    * - ``PARAMETERS.REVISION`` (bits 19:16)
      - read
-     - Design revision: 0 in release 1.5, 1 with ECO 1
+     - Design revision, 0 in release 1.5 and 1 with ECO 1
 
-The flag is set at the clock edge of the swap itself, the edge at which
+The flag is set at the clock edge of the swap itself. At that edge
 ``STATUS.FROZEN_FULL`` is set, ``STATUS.SWAP_COUNT`` increments and
 ``STATUS.OVERFLOW`` changes to the flags of the new frozen set. The register
 file takes the set that becomes frozen from the sequencer's tap set select,
-which during the swap cycle already names the finished set, and ORs that
-set's four overflow flags. No bank write goes to the finished set once its
-accumulation has ended, so the flags that the swap sees are the ones that
-``STATUS.OVERFLOW`` shows after it. A read of ``STATUS`` therefore never shows
-a nonzero ``OVERFLOW`` of a new frozen set together with an event flag that
-this swap has not yet set. A swap after which ``STATUS.OVERFLOW`` is zero
-leaves the flag as it is, so a flag that an earlier swap set stays set until
-you clear it.
+which names the finished set during the swap cycle, and ORs that set's four
+overflow flags. The last bank write of an accumulation comes at least one
+cycle before its swap, and no later write goes to the finished set, so the
+flags that the swap sees are the ones that ``STATUS.OVERFLOW`` shows after it.
+A read of ``STATUS`` therefore never shows a nonzero ``OVERFLOW`` of a new
+frozen set together with a clear event flag. A swap after which
+``STATUS.OVERFLOW`` is zero leaves the flag as it is. A flag that an earlier
+swap set stays set until you clear it.
 
 A ``STATUS`` write with bit 8 set clears the flag. A swap that sets it in the
-same cycle wins, as for ``FROZEN_FULL`` and ``STREAM_ERROR``: the flag ends set.
-The write that clears ``FROZEN_FULL`` in hold mode can let a held swap run in
-the same cycle, so ``STATUS`` written as 0x0000_0101 while a swap is held
-clears both flags and the swap sets both again if its set overflowed.
+same cycle wins, as for ``FROZEN_FULL`` and ``STREAM_ERROR``, and the flag ends
+set. In hold mode the write that clears ``FROZEN_FULL`` lets a held swap run
+in the same cycle. A ``STATUS`` write of 0x0000_0101 while a swap is held
+therefore ends with ``FROZEN_FULL`` set, because every swap sets it, and with
+``OVERFLOW_EVENT`` set only if the swapped set overflowed.
 
-Only swaps set the flag. In hold mode a finished accumulation that waits for
-``FROZEN_FULL`` to clear sets it when its swap runs, not when its last bank
-write ends. A stop that drops a held swap, and an accumulation whose last bank
-write comes after ``RUN`` clears, make no swap and leave the flag as it is.
+Only swaps set the flag, and the run control of the Autonoe-PRE interface
+decides which swaps happen. In hold mode a finished accumulation that waits
+for ``FROZEN_FULL`` to clear sets the flag when its swap runs, not when its
+last bank write ends. A held swap is dropped when ``RUN`` clears, and an
+accumulation whose last bank write comes after ``RUN`` clears does not swap.
+Neither sets the flag, also when a ``STATUS`` write comes in the same cycle.
 
-``CONTROL.IRQ_OVERFLOW`` is written by every ``CONTROL`` write that is executed,
-like ``IRQ_SWAP`` and ``IRQ_ERROR``. A ``CONTROL`` write that ends with
-``apb_pslverr`` (one that would set ``RUN`` while a stop is in progress)
-changes none of them.
+``CONTROL.IRQ_OVERFLOW`` sits with ``IRQ_SWAP`` and ``IRQ_ERROR`` behind the
+configuration clock gate, which opens during a core reset and on every
+executed ``CONTROL`` or ``CONFIG`` write. It is written by every executed
+``CONTROL`` write and reset with the other enables. A ``CONTROL`` write that
+ends with ``apb_pslverr`` (one that would set ``RUN`` while a stop is in
+progress) changes none of them.
 
 The interrupt level register gains a third term. It is set while
 (``FROZEN_FULL`` and ``IRQ_SWAP``) or (``STREAM_ERROR`` and ``IRQ_ERROR``) or
-(``OVERFLOW_EVENT`` and ``IRQ_OVERFLOW``), and ``irq`` follows it through the same
-two-flop synchronizer into ``apb_pclk``. Its latency is unchanged: ``irq``
-rises one to three ``apb_pclk`` cycles after the cycle in which the level
-register sees the flag and the enable both set.
+(``OVERFLOW_EVENT`` and ``IRQ_OVERFLOW``), and ``irq`` follows it through the
+same two-flop synchronizer into ``apb_pclk``. The latency is unchanged, and
+``irq`` rises one to three ``apb_pclk`` cycles after the cycle in which the
+level register sees the flag and the enable both set.
 
-``PARAMETERS`` reads 0x0001_0B06 with ECO 1, against 0x0000_0B06 in release
-1.5. Firmware written for release 1.5 never sets ``CONTROL`` bit 3, so
-``irq`` and every field it reads behave as before. It can see bit 8 of
-``STATUS`` set after an overflow and bit 16 of ``PARAMETERS`` set, both of
-which read 0 in release 1.5. A write of 1 to ``STATUS`` bit 8, which was
-ignored in release 1.5, now clears the flag.
+``PARAMETERS`` reads 0x0001_0B06 with ECO 1 in all three configurations,
+against 0x0000_0B06 in release 1.5. Firmware written for release 1.5 sees a
+change in three cases. It reads bit 16 of ``PARAMETERS`` set, and bit 8 of
+``STATUS`` set after an overflow, both of which read 0 in release 1.5, so a
+comparison of either whole word fails. A write of 1 to ``STATUS`` bit 8, which
+release 1.5 ignored, clears the flag. A write of 1 to ``CONTROL`` bit 3, which
+release 1.5 ignored as a reserved bit, enables the new interrupt. Firmware
+that writes reserved bits as 0 and masks the fields it reads sees no change,
+and its ``irq`` is the same as before.
 
 Resets
 ~~~~~~
 
 Both new bits are core-domain registers. A core reset alone clears both,
 whatever the traffic. Its rules for APB accesses are those of every other
-register: an access that is waiting when the reset starts, or that starts in
-the first eight ``apb_pclk`` cycles after it ends, may end with
-``apb_pslverr`` and is then not executed, and an access that completes
-without the error was executed. A ``CONTROL`` or ``STATUS`` write that ends
-with the error therefore changes neither bit.
+register in the Autonoe-PRE interface (section Resets). An access that is
+waiting when the core reset starts ends with ``apb_pslverr`` unless it was
+executed before the reset, and either way it has no effect that lasts beyond
+the reset, so both bits read 0 after it. An access that starts in the first
+eight ``apb_pclk`` cycles after the reset ends may end with ``apb_pslverr``
+and is then not executed. One that completes without the error was executed.
 
 An APB reset alone keeps both bits, as it keeps the rest of the core's
-configuration and status. ``irq`` is low while the bridge is in reset and
-shows the level register again within three ``apb_pclk`` cycles after it
-ends, so an event flag that is set and enabled raises ``irq`` again. An
-access in the first ``apb_pclk`` cycle after the APB reset ends is executed
-normally and reads both bits as they are.
+configuration and status. A core access that was in progress when the APB
+reset came completes in the core and its response is lost, so a ``STATUS``
+write of 0x0000_0100 that had reached the core clears the flag all the same.
+``irq`` is low while the bridge is in reset and shows the level register
+again within three ``apb_pclk`` cycles after it ends. An event flag that is
+set and enabled therefore raises ``irq`` again. An access in the first
+``apb_pclk`` cycle after the APB reset ends is executed normally and reads
+both bits as they are.
 
 Layout change
 ~~~~~~~~~~~~~
@@ -1918,11 +1930,10 @@ input cones of the six registers that the change adds or alters.
    * - Register
      - Change
    * - ``u_registers.overflow_event``
-     - New scan flop on the free ``clk``, beside the register file's status
-       flops
+     - New scan flop on the free ``clk``
    * - ``u_registers.irq_overflow``
      - New scan flop on the configuration clock gate
-       (``u_registers.u_config_gate``), beside ``CONFIG.DELAY``'s flops
+       (``u_registers.u_config_gate``)
    * - ``u_registers.irq_level``
      - New input logic with the third term
    * - ``u_registers.response_data[3]``, ``[8]``, ``[16]``
@@ -1930,13 +1941,16 @@ input cones of the six registers that the change adds or alters.
        bit 8 and ``PARAMETERS`` bit 16
 
 Each cone is cut at registers and macro pins, whose names the layout keeps,
-so its leaves are found in the layout by name. The cones hold 127 cells (125
-in the speed grade), most of them inverters on the leaves' inverted flop
-outputs and the address decode, the swap condition and the
-``CONTROL`` write enable, which the new flop needs because a refused write
-must not change it. The copied cells and their nets take the prefix
+and its 80 leaves (56 register outputs and 24 tap bank read data pins) are
+found in the layout by name. The cones hold 127 cells in release 1.0 and the
+compact outline, which share one netlist, and 125 in the speed grade, whose
+own pipeline gives its synthesis other cells. Most are inverters on the
+leaves' inverted flop outputs, the address decode, the swap condition and the
+``CONTROL`` write enable, which the new enable flop needs because a refused
+write must not change it. The copied cells and their nets take the prefix
 ``eco1_``. The four altered registers' old input logic is removed where it
-now drives nothing, 20 of the 74 cells of their old cones.
+now drives nothing, 20 of the 74 cells of their old cones in each
+configuration.
 
 The script places each new cell at the mean place of the cells it connects
 to, over a few rounds, and then legalizes the new cells alone, with every
@@ -1944,21 +1958,35 @@ existing cell locked. Most new cells come to lie in the register file's
 region, south and east of the array, and beside the bank writer's overflow
 flags. The inverters on leaves far away, the capture, sequencer and array
 flops whose states make up ``STATUS.BUSY``, and the tap banks' read data,
-lie between those flops and the register file. Each new flop joins the clock leaf of the nearest flop on the same
-clock source, the free clock for the event flag and the configuration gate's
-leaf for the enable, so the tree keeps every cell and place. Each takes
-``scan_en`` from that flop's enable net and is stitched into the chain hop
-between two flops of its own clock source that it lengthens least. A hop
-into a synchronizer's second stage is never split. Two of the fifteen
-``clk`` chains grow by one flop each, and the chain file follows.
+lie between those flops and the register file. Each new flop joins the
+clock leaf of the nearest flop on the same clock source, the free clock for
+the event flag and the configuration gate's leaf for the enable, so the tree
+keeps every cell and place and gains two sinks. Each takes ``scan_en`` from
+that flop's enable net and is stitched into the chain hop between two flops
+of its own clock source that it lengthens least. The new flop takes over the
+hop's last net, so a buffer on the hop keeps its load. A hop into a
+synchronizer's second stage is never split.
 
-The nets whose pins changed are routed again incrementally. The paths
-through the new logic are then repaired on extracted wires at both corners
-with new cells only: every existing cell is held dont_touch and the clock nets
-keep their tree. The fillers of the rows come out before legalization and
-are placed again at the end. Where no new cell landed they come back with the
-same names and places. In the gaps that took a new cell they are renamed by
-site, so they count neither as moved nor as removed cells.
+The two flops joined different chains in all three layouts, and the longest
+``clk`` chain grows by one flop (570 to 571, 578 to 579 in the speed grade).
+The SDFH flops have only an inverted output, so each joined chain changes
+its inversion, which the ECO layout's chain file records.
+
+The nets whose pins changed are routed again incrementally. The whole design
+is then timed on extracted wires at both corners, and every path under the
+post-route ECO stage's margins, old or new, is repaired with new cells only.
+Every existing cell is held dont_touch and the clock nets keep their tree.
+The repair cells are legalized alone, with the old cells locked again, and
+their nets are routed. The fillers of the rows come out before the first
+legalization and are placed again at the end. The filler names give the
+site, so the fillers of a gap that took a new cell are renamed. The frozen
+comparison of the sign-off command leaves fillers out, and the ECO report
+lists those taken out and placed again.
+
+The new cones load existing nets. The timing of each mode at each corner
+on the ECO layout, against release 1.5's, shows what that costs old paths,
+and sign-off times every path again. Paths into the tap banks' read data
+rest on the macros' typical-only timing, so their slack is an estimate.
 
 Targets
 ~~~~~~~
@@ -1982,17 +2010,21 @@ Targets
        that they now drive)
    * - Cells removed
      - at most 74
-     - Only cells of the altered registers' old cones can lose every load
+     - Only cells of the altered registers' old cones can lose every load,
+       and the stitching strands none
    * - Nets routed again
-     - at most 400
+     - at most 450
      - One output net for each added cell (150), the 80 leaf nets that gain
-       a load, up to 80 input nets of removed cells and six clock, enable and
-       chain nets, about 316 nets whose pins change, and a quarter more for
-       neighbours that the router moves to make way
-   * - Setup and hold
-     - as release 1.5
-     - Every mode at SS and FF, with the same uncertainty, derates and
-       margins; the new paths have no timing exception
+       a load, the 74 output nets and 54 leaf nets of the old cones, and six
+       clock, enable and chain nets, 364 nets whose pins can change, and a
+       quarter more for neighbours that the router moves to make way
+   * - Setup and hold slack
+     - at least 0
+     - Every mode at SS and FF, with release 1.5's uncertainty, derates and
+       margins; the new paths take no timing exception
+   * - SLVT share
+     - at most 35%
+     - The specification's limit, on the ECO netlist
 
 Verification
 ~~~~~~~~~~~~
@@ -2013,10 +2045,20 @@ simulation runs through every chain of the ECO netlist with the ECO's chain
 file.
 
 The patched testbench replaces release 1.5's expectations where ECO 1
-changes them and adds checks of every rule above, folded into the existing
-runs on both RTL selections and at the eight core periods. Faults planted in
-the new logic, each of which the patched bench must catch, stand in the
-ECO configurations' fault list.
+changes them and adds checks of the rules above, folded into the existing
+runs on both RTL selections and at the eight core periods. Every run checks
+``PARAMETERS``, both new bits on each read and ``irq`` with its third term, and
+no swap outside the overflow run overflows. The overflow run sets, keeps and
+clears the flag, runs and drops held swaps, sweeps a ``STATUS`` write of
+0x0000_0101 over the cycles around an overflowing swap until one lands in the
+swap's cycle, and resets each domain alone with an access in the first cycle
+after the reset. The control run tries a refused ``CONTROL`` write on all
+three enables, and the core reset and APB reset runs check the enable's
+reset value and that an APB reset keeps it. Ten faults planted in the new
+logic, each of which the patched bench must catch, stand in the ECO
+configurations' fault list. Two cases are not run: an overflowing
+accumulation whose last bank write comes after ``RUN`` clears, and a
+``STATUS`` write cut by an APB reset.
 
 Sizing parameter
 ----------------
