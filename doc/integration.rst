@@ -260,8 +260,9 @@ Interrupt
 ---------
 
 ``irq`` is an active-high level on ``apb_pclk``, driven by a flop. It is high
-while a swap or a stream error is pending and enabled, and firmware clears it
-through ``STATUS``. It is low while the APB side is in reset. Route it to the
+while a swap or a stream error is pending and enabled, and with ECO 1 also
+while an overflow event is pending and enabled. Firmware clears it through
+``STATUS``. It is low while the APB side is in reset. Route it to the
 DSP's interrupt controller with 5.5 ns of the ``apb_pclk`` period for the path
 from the pin.
 
@@ -290,6 +291,15 @@ Estimate.
 A write to ``CONFIG`` while the block is busy, and one that sets ``RUN``
 during a stop, end with ``apb_pslverr`` and change nothing. Each access
 takes about five ``apb_pclk`` cycles.
+
+With ECO 1, ``PARAMETERS`` bits 19:16 read 1. Set ``CONTROL.IRQ_OVERFLOW``
+(bit 3) with the other enables to hear of a saturated estimate by ``irq``.
+After the interrupt, read ``STATUS``: ``OVERFLOW_EVENT`` (bit 8) shows that a
+swap brought a frozen set with a nonzero ``OVERFLOW``, whose flags the same
+read shows. Write 1 to bit 8 to clear it, with bit 0 if you clear
+``FROZEN_FULL`` too. Firmware written for release 1.5 that writes reserved
+bits as 0 and masks the fields it reads runs unchanged. One that compares
+whole ``STATUS`` or ``PARAMETERS`` words must mask bits 8 and 19:16.
 
 Power
 -----
@@ -465,6 +475,76 @@ caveats of the Power section. Its Liberty describes the layout at 800 ps:
 the ``clk`` minimum period at SS is 787.8 ps, where sign-off measured
 +17.4 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
 within a picosecond.
+
+ECO 1
+-----
+
+ECO 1 adds an overflow interrupt to release 1.5's three layouts as a change
+on their routed databases (Autonoe-PRE specification, section ECO 1). The
+ports, pins, outline, placement of every release 1.5 cell and the clock tree
+are unchanged, so an ECO layout drops into the same place in the chip. Take
+its views from ``make eco1_handoff`` (``build/handoff/autonoe_pre_eco1/``,
+``_compact_eco1`` and ``_fast_eco1``), whose manifest names the
+configuration, or from ``views/eco1/`` under each configuration's folder.
+The scan chains of the ECO layout differ: two ``clk`` chains each hold one
+more flop and invert once more, which the ECO's chain file gives. The
+figures below come from the sign-off of each ECO configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (release 1.5 in parentheses)
+     - Release 1.0
+     - Compact
+     - Speed grade
+   * - Cells added, removed, moved or resized (goals at most 150, at most 74, 0)
+     - 142, 20, 0
+     - 132, 20, 0
+     - 136, 20, 0
+   * - Nets routed again (goal at most 450)
+     - 309
+     - 298
+     - 296
+   * - Placed cells
+     - 50,876 (50,754)
+     - 50,686 (50,574)
+     - 52,819 (52,703)
+   * - Standard-cell area
+     - 8,201.5 um2 (8,192.7)
+     - 8,183.6 um2 (8,175.5)
+     - 8,549.7 um2 (8,541.4)
+   * - Setup slack at SS, extracted
+     - +34.1 ps (+34.1)
+     - +38.9 ps (+38.9)
+     - +17.4 ps (+17.4)
+   * - Hold slack at FF
+     - +8.9 ps (+8.4)
+     - +9.3 ps (+9.3)
+     - +8.5 ps (+7.9)
+   * - Port-register skew
+     - 19.8 ps (19.8)
+     - 21.9 ps (21.9)
+     - 19.6 ps (19.6)
+   * - Static drop, VDD and VSS
+     - 1.25%, 1.10% (1.25%, 1.10%)
+     - 1.25%, 1.09% (1.25%, 1.09%)
+     - 0.43%, 0.39% (0.43%, 0.39%)
+   * - Power at TT on the workload
+     - 52.02 mW (52.02)
+     - 52.17 mW (52.16)
+     - 61.53 mW (61.52)
+   * - Coverage, lines and branches
+     - 99.19%, 98.98%
+     - 99.19%, 98.98%
+     - 99.21%, 98.99%
+   * - Mutants; faults in the new logic
+     - 30 of 30 and 20 of 20; 10 of 10
+     - 30 of 30 and 20 of 20; 10 of 10
+     - 30 of 30 and 20 of 20; 10 of 10
+
+Release 1.5's timing, power and drop figures elsewhere on this page hold for
+the ECO layouts within the differences above.
 
 Releases
 --------

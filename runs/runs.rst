@@ -304,3 +304,12 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,192.7, 8,175.5 and 8,541.4 (final)
+   * - `ECO 1 <eco1.rst>`_, overflow interrupt on release 1.5's layouts, all
+       three configurations
+     - GDS, SIGNOFF PASS of each ECO configuration
+     - +34.1, +38.9 and +17.4 (extracted)
+     - 0
+     - +8.9, +9.3 and +8.5 (FF, extracted)
+     - none reported (incremental route)
+     - 0 router, 0 deck
+     - 8,201.5, 8,183.6 and 8,549.7 (final)

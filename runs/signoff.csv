@@ -27,6 +27,34 @@ autonoe_pre_compact,setup_slack_ns,0.038885
 autonoe_pre_compact,synth_cells,44632
 autonoe_pre_compact,timed_endpoints,36600
 autonoe_pre_compact,wire_length_um,420129
+autonoe_pre_compact_eco1,bench_burst_cycles,704
+autonoe_pre_compact_eco1,cell_area_um2,8183.62
+autonoe_pre_compact_eco1,core_area_um2,20914.1
+autonoe_pre_compact_eco1,die_area_um2,21556.8
+autonoe_pre_compact_eco1,excepted_endpoints,652
+autonoe_pre_compact_eco1,exceptions,14
+autonoe_pre_compact_eco1,hold_slack_ns,0.009269
+autonoe_pre_compact_eco1,max_delays_ns,0.941
+autonoe_pre_compact_eco1,period_ns,0.941
+autonoe_pre_compact_eco1,power_mw,52.1701
+autonoe_pre_compact_eco1,setup_slack_ns,0.038909
+autonoe_pre_compact_eco1,synth_cells,44652
+autonoe_pre_compact_eco1,timed_endpoints,36608
+autonoe_pre_compact_eco1,wire_length_um,421485
+autonoe_pre_eco1,bench_burst_cycles,704
+autonoe_pre_eco1,cell_area_um2,8201.51
+autonoe_pre_eco1,core_area_um2,28001.1
+autonoe_pre_eco1,die_area_um2,28777.5
+autonoe_pre_eco1,excepted_endpoints,652
+autonoe_pre_eco1,exceptions,14
+autonoe_pre_eco1,hold_slack_ns,0.008949
+autonoe_pre_eco1,max_delays_ns,0.941
+autonoe_pre_eco1,period_ns,0.941
+autonoe_pre_eco1,power_mw,52.0217
+autonoe_pre_eco1,setup_slack_ns,0.034106
+autonoe_pre_eco1,synth_cells,44652
+autonoe_pre_eco1,timed_endpoints,36608
+autonoe_pre_eco1,wire_length_um,418249
 autonoe_pre_fast,bench_burst_cycles,704
 autonoe_pre_fast,cell_area_um2,8541.37
 autonoe_pre_fast,core_area_um2,28001.1
@@ -41,3 +69,17 @@ autonoe_pre_fast,setup_slack_ns,0.017411
 autonoe_pre_fast,synth_cells,46760
 autonoe_pre_fast,timed_endpoints,37072
 autonoe_pre_fast,wire_length_um,439442
+autonoe_pre_fast_eco1,bench_burst_cycles,704
+autonoe_pre_fast_eco1,cell_area_um2,8549.71
+autonoe_pre_fast_eco1,core_area_um2,28001.1
+autonoe_pre_fast_eco1,die_area_um2,28777.5
+autonoe_pre_fast_eco1,excepted_endpoints,652
+autonoe_pre_fast_eco1,exceptions,14
+autonoe_pre_fast_eco1,hold_slack_ns,0.00853
+autonoe_pre_fast_eco1,max_delays_ns,0.8
+autonoe_pre_fast_eco1,period_ns,0.8
+autonoe_pre_fast_eco1,power_mw,61.5274
+autonoe_pre_fast_eco1,setup_slack_ns,0.017411
+autonoe_pre_fast_eco1,synth_cells,46526
+autonoe_pre_fast_eco1,timed_endpoints,37080
+autonoe_pre_fast_eco1,wire_length_um,441066

@@ -10,34 +10,24 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.5 (commit c67863c) signs off all three configurations
-of one flow, with about 60% fewer hold buffers than release 1.4.**
+**Status: ECO 1 adds an overflow interrupt to release 1.5's routed layouts
+of all three configurations, and each ECO layout signs off on its own
+configuration. Release 1.6, release 1.5's three layouts with ECO 1, is being
+signed off from a clean checkout (below).**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. Release 1.5 carries the RTL, testbench and sign-off
-configurations of release 1.4 and the flow of commit 1af3fb6, and later
-commits up to the release change documents only. With those files, `make
-signoff SIGNOFF_FLAGS=--record`, `make VARIANT=compact signoff
-SIGNOFF_FLAGS=--record` and `make VARIANT=fast signoff
-SIGNOFF_FLAGS=--record` each rebuilt its design to GDS and its views,
-passed every own check with its bad-input cases, and ended with `SIGNOFF
-PASS` (30 checks passed each, the comparison with the recorded figures not
-applicable while they are renewed). From a clean checkout of c67863c all
-three ended with `SIGNOFF PASS` under the release bars (31 checks passed
-each), with the final DEFs and GDS of those runs byte for byte, and each
-hand-off's manifest matched the committed views
-([runs/release_1_5.rst](runs/release_1_5.rst)).
+power grid. Release 1.5 (commit c67863c) signs off all three with the
+figures in the table below. ECO 1 is a functional change made on its final
+layouts, with release 1.5's RTL, testbench, model, constraints and flow
+left as they are, so that make still rebuilds release 1.5 byte for byte
+(section ECO 1 below).
 
-Against release 1.4 (commit 472d413), only the flow changed: the scan chains
-are stitched clock gate by clock gate, hold is repaired after the global
-route instead of on the clock tree stage's placement estimate, and each
-SRAM clock gate hangs three buffer levels above its register leaf. The RTL,
-the ports, the schedule of 704 cycles a burst and every register's
-behaviour are unchanged. The figures below come from the sign-off runs of
-commit 1af3fb6 and `runs/signoff.csv`. Slack, power and drop rest on the
-typical-only SRAM views and the stated SRAM power, so they are estimates.
+The figures in the table come from the sign-off runs of commit 1af3fb6,
+whose design, testbench and flow files release 1.5 carries, and
+`runs/signoff.csv`. Slack, power and drop rest on the typical-only SRAM
+views and the stated SRAM power, so they are estimates.
 
 ## Targets and measured results
 
@@ -102,7 +92,11 @@ since release 1.2), constraints, the flow from synthesis to GDS with the
 post-route ECO stage for all three configurations, the hand-off views and
 folders, the project's own checks and their bad-input cases, the whole
 sign-off of all three configurations, the power and area recoveries, and
-releases 1.0 to 1.5. Nothing is open in `signoff/pending`. Open against
+releases 1.0 to 1.5, and ECO 1 on release 1.5's three layouts with its own
+sign-off. Nothing is open in `signoff/pending`. Open: release 1.6 from a
+clean checkout (section Release 1.6), and two cases of ECO 1 that the bench
+does not run (an overflowing accumulation whose last bank write comes after
+`RUN` clears, and a `STATUS` write cut by an APB reset). Open against
 the area recovery's goal: the placed cells and standard-cell area of
 release 1.0 and the compact outline (below).
 
@@ -140,6 +134,68 @@ changes were tried and not kept (a smaller hold margin, a tighter skew
 target and hanging the result and data gates higher); the record gives
 their figures. What remains is mostly at the equalizer input registers and
 the result registers' copy of the pass accumulators.
+
+## ECO 1: overflow interrupt
+
+ECO 1 adds `STATUS.OVERFLOW_EVENT` (bit 8, set by each swap after which
+`STATUS.OVERFLOW` is nonzero, write 1 to clear), `CONTROL.IRQ_OVERFLOW`
+(bit 3, its interrupt enable) and `PARAMETERS.REVISION` (bits 19:16, now 1)
+to release 1.5, as a change on its routed layouts. The specification
+(section ECO 1) gives the function, the layout change and its targets, and
+[runs/eco1.rst](runs/eco1.rst) records the runs. The RTL, testbench and
+model changes are patches in `eco/`, which make applies to copies in
+`build/eco1/`. `eco/eco1.tcl` takes each configuration's release 1.5 final
+database, copies in the input logic of the six changed registers from a
+synthesis of the patched RTL, places the new cells beside the logic they
+join with every old cell locked, stitches the two new scan flops into the
+nearest chain hops on their own clock leaves, routes the changed nets
+incrementally, repairs the new paths with new cells only, fills and writes
+the layout and views. Each ECO layout is judged by its own configuration
+(`signoff/autonoe_pre_eco1.toml`, `signoff/autonoe_pre_compact_eco1.toml`,
+`signoff/autonoe_pre_fast_eco1.toml`) with the base's locked limits and a
+frozen table against release 1.5's final layout, and each ended with
+`SIGNOFF PASS` (31 checks passed) in `make eco1_signoff
+SIGNOFF_FLAGS=--record` on the files of commit 22307cb with the ECO views
+committed since.
+
+![Cells added (red) and removed (blue) by ECO 1 in release 1.0's layout](runs/autonoe_pre_eco1_changes.png)
+
+| Figure (release 1.5 in parentheses) | Release 1.0 | Compact | Speed grade |
+|---|---|---|---|
+| Cells added, removed, moved or resized (goals at most 150, at most 74, 0) | 142, 20, 0 | 132, 20, 0 | 136, 20, 0 |
+| Nets routed again (goal at most 450) | 309 | 298 | 296 |
+| Placed cells | 50,876 (50,754) | 50,686 (50,574) | 52,819 (52,703) |
+| Standard-cell area | 8,201.5 um2 (8,192.7) | 8,183.6 um2 (8,175.5) | 8,549.7 um2 (8,541.4) |
+| Setup slack at SS, extracted | +34.1 ps (+34.1) | +38.9 ps (+38.9) | +17.4 ps (+17.4) |
+| Hold slack at FF | +8.9 ps (+8.4) | +9.3 ps (+9.3) | +8.5 ps (+7.9) |
+| Port-register skew | 19.8 ps (19.8) | 21.9 ps (21.9) | 19.6 ps (19.6) |
+| Static drop, VDD and VSS | 1.25%, 1.10% (1.25%, 1.10%) | 1.25%, 1.09% (1.25%, 1.09%) | 0.43%, 0.39% (0.43%, 0.39%) |
+| Power at TT on the workload | 52.02 mW (52.02) | 52.17 mW (52.16) | 61.53 mW (61.52) |
+| Coverage, lines and branches | 99.19%, 98.98% | 99.19%, 98.98% | 99.21%, 98.99% |
+| Mutants; faults in the new logic | 30 of 30 and 20 of 20; 10 of 10 | 30 of 30 and 20 of 20; 10 of 10 | 30 of 30 and 20 of 20; 10 of 10 |
+
+The final netlist of each ECO layout is proved equal to the patched RTL
+(own proof and sign-off equiv and rtl), the scan shift simulation runs
+through every chain of the ECO netlist, and the patched bench passes on both
+RTL selections and at the eight core periods. The worst functional-mode
+slacks moved by at most 0.2 ps. Old paths whose nets took new loads lost
+7 to 15 ps of shift-mode setup slack at SS and keep over 100 ps.
+Firmware written for release 1.5 that writes reserved bits as 0 and masks
+the fields it reads sees no change; one that compares whole `STATUS` or
+`PARAMETERS` words sees bits 8 and 16.
+
+## Release 1.6
+
+Release 1.6 is release 1.5's three layouts with ECO 1: the layouts, views
+and hand-off folders of `autonoe_pre_eco1`, `autonoe_pre_compact_eco1` and
+`autonoe_pre_fast_eco1`, built from release 1.5's final layouts, which this
+commit rebuilds unchanged. `make signoff SIGNOFF_FLAGS=--release` (with
+`VARIANT=compact` and `VARIANT=fast`) runs the base and the ECO
+configurations from a clean checkout, and `make eco1_handoff` gathers each
+ECO hand-off with a manifest that names its configuration. Release 1.5
+stays buildable from commit c67863c, whose final DEFs a clean checkout of it
+rebuilt with the same SHA-256 as this work's base layouts. The release run
+from a clean checkout of the release commit is recorded once it has ended.
 
 ## Release 1.5
 
@@ -200,7 +256,8 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks for release 1.0 and the speed grade, every testbench run at eight
+checks for release 1.0 and the speed grade, the lock, design and bench
+checks of the three ECO 1 configurations on the patched copies, every testbench run at eight
 core periods on both RTL selections, the formal proof of the saturating
 adder, and for each configuration the flow through placement with its
 floorplan and scan check and bad-input cases, the equivalence proof of the
@@ -234,6 +291,12 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | `make hold_census` | the routed layout's hold ends on extracted wires, and the cells by kind and stage with the hold buffers by the ends they serve, in `build/autonoe_pre/hold/census.rpt` |
 | `make bench_periods` | every testbench run at core periods from 0.800 to 0.941 ns, with a table of verdicts in `build/autonoe_pre/bench_periods/` |
 | `make signoff` | every stage, the views, the own checks and the whole sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make eco1` | ECO 1 on release 1.5's final layout: patched copies, synthesis of the patched RTL, the ECO script, GDS, and the slack of the new paths in `build/autonoe_pre_eco1/final/new_paths.rpt` |
+| `make eco1_views`, `make eco1_publish_views`, `make eco1_handoff` | the ECO layout's views, their committed copies in `views/eco1/`, and its hand-off folder with a manifest |
+| `make eco1_checks` | equivalence of the ECO netlist with the patched RTL, scan shift, four-state reset and SLVT checks of the ECO layout |
+| `make eco1_bench_periods` | every patched testbench run at the eight core periods |
+| `make eco1_signoff` | the ECO layout's own checks and whole sign-off; `make signoff` runs it after the base configuration's |
+| `make eco1_picture` | the picture of the cells that ECO 1 added and removed |
 
 Results go to `build/`, which may be a link to a cache folder. The GDS and
 the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
@@ -241,7 +304,10 @@ the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
 scan netlist, SDC for each mode, and the scan chain list), and those of the
 compact outline and the speed grade under `build/autonoe_pre_compact/` and
 `build/autonoe_pre_fast/`. The small text views are also committed in
-`views/`, `views/compact/` and `views/fast/`.
+`views/`, `views/compact/` and `views/fast/`. ECO 1 builds into
+`build/autonoe_pre_eco1/` (with `_compact_eco1` and `_fast_eco1`) and
+commits its views in `views/eco1/`, `views/compact/eco1/` and
+`views/fast/eco1/`.
 
 ## What is needed
 
@@ -260,14 +326,15 @@ compact outline and the speed grade under `build/autonoe_pre_compact/` and
 |---|---|
 | `doc/` | specification with floorplan and clocking, interface (ports and registers), design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `designs/` | the speed grade's design description (release 1.0's is `design.json`) |
+| `designs/` | the speed grade's design description (release 1.0's is `design.json`) and the ECO 1 descriptions, which name the patched copies |
+| `eco/` | ECO 1: the RTL, testbench and model patches, the ECO script and its make rules |
 | `tb/` | top-level testbench and the SRAM models |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/` | generated test cases, the formal proof and the deliberate faults that the sign-off plants |
 | `constraints/` | SDC for the functional and shift modes, by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, their shared settings, and the list of open items |
+| `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, the three ECO 1 configurations with their shared settings and faults, and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains |
+| `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains; ECO 1's in `eco1/` under each configuration's folder |
 | `tools/` | everything that names a particular tool |
