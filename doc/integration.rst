@@ -584,6 +584,12 @@ is named by its commit and rebuilds from it with ``make handoff``.
      - The same RTL with about 60% fewer hold buffers (scan chains by clock
        gate, hold repair after the global route, SRAM gates higher in the
        tree), new layouts and views, all three signed off
+   * - 1.6
+     - aec6823
+     - Release 1.5's three layouts with ECO 1, the overflow interrupt, made
+       on the routed layouts; release 1.0 and the compact outline signed off
+       from a clean checkout, base and ECO, and the speed grade's ECO layout
+       signed off in the working build only
 
 Known limits
 ------------

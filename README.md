@@ -12,8 +12,10 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 **Status: ECO 1 adds an overflow interrupt to release 1.5's routed layouts
 of all three configurations, and each ECO layout signs off on its own
-configuration. Release 1.6, release 1.5's three layouts with ECO 1, is being
-signed off from a clean checkout (below).**
+configuration. Release 1.6 (commit aec6823, release 1.5's layouts with ECO
+1) signs off release 1.0 and the compact outline, base and ECO, from a clean
+checkout under the release bars; the speed grade's release run is not yet
+made.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -93,8 +95,8 @@ post-route ECO stage for all three configurations, the hand-off views and
 folders, the project's own checks and their bad-input cases, the whole
 sign-off of all three configurations, the power and area recoveries, and
 releases 1.0 to 1.5, and ECO 1 on release 1.5's three layouts with its own
-sign-off. Nothing is open in `signoff/pending`. Open: release 1.6 from a
-clean checkout (section Release 1.6), and two cases of ECO 1 that the bench
+sign-off. Nothing is open in `signoff/pending`. Open: the speed grade's
+release run of release 1.6 (section Release 1.6), and two cases of ECO 1 that the bench
 does not run (an overflowing accumulation whose last bank write comes after
 `RUN` clears, and a `STATUS` write cut by an APB reset). Open against
 the area recovery's goal: the placed cells and standard-cell area of
@@ -194,8 +196,16 @@ commit rebuilds unchanged. `make signoff SIGNOFF_FLAGS=--release` (with
 configurations from a clean checkout, and `make eco1_handoff` gathers each
 ECO hand-off with a manifest that names its configuration. Release 1.5
 stays buildable from commit c67863c, whose final DEFs a clean checkout of it
-rebuilt with the same SHA-256 as this work's base layouts. The release run
-from a clean checkout of the release commit is recorded once it has ended.
+rebuilt with the same SHA-256 as this work's base layouts. From a clean
+checkout of aec6823, `make signoff SIGNOFF_FLAGS=--release` and `make
+VARIANT=compact signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS`
+in all four configurations (31 checks passed in each base, 32 in each ECO
+configuration), with final DEFs, GDS and netlists equal byte for byte to the
+working build's, and each hand-off's manifest names its configuration and
+matches the committed views, 7 of 7 ([runs/release_1_6.rst](runs/release_1_6.rst)).
+The speed grade's release run was stopped as it began, for time, so release
+1.6 is not complete for the speed grade: its ECO layout passed the whole
+sign-off in the working build only.
 
 ## Release 1.5
 
