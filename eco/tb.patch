@@ -219,7 +219,7 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
      read_reg(CONFIG, value, 0);
      if (!stopping)
        fail("the capture ended before the writes of the stop");
-@@ -2180,9 +2222,176 @@
+@@ -2180,9 +2222,312 @@
      end while (!status[3]);
    endtask
  
@@ -279,19 +279,14 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    return since / period_ps + 2;
 +  endfunction
 +
-+  // Place an overflowing swap against a STATUS write of 0x101. Both are
-+  // timed from one apb_pclk edge: the write starts write_cycles later, and
-+  // the second burst is queued shift clk cycles later. The trial gives the
-+  // distance from the grant to the clk edge that first samples the write's
-+  // request, and whether both flags ended set.
-+  task automatic swap_against_clear(int accumulation, int shift, int write_cycles, output int distance,
-+                                    output bit sure, output bit ended_set);
-+    logic [31:0] status;
-+    int next = swap_seen + 1;
-+    int grants = grant_ids.size() + 2;
++  // Time a write against the second burst of a record. Both are timed from
++  // one apb_pclk edge: the write starts write_cycles later, and the burst is
++  // queued shift clk cycles later. The distance runs from the burst's grant
++  // to the clk edge that first samples the write's request.
++  task automatic write_against_burst(int accumulation, int shift, int write_cycles, logic [11:0] address,
++                                     logic [31:0] data, output int distance, output bit sure);
++    int grants = grant_ids.size() + 1;
 +    longint sampled_edge;
-+    preload_overflow(accumulation);
-+    open_event_window();
 +    @(posedge apb_pclk);
 +    fork
 +      begin
@@ -300,7 +295,7 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +      end
 +      begin
 +        pclk_cycles(write_cycles);
-+        write_reg(STATUS, 32'h101, 0);
++        write_reg(address, data, 0);
 +      end
 +      begin
 +        pclk_cycles(write_cycles);
@@ -313,6 +308,18 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    join
 +    wait_grants(grants, 100);
 +    distance = int'(sampled_edge - grant_edges[grants - 1]);
++  endtask
++
++  // Place an overflowing swap against a STATUS write of 0x101. The trial
++  // gives the write's distance from the grant and whether both flags ended
++  // set.
++  task automatic swap_against_clear(int accumulation, int shift, int write_cycles, output int distance,
++                                    output bit sure, output bit ended_set);
++    logic [31:0] status;
++    int next = swap_seen + 1;
++    preload_overflow(accumulation);
++    open_event_window();
++    write_against_burst(accumulation, shift, write_cycles, STATUS, 32'h101, distance, sure);
 +    wait_swap(next, 4000, status);
 +    if (status[0] !== status[8])
 +      fail($sformatf("FROZEN_FULL %b and OVERFLOW_EVENT %b after a STATUS write of 0x101 sampled %0d cycles after the grant",
@@ -336,10 +343,20 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +  localparam int MEETING_REACH = 60;
 +  localparam int MEETING_TRIALS = 14;
 +
++  // Swap timing that the sweep found: the distance of the write that met
++  // the swap (-1 if none did), the distance at a shift of 0, the write's
++  // apb_pclk cycles, and the record of the last swap
++  typedef struct {
++    int meeting;
++    int reach;
++    int write_cycles;
++    int record;
++  } swap_timing_t;
++
 +  // Step the write against the swap until one write lands in the swap's
 +  // cycle: the distances of writes that ended with both flags set and of
 +  // writes that ended with both clear must close to one cycle apart
-+  task automatic sweep_swap_against_clear();
++  task automatic sweep_swap_against_clear(output swap_timing_t timing);
 +    int write_cycles = int'($ceil((MEETING_GUESS + MEETING_REACH) * clk_period / PCLK_PERIOD));
 +    int reach = int'((write_cycles + 2) * PCLK_PERIOD / clk_period);
 +    int below = -1;
@@ -347,6 +364,8 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    int target = MEETING_GUESS;
 +    int step = 1;
 +    int trials = 0;
++    timing.meeting = -1;
++    timing.write_cycles = write_cycles;
 +    while (above - below > 1 && trials < MEETING_TRIALS) begin
 +      int shift = reach - target;
 +      int distance;
@@ -355,8 +374,10 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +      if (shift < 0)
 +        shift = 0;
 +      swap_against_clear(1 + trials % 4, shift, write_cycles, distance, sure, ended_set);
++      timing.record = 1 + trials % 4;
 +      trials++;
 +      reach = distance + shift;
++      timing.reach = reach;
 +      if (sure && ended_set && distance > below)
 +        below = distance;
 +      if (sure && !ended_set && distance < above)
@@ -375,12 +396,124 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +        step *= 2;
 +      end
 +    end
-+    if (above - below != 1)
++    if (above - below != 1) begin
 +      fail($sformatf("no STATUS write met the swap in %0d trials: set up to %0d, clear from %0d", trials,
 +                     below, above));
-+    else
++    end else begin
++      timing.meeting = below;
 +      $display("[%0.1f ns] a write sampled %0d cycles after the grant met the swap in its cycle, %0d trials",
 +               $realtime, below, trials);
++    end
++  endtask
++
++  // Pick a record that overflows with flags other than these
++  function automatic int record_unlike(logic [3:0] flags);
++    for (int a = 1; a <= 4; a++) begin
++      logic [3:0] record_flags = overflow_cases[overflow_record(a) + 3][3:0];
++      if (record_flags != 4'h0 && record_flags != flags)
++        return a;
++    end
++    fail($sformatf("no overflow record has flags other than 0x%h", flags));
++    return 1;
++  endfunction
++
++  // Clear RUN during the last pass of an overflowing accumulation, so that
++  // its last bank write comes after the stop. The last pass ends 17 cycles
++  // before the last bank write, which comes at least a cycle before the
++  // swap, so a write that leads the swap's cycle by 24 to 64 cycles lands in
++  // the last pass even if the swap follows the last write a few cycles late.
++  localparam int STOP_LEAD = 40;
++  localparam int STOP_LEAD_MIN = 24;
++  localparam int STOP_LEAD_MAX = 64;
++
++  task automatic stop_in_last_pass(swap_timing_t timing, output logic [3:0] dropped_flags);
++    logic [31:0] status;
++    logic [3:0] frozen_flags = overflow_by_swap[swap_seen];
++    int swaps = swap_seen;
++    int accumulation = record_unlike(frozen_flags);
++    int distance;
++    int lead;
++    bit sure;
++    dropped_flags = overflow_cases[overflow_record(accumulation) + 3][3:0];
++    if (timing.meeting < 0) begin
++      fail("no swap cycle to place the stop against");
++      return;
++    end
++
++    // Stop STOP_LEAD cycles before the swap's cycle, by the sweep's reach
++    preload_overflow(accumulation);
++    write_against_burst(accumulation, timing.reach - timing.meeting + STOP_LEAD, timing.write_cycles, CONTROL,
++                        IRQ_OVERFLOW_BIT, distance, sure);
++    lead = timing.meeting - distance;
++    $display("[%0.1f ns] stop in the last pass: RUN cleared by a write sampled %0d cycles after the grant, %0d before the swap's cycle at %0d%s",
++             $realtime, distance, lead, timing.meeting, sure ? "" : " (at a clk edge)");
++    if (lead < STOP_LEAD_MIN || lead > STOP_LEAD_MAX)
++      fail($sformatf("the RUN-clearing write led the swap's cycle by %0d cycles, outside the last pass (%0d to %0d)",
++                     lead, STOP_LEAD_MIN, STOP_LEAD_MAX));
++
++    // The dropped accumulation changes no field, and the frozen set stays
++    wait_idle(400);
++    read_status(status);
++    expect_bits(status, 32'hFFFF_01FF, swap_field(swaps) | 32'(frozen_flags) << 4,
++                "after an overflowing accumulation that ended after the stop");
++    pclk_cycles(4);
++    if (irq !== 0)
++      fail("irq high after an overflowing accumulation that ended after the stop");
++    for (int bank = 0; bank < 4; bank++)
++      for (int i = 0; i < 16; i++)
++        read_overflow_word(timing.record, bank * 128 + sample_taps[i]);
++    $display("[%0.1f ns] record %0d dropped after the stop: swap count %0d, STATUS.OVERFLOW 0x%h, OVERFLOW_EVENT %0d",
++             $realtime, accumulation, status[31:16], status[7:4], status[8]);
++  endtask
++
++  // Cut a STATUS write of 0x101 with an APB reset alone. The reset pin falls
++  // half a cycle after the bridge raises its request and takes effect two
++  // cycles after it, long after the core has taken the request and before
++  // the response. FROZEN_FULL, whose clear is release 1.5's, shows that the
++  // write reached the core.
++  task automatic cut_status_write();
++    logic [31:0] status;
++    logic [31:0] value;
++    bit error;
++    int swaps = swap_seen;
++    int answered;
++    int completed;
++
++    // Time an uncut STATUS write that clears nothing
++    write_reg(STATUS, 32'h0, 0);
++    answered = int'((last_access_finish - last_access_start) / PCLK_PERIOD);
++
++    completed = checked_access;
++    fork
++      access(1, STATUS, 32'h101, AUTO, 0, value, error);
++      begin
++        do
++          @(posedge apb_pclk);
++        while (!(apb_psel && !apb_penable));
++        @(posedge apb_pclk);
++        apb_reset(3);
++      end
++    join
++    $display("[%0.1f ns] STATUS write cut by an APB reset: pin low 1.5 cycles after the setup phase, in effect at cycle 3, uncut response at cycle %0d",
++             $realtime, answered);
++    if (checked_access != completed || !error)
++      fail("the APB reset did not cut the STATUS write");
++    if (answered <= 3)
++      fail($sformatf("an uncut STATUS write ended at cycle %0d, before the reset would take effect", answered));
++
++    // Read in the first cycle after the reset, then watch irq
++    read_status(status);
++    if (status[0] && status[8])
++      fail("FROZEN_FULL and OVERFLOW_EVENT still set: the cut STATUS write did not reach the core");
++    else if (status[8])
++      fail("OVERFLOW_EVENT still set after a cut STATUS write that cleared FROZEN_FULL");
++    expect_bits(status, 32'hFFFF_01FF, swap_field(swaps) | 32'(overflow_by_swap[swaps]) << 4,
++                "in the first cycle after an APB reset that cut a STATUS write");
++    set_term(FF, 0);
++    set_term(OE, 0);
++    pclk_cycles(4);
++    if (irq !== 0)
++      fail("irq high after an APB reset cut the STATUS write that cleared OVERFLOW_EVENT");
 +  endtask
 +
    task automatic test_overflow();
@@ -393,10 +526,13 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    bit overflow_enabled = 0;
 +    int grants_before;
 +    int swaps;
++    int again;
++    logic [3:0] dropped_flags;
++    swap_timing_t timing;
      int accumulations;
      int handle = $fopen("tests/cases/overflow.hex", "r");
      if (handle == 0) begin
-@@ -2220,22 +2429,43 @@
+@@ -2220,22 +2565,43 @@
        end
        $display("[%0.1f ns] accumulation %0d: %0d backdoor writes into set %0d", $realtime, a, writes,
                 overflow_cases[record + 2][0]);
@@ -447,7 +583,7 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
  
        // Read back every preloaded word and the usual sample of taps
        for (int w = 0; w < writes; w++) begin
-@@ -2248,9 +2478,111 @@
+@@ -2248,9 +2614,125 @@
          for (int i = 0; i < 16; i++)
            read_overflow_word(a, bank * 128 + sample_taps[i]);
        $display("[%0.1f ns] accumulation %0d checked, STATUS.OVERFLOW 0x%h", $realtime, a, status[7:4]);
@@ -492,13 +628,21 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    // must end equal at every distance.
 +    clear_status(32'h101);
 +    start_run(IRQ_OVERFLOW_BIT);
-+    sweep_swap_against_clear();
++    sweep_swap_against_clear(timing);
 +
-+    // Set the event flag once more, with the overflow interrupt alone enabled
++    // Stop in the last pass of an overflowing accumulation: its last bank
++    // write comes after RUN clears, so it makes no swap and sets no flag
++    stop_in_last_pass(timing, dropped_flags);
++    start_run(IRQ_OVERFLOW_BIT);
++
++    // Set the event flag once more, with the overflow interrupt alone
++    // enabled. The record's flags differ from the dropped one's, which the
++    // new accumulation must clear in the set it shares with it.
 +    swaps = swap_seen + 1;
-+    preload_overflow(2);
++    again = record_unlike(dropped_flags);
++    preload_overflow(again);
 +    open_event_window();
-+    equalizer.pending.push_back(second_burst(2));
++    equalizer.pending.push_back(second_burst(again));
 +    wait_swap(swaps, 4000, status);
 +    expect_bits(status, 32'hFFFF_01FF, swap_field(swaps) | 32'(overflow_by_swap[swaps]) << 4 | 32'h105,
 +                "after the last overflowing swap");
@@ -536,6 +680,12 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    read_status(status);
 +    expect_bits(status, 32'hFFFF_01FF, swap_field(swaps) | 32'(overflow_by_swap[swaps]) << 4 | 32'h101,
 +                "after a stop that dropped a held swap");
++    pclk_cycles(6);
++    if (irq !== 1)
++      fail("irq low with OVERFLOW_EVENT and IRQ_OVERFLOW set while idle");
++
++    // Cut a STATUS write that clears the flag with an APB reset alone
++    cut_status_write();
 +
 +    // Reset the core alone during a burst: both new bits clear, and a write
 +    // that the reset refuses sets neither
