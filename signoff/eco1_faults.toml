@@ -1,5 +1,5 @@
-# Faults in the new logic of ECO 1, each planted in the patched register
-# file by tests/faults/eco1_fault.py, and each caught by the patched bench
+# Faults in the new logic of ECO 1, each planted in the patched RTL by
+# tests/faults/eco1_fault.py, and each caught by the patched bench
 
 # A STATUS write of bit 8 in the cycle of an overflowing swap leaves the event flag clear
 [[fault]]
@@ -59,4 +59,16 @@ fails = "bench"
 [[fault]]
 name = "eco1_event_no_core_reset"
 build = "make eco1_sources && python3 tests/faults/eco1_fault.py event_no_core_reset"
+fails = "bench"
+
+# An accumulation whose last bank write comes after RUN clears sets the event flag
+[[fault]]
+name = "eco1_event_after_stop"
+build = "make eco1_sources && python3 tests/faults/eco1_fault.py event_after_stop"
+fails = "bench"
+
+# A STATUS write of bit 8 cut by an APB reset leaves the event flag set
+[[fault]]
+name = "eco1_event_clear_cut"
+build = "make eco1_sources && python3 tests/faults/eco1_fault.py event_clear_cut"
 fails = "bench"
