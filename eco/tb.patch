@@ -583,7 +583,7 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
  
        // Read back every preloaded word and the usual sample of taps
        for (int w = 0; w < writes; w++) begin
-@@ -2248,9 +2614,125 @@
+@@ -2248,9 +2614,138 @@
          for (int i = 0; i < 16; i++)
            read_overflow_word(a, bank * 128 + sample_taps[i]);
        $display("[%0.1f ns] accumulation %0d checked, STATUS.OVERFLOW 0x%h", $realtime, a, status[7:4]);
@@ -687,9 +687,22 @@ diff -ruN a/tb/autonoe_pre_tb.sv b/tb/autonoe_pre_tb.sv
 +    // Cut a STATUS write that clears the flag with an APB reset alone
 +    cut_status_write();
 +
++    // Set the flag again for the core reset, with the stopped run's bursts
++    // dropped from the equalizer's queue
++    equalizer.pending.delete();
++    start_run(IRQ_OVERFLOW_BIT);
++    swaps = swap_seen + 1;
++    preload_overflow(again);
++    open_event_window();
++    equalizer.pending.push_back(second_burst(again));
++    wait_swap(swaps, 4000, status);
++    expect_bits(status, 32'hFFFF_01FF, swap_field(swaps) | 32'(overflow_by_swap[swaps]) << 4 | 32'h105,
++                "after the overflowing swap before the core reset");
++    close_event_window(status);
++
 +    // Reset the core alone during a burst: both new bits clear, and a write
 +    // that the reset refuses sets neither
-+    start_run(IRQ_OVERFLOW_BIT);
++    queue_pool(2, 3);
 +    wait_sending(20, 3000);
 +    core_reset(20);
 +    after_core_reset();
