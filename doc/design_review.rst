@@ -726,7 +726,8 @@ the result.
        in the core and its response is lost, so a clearing write still
        clears the flag.
      - ``+test=overflow`` (APB reset in mid-traffic, first access after
-       it); a write cut by an APB reset is not run
+       it, a STATUS write of 0x101 cut by an APB reset); fault
+       ``eco1_event_clear_cut``
    * - 64
      - A STATUS write of 0x101 during a held swap of a set that did not
        overflow leaves FROZEN_FULL set and the event flag clear, which
@@ -742,8 +743,9 @@ the result.
      - The flag follows the swaps exactly; the interface's run control
        drops a held swap and an accumulation that ends after RUN clears,
        and neither sets the flag.
-     - ``+test=overflow`` (dropped held swaps); the late last write is
-       not run
+     - ``+test=overflow`` (dropped held swaps, RUN cleared in the last
+       pass of an overflowing accumulation); fault
+       ``eco1_event_after_stop``
    * - 66
      - A CONTROL write waiting at a core reset had two possible outcomes
        for the enable.

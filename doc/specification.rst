@@ -2052,13 +2052,15 @@ no swap outside the overflow run overflows. The overflow run sets, keeps and
 clears the flag, runs and drops held swaps, sweeps a ``STATUS`` write of
 0x0000_0101 over the cycles around an overflowing swap until one lands in the
 swap's cycle, and resets each domain alone with an access in the first cycle
-after the reset. The control run tries a refused ``CONTROL`` write on all
-three enables, and the core reset and APB reset runs check the enable's
-reset value and that an APB reset keeps it. Ten faults planted in the new
-logic, each of which the patched bench must catch, stand in the ECO
-configurations' fault list. Two cases are not run: an overflowing
-accumulation whose last bank write comes after ``RUN`` clears, and a
-``STATUS`` write cut by an APB reset.
+after the reset. It also clears ``RUN`` during the last pass of an
+overflowing accumulation, timed against the swap's cycle that the sweep
+found, so that the last bank write comes after the stop, and it cuts a
+``STATUS`` write of 0x0000_0101 with an APB reset alone after the bridge has
+raised its request and before the response. The control run tries a refused
+``CONTROL`` write on all three enables, and the core reset and APB reset
+runs check the enable's reset value and that an APB reset keeps it. Twelve
+faults planted in the new logic, each of which the patched bench must catch,
+stand in the ECO configurations' fault list.
 
 Sizing parameter
 ----------------

@@ -301,14 +301,159 @@ speed grade, on old paths whose nets took a new load. Every figure that
 involves the SRAMs rests on their typical-only views and stated power, so it
 is an estimate.
 
+Bench cases after the sign-off
+------------------------------
+
+The bench of the sign-off above left out two cases of the specification
+(section ECO 1, Function and Resets). Both now run in the ``overflow`` run of
+the patched bench, since the sign-off command allows no more than the twelve
+runs that the bench has.
+
+The first case clears ``RUN`` during the last pass of an overflowing
+accumulation, so that its last bank write comes after the stop. The
+interface's run control drops such an accumulation without a swap, and the
+event flag follows the swaps, so every field must stay as it was. The bench
+sees neither the passes nor the bank writes at the pins. It times the stop
+against the swap instead, with the same method as the sweep of a ``STATUS``
+write over an overflowing swap, which finds the distance from the grant at
+which a write lands in the swap's cycle (807 cycles at every period). The
+last pass ends 17 cycles before the last bank write, which comes at least a
+cycle before the swap, so the ``RUN``-clearing write is aimed 40 cycles ahead
+of the swap's cycle and must land 24 to 64 cycles ahead of it. The record
+taken has other overflow flags than the frozen set. Once the block is idle,
+``STATUS`` must show the old swap count and ``OVERFLOW``, with
+``FROZEN_FULL``, ``HOLDING`` and ``OVERFLOW_EVENT`` clear, ``irq`` must stay
+low with ``IRQ_OVERFLOW`` set, and 64 words of the frozen set must read as
+before. The next overflowing swap comes from a record with other flags and
+must show its own flags alone, because its accumulation reuses the dropped
+one's set.
+
+The second case cuts a ``STATUS`` write of 0x0000_0101 with an APB reset
+alone. The block is stopped with ``FROZEN_FULL`` and the event flag set and
+``IRQ_OVERFLOW`` alone enabled, so ``irq`` is high. The reset pin falls half
+a cycle after the bridge raises its request, and the reset takes effect at
+cycle 3 after the setup phase, long after the core has taken the request and
+before the response, which an uncut write got at cycle 5. The master must see
+no response. A read in the first cycle after the reset must show both flags
+clear, and ``irq`` must stay low. ``FROZEN_FULL`` has had this clear since
+release 1.5, so it shows that the write reached the core, and an event flag
+still set beside it is reported as a fault of the new logic.
+
+``make eco1_bench_periods`` and ``make VARIANT=fast eco1_bench_periods``
+passed 96 of 96 runs on each RTL selection. Both cases printed the same
+lines on both selections at every period but for the stop's lead::
+
+    stop in the last pass: RUN cleared by a write sampled 767 cycles after the grant, 40 before the swap's cycle at 807
+    STATUS write cut by an APB reset: pin low 1.5 cycles after the setup phase, in effect at cycle 3, uncut response at cycle 5
+
+.. list-table:: Lead of the ``RUN``-clearing write over the swap's cycle, in cycles, both selections
+   :header-rows: 1
+
+   * - Period (ns)
+     - 0.800
+     - 0.810
+     - 0.820
+     - 0.840
+     - 0.860
+     - 0.880
+     - 0.900
+     - 0.941
+   * - Lead
+     - 40
+     - 40
+     - 40
+     - 40
+     - 41
+     - 40
+     - 39
+     - 40
+
+A probe of the core's signals, in a scratch copy of the bench because the
+bench itself may not reach inside the design, showed where the stop fell on
+release 1.0's selection. At 0.941 ns ``RUN`` cleared 47 cycles into the last pass and 33
+cycles before the last bank write, and at 0.800 ns the same.
+
+Faults
+~~~~~~
+
+One fault for each case joins the fault list. ``eco1_event_after_stop``
+sets the event flag from the bank writer's end of an accumulation while
+``RUN`` is clear. ``eco1_event_clear_cut`` puts the flag back after a
+clearing ``STATUS`` write whose request falls within 28 cycles. The core
+sees a cut access only as a request that falls early, and at the bench's
+core periods only an APB reset drops it that soon (about 20 ns after the
+write against about 30 ns).
+
+.. list-table:: Bench runs on each new fault, at the eight core periods on both selections
+   :header-rows: 1
+
+   * - Fault
+     - Bench of commit 87c4f5e
+     - Bench with the new cases
+   * - ``eco1_event_after_stop``
+     - 96 of 96 pass
+     - ``overflow`` fails at every period, the other 88 runs pass
+   * - ``eco1_event_clear_cut``
+     - 96 of 96 pass
+     - ``overflow`` fails at every period, the other 88 runs pass
+
+The sign-off command's ``faults`` check caught both on each ECO
+configuration, release 1.0's lines being::
+
+    eco1_event_after_stop: caught by bench:run/test=overflow: BENCH FAIL at 58688.217 ns: irq is 1, expected 0
+    eco1_event_clear_cut: caught by bench:run/test=overflow: BENCH FAIL at 66693.217 ns: OVERFLOW_EVENT still set after a cut STATUS write that cleared FROZEN_FULL
+
+The first version of the cut left the event flag clear before the overflow
+run's core reset, so the sign-off command's simulator no longer caught
+``eco1_event_no_core_reset`` (faults 12 of 13 on release 1.0's and the
+speed grade's ECO configurations). The run now sets the flag
+again with one more overflowing swap before that reset, and the fault is
+caught there.
+
+.. list-table:: ``signoff run ... --only lock,design,bench,coverage,mutants,faults -j 4`` on the files of commit 302128d
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Compact
+     - Speed grade
+   * - Lock, design and bench
+     - 2, 14 and 16 items passed
+     - 2, 14 and 16 items passed
+     - 2, 14 and 16 items passed
+   * - Coverage, lines and branches
+     - 99.19%, 98.98%
+     - 99.19%, 98.98%
+     - 99.21%, 98.99%
+   * - Mutants
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+   * - Faults
+     - 13 of 13
+     - 13 of 13
+     - 13 of 13
+
+The whole sign-off was not run again on the new bench, so the figures of the
+section Sign-off above, its gate-level runs included, come from the bench of
+commit 22307cb.
+
 Not run
 -------
 
-- Two cases of the specification are not in the bench: an overflowing
-  accumulation whose last bank write comes after ``RUN`` clears, and a
-  ``STATUS`` write cut by an APB reset.
+- The bench finds the last bank write of the stop case only through the
+  swap's cycle, since it cannot see the bank writes. Only the probe above
+  placed the stop against the passes.
+- The cut case uses one cut, with the reset in effect two cycles after the
+  request. A cut at the response's own edge is not run, and the core could
+  not tell it from an uncut access.
+- The gate-level runs of the sign-off command (``gatesim``) were not run on
+  the new bench.
+- The 28-cycle bound of ``eco1_event_clear_cut`` holds for the eight core
+  periods alone. At the clocks of ``slow_core`` the fault would also undo
+  uncut clears, but the event flag is never set in that run.
 - The sign-off command's own mutant draw put no mutant in the new lines, so
-  the new logic is shown mutated by the ten faults alone.
+  the new logic is shown mutated by the twelve faults alone.
 - The deck ran on its sample of windows (59 of 294, 44 of 216 in the compact
   layout). One more draw (``signoff run ... --only drc --seed 2``, own
   output folder) on the ECO layouts of release 1.0 and the compact outline

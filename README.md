@@ -95,12 +95,13 @@ post-route ECO stage for all three configurations, the hand-off views and
 folders, the project's own checks and their bad-input cases, the whole
 sign-off of all three configurations, the power and area recoveries, and
 releases 1.0 to 1.5, and ECO 1 on release 1.5's three layouts with its own
-sign-off. Nothing is open in `signoff/pending`. Open: the speed grade's
-release run of release 1.6 (section Release 1.6), and two cases of ECO 1 that the bench
-does not run (an overflowing accumulation whose last bank write comes after
-`RUN` clears, and a `STATUS` write cut by an APB reset). Open against
-the area recovery's goal: the placed cells and standard-cell area of
-release 1.0 and the compact outline (below).
+sign-off. The patched bench also runs the two cases of ECO 1 that it first
+left out, a stop in the last pass of an overflowing accumulation and a
+`STATUS` write cut by an APB reset (run record ECO 1: overflow interrupt,
+section Bench cases after the sign-off). Nothing is open in
+`signoff/pending`. Open: the speed grade's release run of release 1.6
+(section Release 1.6). Open against the area recovery's goal: the placed
+cells and standard-cell area of release 1.0 and the compact outline (below).
 
 ## Area recovery in release 1.5
 
