@@ -16,11 +16,6 @@ import cell_models  # noqa: E402
 
 RUN_TIMEOUT_S = 600
 
-# Progress lines copied into the table: the stop case's always, the others
-# where some run printed them
-CASE_LINES = [("stop_case", "stop in progress"), ("last_pass_stop", "stop in the last pass"),
-              ("cut_write", "cut by an APB reset")]
-
 
 def fail(message):
     print(f"bench_periods: FAIL {message}")
@@ -118,27 +113,22 @@ def main():
             period, name, log_path = futures[future]
             text, code = future.result()
             verdict, reason = judge(text, code)
-            case_lines = {column: next((line.strip() for line in text.splitlines() if marker in line), "")
-                          for column, marker in CASE_LINES}
+            stop_line = next((line.strip() for line in text.splitlines() if "stop in progress" in line), "")
             figure = next((line.split()[-1] for line in text.splitlines() if line.startswith("FIGURE burst_cycles")), "")
-            results[(period, name)] = (verdict, reason, case_lines, figure)
+            results[(period, name)] = (verdict, reason, stop_line, figure)
             print(f"bench_periods: {period} ns {name}: {verdict}{' (' + reason + ')' if reason else ''}", flush=True)
 
     # Table of verdicts, one row a period
     names = [run_name(plusargs) for plusargs in bench["plusargs"]]
-    columns = [column for index, (column, marker) in enumerate(CASE_LINES)
-               if index == 0 or any(result[2][column] for result in results.values())]
     table = os.path.join(args.out, "table.csv")
     with open(table, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["period_ns"] + names + ["burst_cycles"] + columns)
+        writer.writerow(["period_ns"] + names + ["burst_cycles", "stop_case"])
         for period in periods:
             figure = next((results[(period, name)][3] for name in names if results[(period, name)][3]), "")
-            lines = []
-            for column in columns:
-                line = next((results[(period, name)][2][column] for name in names if results[(period, name)][2][column]), "")
-                lines.append(re.sub(r"^\[[^\]]*\]\s*", "", line))
-            writer.writerow([period] + [results[(period, name)][0] for name in names] + [figure] + lines)
+            stop_line = next((results[(period, name)][2] for name in names if results[(period, name)][2]), "")
+            stop_line = re.sub(r"^\[[^\]]*\]\s*", "", stop_line)
+            writer.writerow([period] + [results[(period, name)][0] for name in names] + [figure, stop_line])
     failed = [(period, name) for (period, name), result in results.items() if result[0] != "pass"]
     print(f"bench_periods: table in {table}")
     if failed:
