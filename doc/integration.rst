@@ -587,9 +587,8 @@ is named by its commit and rebuilds from it with ``make handoff``.
    * - 1.6
      - aec6823
      - Release 1.5's three layouts with ECO 1, the overflow interrupt, made
-       on the routed layouts; release 1.0 and the compact outline signed off
-       from a clean checkout, base and ECO, and the speed grade's ECO layout
-       signed off in the working build only
+       on the routed layouts; all three configurations signed off from a
+       clean checkout, base and ECO
 
 Known limits
 ------------

@@ -456,8 +456,9 @@ Not run
   the new logic is shown mutated by the twelve faults alone.
 - The deck ran on its sample of windows (59 of 294, 44 of 216 in the compact
   layout). One more draw (``signoff run ... --only drc --seed 2``, own
-  output folder) on the ECO layouts of release 1.0 and the compact outline
-  passed (3 of 3 items each); the speed grade's was stopped for time.
+  output folder) passed on the ECO layouts of all three configurations
+  (3 of 3 items each, 647 s for the speed grade's), and the rest of each die
+  is unchecked by the deck.
 - The base configurations were not signed off again in the working build;
   their files are release 1.5's, and the clean checkout of c67863c rebuilt
   their final DEFs with the same SHA-256 as the working build.

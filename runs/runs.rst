@@ -314,12 +314,12 @@ the typical-only SRAM views are estimates.
      - 0 router, 0 deck
      - 8,201.5, 8,183.6 and 8,549.7 (final)
    * - `Release 1.6 <release_1_6.rst>`_, clean checkout, release bars,
-       release 1.0 and the compact outline, base and ECO 1
-     - GDS, SIGNOFF PASS of four configurations (commit aec6823); the speed
-       grade not run
-     - +34.1 and +38.9 (extracted, both base and ECO)
+       all three configurations, base and ECO 1
+     - GDS, SIGNOFF PASS of six configurations (commit aec6823)
+     - +34.1, +38.9 and +17.4 (extracted, both base and ECO)
      - 0
-     - +8.4 and +9.3 base, +8.9 and +9.3 ECO (FF, extracted)
+     - +8.4, +9.3 and +7.9 base, +8.9, +9.3 and +8.5 ECO (FF, extracted)
      - 0 (adjustment 0)
      - 0 router, 0 deck
-     - 8,192.7 and 8,175.5 base, 8,201.5 and 8,183.6 ECO (final)
+     - 8,192.7, 8,175.5 and 8,541.4 base, 8,201.5, 8,183.6 and 8,549.7 ECO
+       (final)

@@ -13,9 +13,8 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 **Status: ECO 1 adds an overflow interrupt to release 1.5's routed layouts
 of all three configurations, and each ECO layout signs off on its own
 configuration. Release 1.6 (commit aec6823, release 1.5's layouts with ECO
-1) signs off release 1.0 and the compact outline, base and ECO, from a clean
-checkout under the release bars; the speed grade's release run is not yet
-made.**
+1) signs off all six configurations, base and ECO, from a clean checkout
+under the release bars.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -99,8 +98,7 @@ sign-off. The patched bench also runs the two cases of ECO 1 that it first
 left out, a stop in the last pass of an overflowing accumulation and a
 `STATUS` write cut by an APB reset (run record ECO 1: overflow interrupt,
 section Bench cases after the sign-off). Nothing is open in
-`signoff/pending`. Open: the speed grade's release run of release 1.6
-(section Release 1.6). Open against the area recovery's goal: the placed
+`signoff/pending`. Open against the area recovery's goal: the placed
 cells and standard-cell area of release 1.0 and the compact outline (below).
 
 ## Area recovery in release 1.5
@@ -199,14 +197,12 @@ ECO hand-off with a manifest that names its configuration. Release 1.5
 stays buildable from commit c67863c, whose final DEFs a clean checkout of it
 rebuilt with the same SHA-256 as this work's base layouts. From a clean
 checkout of aec6823, `make signoff SIGNOFF_FLAGS=--release` and `make
-VARIANT=compact signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS`
-in all four configurations (31 checks passed in each base, 32 in each ECO
+VARIANT=compact signoff SIGNOFF_FLAGS=--release` and `make VARIANT=fast
+signoff SIGNOFF_FLAGS=--release` ended with `SIGNOFF PASS` in all six
+configurations (31 checks passed in each base, 32 in each ECO
 configuration), with final DEFs, GDS and netlists equal byte for byte to the
 working build's, and each hand-off's manifest names its configuration and
 matches the committed views, 7 of 7 ([runs/release_1_6.rst](runs/release_1_6.rst)).
-The speed grade's release run was stopped as it began, for time, so release
-1.6 is not complete for the speed grade: its ECO layout passed the whole
-sign-off in the working build only.
 
 ## Release 1.5
 
