@@ -488,7 +488,8 @@ its views from ``make eco1_handoff`` (``build/handoff/autonoe_pre_eco1/``,
 configuration, or from ``views/eco1/`` under each configuration's folder.
 The scan chains of the ECO layout differ: two ``clk`` chains each hold one
 more flop and invert once more, which the ECO's chain file gives. The
-figures below come from the sign-off of each ECO configuration.
+figures below come from the sign-off of each ECO configuration, which
+passed again with the same figures once the bench had two more cases.
 
 .. list-table::
    :header-rows: 1
@@ -539,9 +540,9 @@ figures below come from the sign-off of each ECO configuration.
      - 99.19%, 98.98%
      - 99.21%, 98.99%
    * - Mutants; faults in the new logic
-     - 30 of 30 and 20 of 20; 10 of 10
-     - 30 of 30 and 20 of 20; 10 of 10
-     - 30 of 30 and 20 of 20; 10 of 10
+     - 30 of 30 and 20 of 20; 12 of 12
+     - 30 of 30 and 20 of 20; 12 of 12
+     - 30 of 30 and 20 of 20; 12 of 12
 
 Release 1.5's timing, power and drop figures elsewhere on this page hold for
 the ECO layouts within the differences above.

@@ -434,9 +434,48 @@ caught there.
      - 13 of 13
      - 13 of 13
 
-The whole sign-off was not run again on the new bench, so the figures of the
-section Sign-off above, its gate-level runs included, come from the bench of
-commit 22307cb.
+Each ECO configuration was then signed off again in whole on the new bench,
+with ``make eco1_signoff SIGNOFF_FLAGS=--record`` (with ``VARIANT=compact``
+and ``VARIANT=fast``) on the files of commit 2724427, one at a time, on a
+build that started empty. Every check passed, the gate-level runs on the new
+bench included, and every recorded figure came out as in the first
+sign-off, so ``runs/signoff.csv`` did not change. Release 1.0's lines were::
+
+    PASS  gatesim      24 of 24 items passed, 1188 s
+    PASS  faults       13 of 13 items passed, 506 s
+    SIGNOFF PASS autonoe_pre_eco1: 31 passed; not applicable: antenna, levels, record
+
+.. list-table:: Whole sign-off of each ECO configuration on the files of commit 2724427
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Compact
+     - Speed grade
+   * - Verdict
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``, 31 passed
+   * - Gate-level runs
+     - 24 of 24, 1188 s
+     - 24 of 24, 1478 s
+     - 24 of 24, 1536 s
+   * - Faults
+     - 13 of 13, 506 s
+     - 13 of 13, 568 s
+     - 13 of 13, 564 s
+   * - Coverage, lines and branches
+     - 99.19%, 98.98%
+     - 99.19%, 98.98%
+     - 99.21%, 98.99%
+   * - Mutants
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+     - 30 of 30 and 20 of 20
+   * - Cells added, removed, moved or resized; nets routed again
+     - 142, 20, 0; 309
+     - 132, 20, 0; 298
+     - 136, 20, 0; 296
 
 Not run
 -------
@@ -447,8 +486,6 @@ Not run
 - The cut case uses one cut, with the reset in effect two cycles after the
   request. A cut at the response's own edge is not run, and the core could
   not tell it from an uncut access.
-- The gate-level runs of the sign-off command (``gatesim``) were not run on
-  the new bench.
 - The 28-cycle bound of ``eco1_event_clear_cut`` holds for the eight core
   periods alone. At the clocks of ``slow_core`` the fault would also undo
   uncut clears, but the event flag is never set in that run.

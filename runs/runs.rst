@@ -323,3 +323,13 @@ the typical-only SRAM views are estimates.
      - 0 router, 0 deck
      - 8,192.7, 8,175.5 and 8,541.4 base, 8,201.5, 8,183.6 and 8,549.7 ECO
        (final)
+   * - `ECO 1 <eco1.rst>`_, whole sign-off again on the bench with the stop
+       and cut cases, all three ECO configurations
+     - SIGNOFF PASS of each ECO configuration (commit 2724427), recorded
+       figures unchanged
+     - +34.1, +38.9 and +17.4 (extracted)
+     - 0
+     - +8.9, +9.3 and +8.5 (FF, extracted)
+     - none reported (incremental route)
+     - 0 router, 0 deck
+     - 8,201.5, 8,183.6 and 8,549.7 (final)

@@ -157,7 +157,10 @@ the layout and views. Each ECO layout is judged by its own configuration
 frozen table against release 1.5's final layout, and each ended with
 `SIGNOFF PASS` (31 checks passed) in `make eco1_signoff
 SIGNOFF_FLAGS=--record` on the files of commit 22307cb with the ECO views
-committed since.
+committed since. The same runs on the files of commit 2724427, whose bench
+has two more cases and two more faults, passed again from an empty build,
+with every recorded figure the same as in the first sign-off
+([runs/eco1.rst](runs/eco1.rst), section Bench cases after the sign-off).
 
 ![Cells added (red) and removed (blue) by ECO 1 in release 1.0's layout](runs/autonoe_pre_eco1_changes.png)
 
@@ -173,7 +176,7 @@ committed since.
 | Static drop, VDD and VSS | 1.25%, 1.10% (1.25%, 1.10%) | 1.25%, 1.09% (1.25%, 1.09%) | 0.43%, 0.39% (0.43%, 0.39%) |
 | Power at TT on the workload | 52.02 mW (52.02) | 52.17 mW (52.16) | 61.53 mW (61.52) |
 | Coverage, lines and branches | 99.19%, 98.98% | 99.19%, 98.98% | 99.21%, 98.99% |
-| Mutants; faults in the new logic | 30 of 30 and 20 of 20; 10 of 10 | 30 of 30 and 20 of 20; 10 of 10 | 30 of 30 and 20 of 20; 10 of 10 |
+| Mutants; faults in the new logic | 30 of 30 and 20 of 20; 12 of 12 | 30 of 30 and 20 of 20; 12 of 12 | 30 of 30 and 20 of 20; 12 of 12 |
 
 The final netlist of each ECO layout is proved equal to the patched RTL
 (own proof and sign-off equiv and rtl), the scan shift simulation runs
