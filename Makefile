@@ -149,9 +149,9 @@ $(PICTURE): $(CTS_DEF) scripts/unit_picture.py
 	@$(PYTHON_EXE) scripts/unit_picture.py --def $(CTS_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 		--note 'Cells after clock tree synthesis, clock cells enlarged' -o $@
 
-# Whole sign-off: every stage, the hand-off views, the project's own checks and
-# the sign-off command, which goes on after a failed own check so that every
-# miss of a run is known, then the same for the ECO 1 layout. Only the
+# Whole sign-off of one configuration (VARIANT): every stage, the hand-off
+# views, the project's own checks and the sign-off command, which goes on
+# after a failed own check so that every miss of a run is known. Only the
 # verdict SIGNOFF PASS passes; OPEN, with every miss on the pending list,
 # still fails here.
 SIGNOFF_DIR := build/signoff/$(NAME)
@@ -159,18 +159,28 @@ SIGNOFF_THREADS := 4
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check chains scan_shift reset_x vt_share overflow equiv_final bad_inputs
+SIGNOFF_VARIANTS := release compact fast
 
-.PHONY: signoff
-signoff: finish views
+.PHONY: signoff signoff_one
+signoff_one: finish views
 	@mkdir -p $(dir $(SIGNOFF_DIR)); failed=""; \
 	for target in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run signoff/$(NAME).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_DIR).log; \
 	tail -1 $(SIGNOFF_DIR).log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco1_signoff || failed="$$failed eco1_signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff_one: $(NAME) failed:$$failed"; exit 1; fi; \
+	echo "make signoff_one: $(NAME): every own check and the sign-off command passed"
+
+# Whole sign-off of the three configurations, one after the other
+signoff:
+	@failed=""; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+		$(MAKE) --no-print-directory VARIANT=$$(echo $$variant | sed 's/^release$$//') signoff_one \
+			SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || failed="$$failed $$variant"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every own check and the sign-off command passed, base and ECO 1"
+	echo "make signoff: every configuration signed off"
 
 # Every bench run at core periods from the speed grade's to release 1.0's,
 # on the selection of DESIGN_JSON
@@ -208,5 +218,3 @@ versions:
 clean:
 	rm -rf $(BUILD) $(EARLY_DIR) $(HANDOFF_DIR)
 
-# ECO 1 on release 1.5's final layouts
-include eco/eco1.mk

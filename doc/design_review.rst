@@ -664,8 +664,8 @@ goal. Rows 48 to 58 give the result.
 Review of ECO 1
 ---------------
 
-One reviewer got the requirements and the specification's section ECO 1
-only, and worked through it the cases of the change request: a set and a
+One reviewer got the requirements and the specification's section ECO 1 (as
+it stood at commit 3d81ecd) only, and worked through it the cases of the change request: a set and a
 clear in one cycle, held swaps, stops, each reset alone in mid-traffic and
 the first access after it, old firmware, the new paths' timing at both
 corners and modes, the scan chains and the frozen cells. Rows 59 to 71 give

@@ -260,11 +260,10 @@ Interrupt
 ---------
 
 ``irq`` is an active-high level on ``apb_pclk``, driven by a flop. It is high
-while a swap or a stream error is pending and enabled, and with ECO 1 also
-while an overflow event is pending and enabled. Firmware clears it through
-``STATUS``. It is low while the APB side is in reset. Route it to the
-DSP's interrupt controller with 5.5 ns of the ``apb_pclk`` period for the path
-from the pin.
+while a swap, a stream error or an overflow event is pending and enabled.
+Firmware clears it through ``STATUS``. It is low while the APB side is in
+reset. Route it to the DSP's interrupt controller with 5.5 ns of the
+``apb_pclk`` period for the path from the pin.
 
 Firmware
 --------
@@ -275,8 +274,8 @@ Estimate.
 
 #. Write ``CONFIG`` while ``STATUS.BUSY`` reads 0, with the decision delay in
    ``DELAY``, the number of bursts less one in ``COUNT``, and ``HOLD``.
-#. Write ``CONTROL`` with ``RUN`` set, and with ``IRQ_SWAP`` and
-   ``IRQ_ERROR`` set if you want the interrupt.
+#. Write ``CONTROL`` with ``RUN`` set, and with ``IRQ_SWAP``, ``IRQ_ERROR``
+   and ``IRQ_OVERFLOW`` set if you want the interrupt.
 #. Wait for ``irq`` or for ``STATUS.FROZEN_FULL``.
 #. Read the 512 tap words from 0x800 to 0xFFC and ``STATUS.OVERFLOW``. In
    hold mode no swap replaces the frozen set while you read. Without it,
@@ -292,14 +291,18 @@ A write to ``CONFIG`` while the block is busy, and one that sets ``RUN``
 during a stop, end with ``apb_pslverr`` and change nothing. Each access
 takes about five ``apb_pclk`` cycles.
 
-With ECO 1, ``PARAMETERS`` bits 19:16 read 1. Set ``CONTROL.IRQ_OVERFLOW``
-(bit 3) with the other enables to hear of a saturated estimate by ``irq``.
-After the interrupt, read ``STATUS``: ``OVERFLOW_EVENT`` (bit 8) shows that a
-swap brought a frozen set with a nonzero ``OVERFLOW``, whose flags the same
-read shows. Write 1 to bit 8 to clear it, with bit 0 if you clear
-``FROZEN_FULL`` too. Firmware written for release 1.5 that writes reserved
-bits as 0 and masks the fields it reads runs unchanged. One that compares
-whole ``STATUS`` or ``PARAMETERS`` words must mask bits 8 and 19:16.
+``PARAMETERS`` bits 19:16 give the design revision, 1. Set
+``CONTROL.IRQ_OVERFLOW`` (bit 3) with the other enables to hear of a
+saturated estimate by ``irq``. After the interrupt, read ``STATUS``:
+``OVERFLOW_EVENT`` (bit 8) shows that a swap brought a frozen set with a
+nonzero ``OVERFLOW``, whose flags the same read shows. Write 1 to bit 8 to
+clear it, with bit 0 if you clear ``FROZEN_FULL`` too.
+
+Note that ``CONTROL`` bit 3, ``STATUS`` bit 8 and ``PARAMETERS`` bits 19:16
+are reserved in release 1.5 and before and read 0 there. Firmware written for
+those releases that writes reserved bits as 0 and masks the fields it reads
+runs unchanged. One that compares whole ``STATUS`` or ``PARAMETERS`` words
+must mask bits 8 and 19:16.
 
 Power
 -----
@@ -476,20 +479,33 @@ the ``clk`` minimum period at SS is 787.8 ps, where sign-off measured
 +17.4 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
 within a picosecond.
 
-ECO 1
------
+Release 1.6, the overflow interrupt as ECO 1
+--------------------------------------------
 
-ECO 1 adds an overflow interrupt to release 1.5's three layouts as a change
-on their routed databases (Autonoe-PRE specification, section ECO 1). The
-ports, pins, outline, placement of every release 1.5 cell and the clock tree
-are unchanged, so an ECO layout drops into the same place in the chip. Take
-its views from ``make eco1_handoff`` (``build/handoff/autonoe_pre_eco1/``,
-``_compact_eco1`` and ``_fast_eco1``), whose manifest names the
-configuration, or from ``views/eco1/`` under each configuration's folder.
-The scan chains of the ECO layout differ: two ``clk`` chains each hold one
-more flop and invert once more, which the ECO's chain file gives. The
-figures below come from the sign-off of each ECO configuration, which
-passed again with the same figures once the bench had two more cases.
+The overflow interrupt (``STATUS.OVERFLOW_EVENT``, ``CONTROL.IRQ_OVERFLOW``
+and ``PARAMETERS.REVISION``) was first made as ECO 1, a change on the routed
+databases of release 1.5's three layouts, and released as release 1.6
+(Autonoe-PRE specification, section Changes after RTL freeze). From release
+1.7 it is part of the RTL of every configuration, and the working tree no
+longer holds the ECO's make rules, configurations or views.
+
+In release 1.6 the ports, pins, outline, placement of every release 1.5 cell
+and the clock tree are unchanged from release 1.5, so an ECO layout drops
+into the same place in the chip. Its scan chains differ: two ``clk`` chains
+each hold one more flop and invert once more, which the ECO's chain file
+gives.
+Release 1.6's ECO layouts and views are rebuilt from a checkout of commit
+aec6823 with that commit's make targets. There ``make eco1_handoff``, with
+``VARIANT=compact`` or ``VARIANT=fast`` for the other configurations, gathers each
+ECO layout's views into its own hand-off folder
+(``build/handoff/autonoe_pre_eco1/``, ``_compact_eco1`` and ``_fast_eco1``),
+whose manifest names the configuration, and the commit holds their committed
+copies in ``views/eco1/`` under each configuration's folder. Take every view
+of release 1.6 from that checkout.
+
+The figures below come from the sign-off of each ECO configuration of
+release 1.6, which passed again with the same figures once the bench had two
+more cases.
 
 .. list-table::
    :header-rows: 1
@@ -545,13 +561,14 @@ passed again with the same figures once the bench had two more cases.
      - 30 of 30 and 20 of 20; 12 of 12
 
 Release 1.5's timing, power and drop figures elsewhere on this page hold for
-the ECO layouts within the differences above.
+release 1.6's ECO layouts within the differences above.
 
 Releases
 --------
 
 Take the views of one release and one configuration together. Each release
-is named by its commit and rebuilds from it with ``make handoff``.
+is named by its commit and rebuilds from it with ``make handoff``, and
+release 1.6's ECO layouts with ``make eco1_handoff``.
 
 .. list-table::
    :header-rows: 1

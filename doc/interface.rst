@@ -306,7 +306,7 @@ is not listed ends with ``apb_pslverr``.
    * - 0x00C
      - ``PARAMETERS``
      - read
-     - 0x0000_0B06; 0x0001_0B06 from ECO 1
+     - 0x0001_0B06
    * - 0x800 to 0xFFC
      - ``TAP``
      - read
@@ -332,8 +332,7 @@ is not listed ends with ``apb_pslverr``.
      - Enables the interrupt from ``STATUS.STREAM_ERROR``
    * - 3
      - ``IRQ_OVERFLOW``
-     - From ECO 1: enables the interrupt from ``STATUS.OVERFLOW_EVENT``.
-       Reserved before ECO 1
+     - Enables the interrupt from ``STATUS.OVERFLOW_EVENT``
 
 Setting ``RUN`` while ``STATUS.BUSY`` is clear starts a new accumulation in the
 active set and makes the block request bursts. Clearing ``RUN`` stops the
@@ -408,8 +407,8 @@ part way through.
      - Overflow flags of the frozen set, bank 0 in bit 4
    * - 8
      - ``OVERFLOW_EVENT``
-     - From ECO 1: set by each swap after which ``OVERFLOW`` is nonzero;
-       write 1 to clear. Reserved before ECO 1
+     - Set by each swap after which ``OVERFLOW`` is nonzero; write 1 to
+       clear
    * - 31:16
      - ``SWAP_COUNT``
      - Swaps since core reset, modulo 65,536
@@ -418,8 +417,8 @@ part way through.
 ~~~~~~~~~~~~~~
 
 Bits 3:0 give the taps per pass (6 in this build). Bits 15:8 give the
-passes per burst (11). From ECO 1, bits 19:16 give the design revision, 1,
-where release 1.5 reads 0. The value is fixed when the block is built.
+passes per burst (11). Bits 19:16 give the design revision, 1. The value is
+fixed when the block is built.
 
 ``TAP``
 ~~~~~~~
@@ -441,22 +440,25 @@ Interrupt
 ---------
 
 ``irq`` is high while (``STATUS.FROZEN_FULL`` and ``CONTROL.IRQ_SWAP``) or
-(``STATUS.STREAM_ERROR`` and ``CONTROL.IRQ_ERROR``), and from ECO 1 also while
-``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW`` are set. It is
+(``STATUS.STREAM_ERROR`` and ``CONTROL.IRQ_ERROR``) or
+(``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW``). It is
 synchronized into ``apb_pclk`` and follows the status one to three
 ``apb_pclk`` cycles later.
 
-Overflow event (ECO 1)
-~~~~~~~~~~~~~~~~~~~~~~
+Overflow event
+~~~~~~~~~~~~~~
 
 ``STATUS.OVERFLOW_EVENT`` is set at the clock edge of the swap, the edge at
 which ``FROZEN_FULL`` is set, ``SWAP_COUNT`` increments and ``OVERFLOW`` shows
 the new frozen set, so one read of ``STATUS`` shows the flag together with the
 flags that caused it. A swap after which ``OVERFLOW`` is zero leaves the flag
 as it is. In hold mode a held swap sets the flag when it runs. A stop that
-drops a held swap makes no swap and leaves the flag as it is. Firmware written
-before ECO 1 never sets ``CONTROL`` bit 3, so its ``irq`` is unchanged; it may
-see ``STATUS`` bit 8 and ``PARAMETERS`` bit 16 set, which read 0 before ECO 1.
+drops a held swap makes no swap and leaves the flag as it is.
+
+Note that in release 1.5 and before ``CONTROL`` bit 3, ``STATUS`` bit 8 and
+``PARAMETERS`` bits 19:16 are reserved and read 0. Firmware written for those
+releases never sets ``CONTROL`` bit 3, so its ``irq`` is unchanged, but it may
+see ``STATUS`` bit 8 and ``PARAMETERS`` bit 16 set.
 
 Resets
 ------
@@ -471,9 +473,9 @@ Core reset (``rst_n``)
 All registers of the core domain take their reset values, so ``RUN`` is clear,
 the configuration returns to its reset value and every buffered burst and the
 partial accumulation are lost. The content of the tap banks is kept but not
-defined as an estimate, and ``STATUS.OVERFLOW`` reads 0 (from ECO 1,
-``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW`` too). While the core is in
-reset, ``eq_request`` is low and stream beats and grants are ignored.
+defined as an estimate, and ``STATUS.OVERFLOW``, ``STATUS.OVERFLOW_EVENT``
+and ``CONTROL.IRQ_OVERFLOW`` read 0. While the core is in reset,
+``eq_request`` is low and stream beats and grants are ignored.
 ``eq_request`` then stays low for a further 512 cycles, the longest time the
 equalizer may take to finish a burst granted before the reset, whatever you
 write to ``CONTROL.RUN`` meanwhile. Beats that arrive in that time are dropped
@@ -500,9 +502,9 @@ APB reset (``apb_presetn``)
 
 The APB bridge and the interrupt synchronizer reset. ``apb_pready``,
 ``apb_pslverr`` and ``irq`` are low while the bridge is in reset, and no
-access is accepted. The core keeps its configuration and status (from ECO 1,
-``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW`` too) and goes on
-with its bursts. A core access that was in progress when the APB reset came
+access is accepted. The core keeps its configuration and status, including
+``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW``, and goes on with its
+bursts. A core access that was in progress when the APB reset came
 completes in the core, and its response is lost. An access in the first
 ``apb_pclk`` cycle after the APB reset ends is executed normally. ``irq``
 shows the status again within three cycles.
@@ -519,7 +521,7 @@ Order of events on one resource
      - The flag ends set; in hold mode the held swap then runs
    * - ``STATUS`` write clears ``STREAM_ERROR``, and an error sets it
      - The flag ends set
-   * - ``STATUS`` write clears ``OVERFLOW_EVENT``, and a swap sets it (ECO 1)
+   * - ``STATUS`` write clears ``OVERFLOW_EVENT``, and a swap sets it
      - The flag ends set
    * - Tap read during the write-back of a pass on the same bank
      - The write-back goes first and is never delayed. The read waits for a

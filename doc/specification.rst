@@ -221,8 +221,8 @@ reaches them, so they are verified in two ways. A formal proof in
 ``saturating_adder`` returns the exact sum clamped to the 32-bit range and
 sets its overflow output exactly when the clamp acts. The testbench's
 ``overflow`` run writes near-full values into the active set by a backdoor
-write and checks the clamp, the flags and ``STATUS.OVERFLOW`` at the block's
-ports (see Sign-off and verification). No coverage exclusion is needed.
+write and checks the clamp, the flags, ``STATUS.OVERFLOW`` and the overflow
+event at the block's ports (see Sign-off and verification). No coverage exclusion is needed.
 
 Decision alignment
 ------------------
@@ -415,6 +415,18 @@ Accumulation and hold mode
 An accumulation is ``CONFIG.COUNT + 1`` bursts. After its last bank write the
 sets swap, ``STATUS.FROZEN_FULL`` is set and ``STATUS.SWAP_COUNT`` increments.
 
+At the clock edge of the swap ``STATUS.OVERFLOW`` changes to the flags of the
+new frozen set, and ``STATUS.OVERFLOW_EVENT`` is set if any of them is set.
+The register file takes the set that becomes frozen from the sequencer's tap
+set select, which names the finished set during the swap cycle, and ORs that
+set's four overflow flags. The last bank write of an accumulation comes at
+least one cycle before its swap, and no later write goes to the finished set,
+so the flags that the swap sees are the ones that ``STATUS.OVERFLOW`` shows
+after it. A read of ``STATUS`` therefore never shows a nonzero ``OVERFLOW`` of
+a new frozen set together with a clear event flag. A swap after which
+``STATUS.OVERFLOW`` is zero leaves the event flag as it is, and a flag that an
+earlier swap set stays set until you clear it.
+
 With ``CONFIG.HOLD`` set, which is its reset value, a swap that falls due while
 ``STATUS.FROZEN_FULL`` is set waits until you clear the flag. The sequencer
 starts the first pass of a new accumulation only if the previous accumulation
@@ -425,6 +437,15 @@ overwrite a finished set while its swap is held. Captured bursts wait in the
 two buffer pairs, and ``eq_request`` stays low once both are full, so no burst
 is lost and the count stays exact. A flag clear and a due swap in the same
 cycle clear the flag first and then swap.
+
+A finished accumulation that waits for ``FROZEN_FULL`` to clear sets
+``STATUS.OVERFLOW_EVENT`` when its swap runs, not when its last bank write
+ends. A ``STATUS`` write with bit 8 set clears the event flag, and a swap that
+sets it in the same cycle wins, as for ``FROZEN_FULL`` and ``STREAM_ERROR``,
+so the flag ends set. The write that clears ``FROZEN_FULL`` lets a held swap
+run in the same cycle. A ``STATUS`` write of 0x0000_0101 while a swap is held
+therefore ends with ``FROZEN_FULL`` set, because every swap sets it, and with
+``OVERFLOW_EVENT`` set only if the swapped set overflowed.
 
 With ``CONFIG.HOLD`` clear the sets swap freely, and you compare
 ``STATUS.SWAP_COUNT`` before and after your reads. At a count of 1 a set then
@@ -442,10 +463,10 @@ it is set ends with ``apb_pslverr`` and changes nothing, so the delay and count
 never change during an accumulation. Clearing ``RUN`` lowers ``eq_request``. A
 burst that was already granted is captured to its end, and then every buffered
 burst and the partial accumulation are discarded. Passes already started
-finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL``
-and ``STATUS.SWAP_COUNT`` are kept. A swap that is held when ``RUN`` clears is
-dropped. Its finished set is discarded with the rest, and the next run starts
-in the same active set.
+finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL``,
+``STATUS.OVERFLOW_EVENT`` and ``STATUS.SWAP_COUNT`` are kept. A swap that is
+held when ``RUN`` clears is dropped. Its finished set is discarded with the
+rest, and the next run starts in the same active set.
 
 The sequencer marks a swap due only while ``RUN`` is set, so an accumulation
 whose last bank write comes after the stop never swaps, and its swap is
@@ -455,6 +476,58 @@ therefore starts at once in the set that is not frozen, even while
 ``STATUS.FROZEN_FULL`` is still set, because the discarded accumulation needs
 no swap. The register rules are given in the Autonoe-PRE interface, section
 Registers.
+
+Only swaps set ``STATUS.OVERFLOW_EVENT``, so the run control decides which
+accumulations can set it. Neither a held swap that a stop drops nor an
+accumulation whose last bank write comes after ``RUN`` clears sets the flag,
+also when a ``STATUS`` write comes in the same cycle.
+
+Register file and interrupt
+---------------------------
+
+The register file holds ``CONTROL``, ``CONFIG``, ``STATUS`` and
+``PARAMETERS`` on ``clk`` and executes the bridge's requests. Three status
+flags can raise ``irq``, each with its own enable in ``CONTROL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Flag
+     - Set by
+     - Enable
+   * - ``STATUS.FROZEN_FULL`` (bit 0)
+     - Every swap
+     - ``CONTROL.IRQ_SWAP`` (bit 1)
+   * - ``STATUS.STREAM_ERROR`` (bit 1)
+     - A dropped beat or an ignored grant
+     - ``CONTROL.IRQ_ERROR`` (bit 2)
+   * - ``STATUS.OVERFLOW_EVENT`` (bit 8)
+     - Each swap after which ``STATUS.OVERFLOW`` is nonzero (see
+       Accumulation and hold mode)
+     - ``CONTROL.IRQ_OVERFLOW`` (bit 3)
+
+A ``STATUS`` write of 1 to a flag's bit clears the flag. A set in the same
+cycle wins over the clear, so the flag ends set. Every flag and enable has
+the reset value 0.
+
+The interrupt level register is set while (``FROZEN_FULL`` and ``IRQ_SWAP``)
+or (``STREAM_ERROR`` and ``IRQ_ERROR``) or (``OVERFLOW_EVENT`` and
+``IRQ_OVERFLOW``), and ``irq`` follows it through the two-flop synchronizer
+into ``apb_pclk`` (see Clocks, modes and crossings). ``irq`` rises one to
+three ``apb_pclk`` cycles after the cycle in which the level register sees a
+flag and its enable both set.
+
+The three enables sit with ``RUN`` behind the configuration clock gate, which
+opens during a core reset and on every executed ``CONTROL`` or ``CONFIG``
+write. Every executed ``CONTROL`` write writes all three, and a core reset
+clears them. A ``CONTROL`` write that ends with ``apb_pslverr`` (one that
+would set ``RUN`` while a stop is in progress) changes none of them.
+
+``PARAMETERS.REVISION`` (bits 19:16) gives the design revision, 1, so
+``PARAMETERS`` reads 0x0001_0B06 in all three configurations (see Sizing
+parameter). Releases 1.5 and before read 0 there and have neither the event
+flag nor its enable (see Changes after RTL freeze).
 
 Resets
 ------
@@ -466,9 +539,10 @@ interface, section Resets.
 
 A core reset alone returns every core register to its reset value. ``RUN``
 clears, the configuration returns to its reset value, and buffered bursts and
-the partial accumulation are lost. The tap banks keep their content, which is
-then not defined as an estimate. ``eq_request`` stays low during the reset and
-for 512 cycles after it, the longest time that the equalizer may take to
+the partial accumulation are lost. ``STATUS.OVERFLOW_EVENT`` and the three
+interrupt enables clear with the rest, whatever the traffic. The tap banks
+keep their content, which is then not defined as an estimate. ``eq_request``
+stays low during the reset and for 512 cycles after it, the longest time that the equalizer may take to
 finish a burst granted before the reset. Beats in that time are dropped, so the
 rest of an old burst is never captured as the start of a new one.
 
@@ -484,9 +558,25 @@ after the reset can still get the error, since 45.2 ns of flag, up to 20 ns
 through the two-flop synchronizer and 10 ns for the access's registered inputs
 add up to 75.2 ns, less than 80 ns.
 
+An access that is waiting when the core reset starts therefore ends with
+``apb_pslverr`` unless it was executed before the reset, and either way it
+has no effect that lasts beyond the reset, so ``STATUS.OVERFLOW_EVENT`` and
+``CONTROL.IRQ_OVERFLOW`` read 0 after it like every other flag and enable. An
+access that starts in the first eight ``apb_pclk`` cycles after the reset ends
+may end with ``apb_pslverr`` and is then not executed. One that completes
+without the error was executed.
+
 An APB reset alone resets the bridge and the interrupt synchronizer. The core
-keeps its configuration and status and goes on with its bursts. The four-phase
-handshake lets either side be reset alone without a false acknowledge.
+keeps its configuration and status, the event flag and the enables among
+them, and goes on with its bursts. A core access that was in progress when the
+APB reset came completes in the core and its response is lost, so a
+``STATUS`` write of 0x0000_0100 that had reached the core clears the event
+flag all the same. ``irq`` is low while the bridge is in reset and shows the
+level register again within three ``apb_pclk`` cycles after it ends, so a
+flag that is set and enabled raises ``irq`` again. An access in the first
+``apb_pclk`` cycle after the APB reset ends is executed normally and reads
+the flags and enables as they are. The four-phase handshake lets either side
+be reset alone without a false acknowledge.
 
 The handshake works at any ratio of the two clock frequencies. When a setup
 phase arrives while the bridge still sees the acknowledge of the previous
@@ -588,7 +678,8 @@ it, with a margin of 1.08 um between core and outline.
 
 The RTL is frozen at six taps a pass, and with it the outline below, which
 the floorplan stage of the frozen netlist reports. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test (see Changes after RTL
+freeze).
 
 .. list-table::
    :header-rows: 1
@@ -1805,262 +1896,49 @@ buffers) and the result registers' copy (980 and 917 in release 1.0 and the
 compact outline). Both are set by where the tree puts the capture unit's
 data gate and the bank writer's result gate.
 
-ECO 1: overflow interrupt
--------------------------
+Changes after RTL freeze
+------------------------
 
-Release 1.5 reports a saturated estimate only in ``STATUS.OVERFLOW``, which
-firmware sees only if it reads ``STATUS`` after every swap. ECO 1 adds an
-event flag and an interrupt enable for it, and a design revision field, so
-that firmware that waits on ``irq`` hears of a saturated estimate and can
-tell the two designs apart. It is made as a change on release 1.5's routed
-layouts of all three configurations. The RTL, testbench, model, constraints
-and flow of release 1.5 are not changed, and make still rebuilds release 1.5
-exactly. The RTL and testbench changes are patches in ``eco/``, which make
-applies to copies in the build folder, and the layout change is a script on
-release 1.5's final database.
-
-Function
-~~~~~~~~
+Since RTL freeze the speed grade's pipeline and the power recovery's clock
+gates have changed the RTL without changing its function, and their own
+sections give them. The function has changed once, as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 18 30 52
 
-   * - Field
-     - Access
-     - Behaviour
-   * - ``STATUS.OVERFLOW_EVENT`` (bit 8)
-     - read, write 1 to clear
-     - Set by each swap after which ``STATUS.OVERFLOW`` is nonzero. Reset
-       value 0
-   * - ``CONTROL.IRQ_OVERFLOW`` (bit 3)
-     - read/write
-     - Enables the interrupt from ``STATUS.OVERFLOW_EVENT``. Reset value 0
-   * - ``PARAMETERS.REVISION`` (bits 19:16)
-     - read
-     - Design revision, 0 in release 1.5 and 1 with ECO 1
+   * - Change
+     - Function
+     - How it was made and released
+   * - ECO 1, the overflow interrupt
+     - ``STATUS.OVERFLOW_EVENT``, ``CONTROL.IRQ_OVERFLOW``, the third term
+       of the interrupt level and ``PARAMETERS.REVISION`` (see Accumulation
+       and hold mode, Register file and interrupt, Resets)
+     - Added after RTL freeze as a post-route change on release 1.5's routed
+       layouts of all three configurations, and released as release 1.6
+       (commit aec6823). From release 1.7 it is part of the RTL, and its
+       twelve faults stand in every configuration's fault list. Release 1.6,
+       with the ECO layouts, stays buildable from commit aec6823.
 
-The flag is set at the clock edge of the swap itself. At that edge
-``STATUS.FROZEN_FULL`` is set, ``STATUS.SWAP_COUNT`` increments and
-``STATUS.OVERFLOW`` changes to the flags of the new frozen set. The register
-file takes the set that becomes frozen from the sequencer's tap set select,
-which names the finished set during the swap cycle, and ORs that set's four
-overflow flags. The last bank write of an accumulation comes at least one
-cycle before its swap, and no later write goes to the finished set, so the
-flags that the swap sees are the ones that ``STATUS.OVERFLOW`` shows after it.
-A read of ``STATUS`` therefore never shows a nonzero ``OVERFLOW`` of a new
-frozen set together with a clear event flag. A swap after which
-``STATUS.OVERFLOW`` is zero leaves the flag as it is. A flag that an earlier
-swap set stays set until you clear it.
+Release 1.5 reported a saturated estimate only in ``STATUS.OVERFLOW``, which
+firmware sees only if it reads ``STATUS`` after every swap. The event flag
+lets firmware that waits on ``irq`` hear of it, and the revision field lets it
+tell the designs apart. The layout change moved or resized no cell of
+release 1.5 and kept its clock tree, added the new logic's cones from a
+synthesis of the changed RTL with two new scan flops, and removed the old
+logic that then drove nothing. The run record ECO 1: overflow interrupt gives
+the change and the runs that made and judged it, and the specification as
+of commit 3d81ecd gives its targets in its section ECO 1: overflow
+interrupt.
 
-A ``STATUS`` write with bit 8 set clears the flag. A swap that sets it in the
-same cycle wins, as for ``FROZEN_FULL`` and ``STREAM_ERROR``, and the flag ends
-set. In hold mode the write that clears ``FROZEN_FULL`` lets a held swap run
-in the same cycle. A ``STATUS`` write of 0x0000_0101 while a swap is held
-therefore ends with ``FROZEN_FULL`` set, because every swap sets it, and with
-``OVERFLOW_EVENT`` set only if the swapped set overflowed.
-
-Only swaps set the flag, and the run control of the Autonoe-PRE interface
-decides which swaps happen. In hold mode a finished accumulation that waits
-for ``FROZEN_FULL`` to clear sets the flag when its swap runs, not when its
-last bank write ends. A held swap is dropped when ``RUN`` clears, and an
-accumulation whose last bank write comes after ``RUN`` clears does not swap.
-Neither sets the flag, also when a ``STATUS`` write comes in the same cycle.
-
-``CONTROL.IRQ_OVERFLOW`` sits with ``IRQ_SWAP`` and ``IRQ_ERROR`` behind the
-configuration clock gate, which opens during a core reset and on every
-executed ``CONTROL`` or ``CONFIG`` write. It is written by every executed
-``CONTROL`` write and reset with the other enables. A ``CONTROL`` write that
-ends with ``apb_pslverr`` (one that would set ``RUN`` while a stop is in
-progress) changes none of them.
-
-The interrupt level register gains a third term. It is set while
-(``FROZEN_FULL`` and ``IRQ_SWAP``) or (``STREAM_ERROR`` and ``IRQ_ERROR``) or
-(``OVERFLOW_EVENT`` and ``IRQ_OVERFLOW``), and ``irq`` follows it through the
-same two-flop synchronizer into ``apb_pclk``. The latency is unchanged, and
-``irq`` rises one to three ``apb_pclk`` cycles after the cycle in which the
-level register sees the flag and the enable both set.
-
-``PARAMETERS`` reads 0x0001_0B06 with ECO 1 in all three configurations,
-against 0x0000_0B06 in release 1.5. Firmware written for release 1.5 sees a
-change in three cases. It reads bit 16 of ``PARAMETERS`` set, and bit 8 of
-``STATUS`` set after an overflow, both of which read 0 in release 1.5, so a
-comparison of either whole word fails. A write of 1 to ``STATUS`` bit 8, which
-release 1.5 ignored, clears the flag. A write of 1 to ``CONTROL`` bit 3, which
-release 1.5 ignored as a reserved bit, enables the new interrupt. Firmware
-that writes reserved bits as 0 and masks the fields it reads sees no change,
-and its ``irq`` is the same as before.
-
-Resets
-~~~~~~
-
-Both new bits are core-domain registers. A core reset alone clears both,
-whatever the traffic. Its rules for APB accesses are those of every other
-register in the Autonoe-PRE interface (section Resets). An access that is
-waiting when the core reset starts ends with ``apb_pslverr`` unless it was
-executed before the reset, and either way it has no effect that lasts beyond
-the reset, so both bits read 0 after it. An access that starts in the first
-eight ``apb_pclk`` cycles after the reset ends may end with ``apb_pslverr``
-and is then not executed. One that completes without the error was executed.
-
-An APB reset alone keeps both bits, as it keeps the rest of the core's
-configuration and status. A core access that was in progress when the APB
-reset came completes in the core and its response is lost, so a ``STATUS``
-write of 0x0000_0100 that had reached the core clears the flag all the same.
-``irq`` is low while the bridge is in reset and shows the level register
-again within three ``apb_pclk`` cycles after it ends. An event flag that is
-set and enabled therefore raises ``irq`` again. An access in the first
-``apb_pclk`` cycle after the APB reset ends is executed normally and reads
-both bits as they are.
-
-Layout change
-~~~~~~~~~~~~~
-
-The layout change is made by a script of the router's and database commands
-(``eco/eco1.tcl``) on each configuration's release 1.5 final database, which
-make rebuilds from committed files when it is absent. No netlist of the whole
-block enters the layout. Synthesis of the patched RTL, with release 1.5's
-script and settings, gives the new logic, and the script copies only the
-input cones of the six registers that the change adds or alters.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Register
-     - Change
-   * - ``u_registers.overflow_event``
-     - New scan flop on the free ``clk``
-   * - ``u_registers.irq_overflow``
-     - New scan flop on the configuration clock gate
-       (``u_registers.u_config_gate``)
-   * - ``u_registers.irq_level``
-     - New input logic with the third term
-   * - ``u_registers.response_data[3]``, ``[8]``, ``[16]``
-     - New input logic, for the read data of ``CONTROL`` bit 3, ``STATUS``
-       bit 8 and ``PARAMETERS`` bit 16
-
-Each cone is cut at registers and macro pins, whose names the layout keeps,
-and its 80 leaves (56 register outputs and 24 tap bank read data pins) are
-found in the layout by name. The cones hold 127 cells in release 1.0 and the
-compact outline, which share one netlist, and 125 in the speed grade, whose
-own pipeline gives its synthesis other cells. Most are inverters on the
-leaves' inverted flop outputs, the address decode, the swap condition and the
-``CONTROL`` write enable, which the new enable flop needs because a refused
-write must not change it. The copied cells and their nets take the prefix
-``eco1_``. The four altered registers' old input logic is removed where it
-now drives nothing, 20 of the 74 cells of their old cones in each
-configuration.
-
-The script places each new cell at the mean place of the cells it connects
-to, over a few rounds, and then legalizes the new cells alone, with every
-existing cell locked. Most new cells come to lie in the register file's
-region, south and east of the array, and beside the bank writer's overflow
-flags. The inverters on leaves far away, the capture, sequencer and array
-flops whose states make up ``STATUS.BUSY``, and the tap banks' read data,
-lie between those flops and the register file. Each new flop joins the
-clock leaf of the nearest flop on the same clock source, the free clock for
-the event flag and the configuration gate's leaf for the enable, so the tree
-keeps every cell and place and gains two sinks. Each takes ``scan_en`` from
-that flop's enable net and is stitched into the chain hop between two flops
-of its own clock source that it lengthens least. The new flop takes over the
-hop's last net, so a buffer on the hop keeps its load. A hop into a
-synchronizer's second stage is never split.
-
-The two flops joined different chains in all three layouts, and the longest
-``clk`` chain grows by one flop (570 to 571, 578 to 579 in the speed grade).
-The SDFH flops have only an inverted output, so each joined chain changes
-its inversion, which the ECO layout's chain file records.
-
-The nets whose pins changed are routed again incrementally. The whole design
-is then timed on extracted wires at both corners, and every path under the
-post-route ECO stage's margins, old or new, is repaired with new cells only.
-Every existing cell is held dont_touch and the clock nets keep their tree.
-The repair cells are legalized alone, with the old cells locked again, and
-their nets are routed. The fillers of the rows come out before the first
-legalization and are placed again at the end. The filler names give the
-site, so the fillers of a gap that took a new cell are renamed. The frozen
-comparison of the sign-off command leaves fillers out, and the ECO report
-lists those taken out and placed again.
-
-The new cones load existing nets. The timing of each mode at each corner
-on the ECO layout, against release 1.5's, shows what that costs old paths,
-and sign-off times every path again. Paths into the tap banks' read data
-rest on the macros' typical-only timing, so their slack is an estimate.
-
-Targets
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 56
-
-   * - Figure
-     - Goal
-     - Derivation
-   * - Cells moved or resized
-     - 0
-     - Every existing cell is locked during legalization and dont_touch
-       during repair
-   * - Cells added
-     - at most 150
-     - The cones' 127 cells and the two new flops, and up to two repair
-       buffers on each of the ten new path ends (the data inputs of the six
-       registers, the scan inputs of the two new flops and of the two flops
-       that they now drive)
-   * - Cells removed
-     - at most 74
-     - Only cells of the altered registers' old cones can lose every load,
-       and the stitching strands none
-   * - Nets routed again
-     - at most 450
-     - One output net for each added cell (150), the 80 leaf nets that gain
-       a load, the 74 output nets and 54 leaf nets of the old cones, and six
-       clock, enable and chain nets, 364 nets whose pins can change, and a
-       quarter more for neighbours that the router moves to make way
-   * - Setup and hold slack
-     - at least 0
-     - Every mode at SS and FF, with release 1.5's uncertainty, derates and
-       margins; the new paths take no timing exception
-   * - SLVT share
-     - at most 35%
-     - The specification's limit, on the ECO netlist
-
-Verification
-~~~~~~~~~~~~
-
-Each ECO layout has its own sign-off configuration
-(``signoff/autonoe_pre_eco1.toml``, ``signoff/autonoe_pre_compact_eco1.toml``
-and ``signoff/autonoe_pre_fast_eco1.toml``). Each includes the same locked
-limits as its base, takes the patched RTL and testbench through its own
-design description, and compares the layout with release 1.5's final layout
-of its base under a ``[frozen]`` table that keeps the ports, pins, pin order,
-outline, placement and clock tree. Its exceptions name the two new flops,
-which join the clock tree as sinks, and the old cells that the change
-removes. The equivalence of the ECO netlist with the synthesized patched RTL
-(sign-off ``equiv``), with the patched RTL (sign-off ``rtl``) and the
-project's own proof of the final netlist (``make eco1_equiv_final``) show
-that the script made the intended change and no other. The scan shift
-simulation runs through every chain of the ECO netlist with the ECO's chain
-file.
-
-The patched testbench replaces release 1.5's expectations where ECO 1
-changes them and adds checks of the rules above, folded into the existing
-runs on both RTL selections and at the eight core periods. Every run checks
-``PARAMETERS``, both new bits on each read and ``irq`` with its third term, and
-no swap outside the overflow run overflows. The overflow run sets, keeps and
-clears the flag, runs and drops held swaps, sweeps a ``STATUS`` write of
-0x0000_0101 over the cycles around an overflowing swap until one lands in the
-swap's cycle, and resets each domain alone with an access in the first cycle
-after the reset. It also clears ``RUN`` during the last pass of an
-overflowing accumulation, timed against the swap's cycle that the sweep
-found, so that the last bank write comes after the stop, and it cuts a
-``STATUS`` write of 0x0000_0101 with an APB reset alone after the bridge has
-raised its request and before the response. The control run tries a refused
-``CONTROL`` write on all three enables, and the core reset and APB reset
-runs check the enable's reset value and that an APB reset keeps it. Twelve
-faults planted in the new logic, each of which the patched bench must catch,
-stand in the ECO configurations' fault list.
+Note that firmware written for release 1.5 and before sees a change in three
+cases. It reads bit 16 of ``PARAMETERS`` set, and bit 8 of ``STATUS`` set
+after an overflow, both of which read 0 in those releases, so a comparison of
+either whole word fails. A write of 1 to ``STATUS`` bit 8 clears the event
+flag, and a write of 1 to ``CONTROL`` bit 3 enables its interrupt, where
+those releases ignored both. Firmware that writes reserved bits as 0 and
+masks the fields it reads sees no change, and its ``irq`` is the same as
+before.
 
 Sizing parameter
 ----------------
@@ -2135,7 +2013,8 @@ alone. The built block's figures are recorded in ``runs/``. The whole
 sign-off measured +32.1 ps of setup slack at SS and +7.3 ps of hold slack on
 the signed-off layout (see the run record of the first whole sign-off).
 
-``PARAMETERS`` reads back the built value, 0x0000_0B06 (6 taps, 11 passes).
+``PARAMETERS`` reads back the built value, 0x0001_0B06 (6 taps, 11 passes,
+revision 1).
 
 Sign-off and verification
 -------------------------
@@ -2159,7 +2038,7 @@ generate the testbench's pool of bursts and their expected results in
 that the testbench preloads into the tap banks, and the saturated sums and
 overflow flags that follow. The self-checking testbench (``autonoe_pre_tb``)
 checks every tap and register it reads against those expectations, and it
-expects ``PARAMETERS`` to read 0x0000_0B06. Each run is chosen with
+expects ``PARAMETERS`` to read 0x0001_0B06. Each run is chosen with
 ``+test=NAME``.
 
 Legal traffic cannot reach the clamp, so the ``overflow`` run writes the
@@ -2200,20 +2079,22 @@ delays, so the check allows no window.
    * - ``core_resets``
      - Core resets alone in mid-burst with an equalizer that keeps sending,
        a write in the first cycle after the reset, and a reset between
-       bursts with every register away from its reset value. Then, in the
-       same simulation, core resets of 1, 10 and 60 cycles on a pending
-       write and a pending read, each outcome checked against the register,
+       bursts with every register away from its reset value, among them
+       ``CONTROL.IRQ_OVERFLOW``. Then, in the same simulation, core resets
+       of 1, 10 and 60 cycles on a pending write and a pending read, each
+       outcome checked against the register,
        a write right after each reset, and an access that starts during a
        reset. ``+test=core_reset`` and ``+test=short_resets`` run the two
        parts alone.
    * - ``apb_reset``
      - APB resets alone on a pending read and a pending write while bursts go
-       on, and a write in the first ``apb_pclk`` cycle after the reset
+       on, that an APB reset keeps ``CONTROL.IRQ_OVERFLOW``, and a write in
+       the first ``apb_pclk`` cycle after the reset
    * - ``control``
      - Register map, writes refused while busy, stream errors, the interrupt
-       enables, and a stop during a burst whose ``RUN`` and ``CONFIG`` writes
-       must both be refused while the capture is still open, followed by a
-       restart
+       enables with a refused ``CONTROL`` write on all three, and a stop
+       during a burst whose ``RUN`` and ``CONFIG`` writes must both be
+       refused while the capture is still open, followed by a restart
    * - ``random``
      - Random delays, counts, hold settings, stream gaps, grant latencies and
        reads, against the model, in three rounds for each of seeds 1 and 2
@@ -2230,9 +2111,28 @@ delays, so the check allows no window.
        into the active set before the second burst. The run checks the
        clamp at both ends, sums that end exactly at a limit without
        overflow, the flag of each clamped bank and no other,
-       ``STATUS.OVERFLOW`` before and after each held swap, the clear of
-       each set's flags by its next accumulation, and that ``irq`` stays
-       low
+       ``STATUS.OVERFLOW`` before and after each held swap, and the clear of
+       each set's flags by its next accumulation. It sets, keeps and clears
+       ``STATUS.OVERFLOW_EVENT``, with ``irq`` low while only ``IRQ_ERROR``
+       is enabled and following the flag once ``IRQ_OVERFLOW`` is set, and
+       runs held swaps and drops them. It sweeps a ``STATUS`` write of
+       0x0000_0101 over the cycles around an overflowing swap until one
+       lands in the swap's cycle, and clears ``RUN`` during the last pass of
+       an overflowing accumulation, timed against the swap's cycle that the
+       sweep found, so that the last bank write comes after the stop. It
+       cuts a ``STATUS`` write of 0x0000_0101 with an APB reset alone after
+       the bridge has raised its request and before the response, and
+       resets each domain alone with an access in the first cycle after the
+       reset
+
+Every run checks ``PARAMETERS``, ``STATUS.OVERFLOW_EVENT`` and
+``CONTROL.IRQ_OVERFLOW`` on each read and ``irq`` with all three terms, and
+no swap outside the ``overflow`` run overflows. Each configuration's fault
+list holds thirteen faults planted in the RTL, each of which the bench must
+catch: ``config_during_stop``, a register file that takes ``CONFIG`` during
+a stop (see Verification at 800 ps), and twelve faults in the logic of the
+overflow event and its interrupt, named ``eco1_*``, which
+``tests/faults/eco1_fault.py`` plants in ``rtl/``.
 
 The sign-off command runs the testbench on the RTL and on the synthesized and
 final netlists, and measures coverage (90% of lines and branches) and mutants

@@ -301,6 +301,7 @@ module autonoe_pre #(
     .swap               (swap),
     .holding            (holding),
     .frozen_set         (frozen_set),
+    .tap_set            (tap_set),
     .overflow           (overflow),
     .capture_busy       (capture_busy),
     .sequencer_busy     (sequencer_busy),

@@ -62,16 +62,6 @@ run_step fast_bad_inputs make VARIANT=fast bad_inputs_early THREADS="$threads"
 run_step fast_equivalence make VARIANT=fast equiv THREADS="$threads"
 run_step fast_early make VARIANT=fast early THREADS="$threads"
 
-# ECO 1: the patched copies of rtl, tb and model, and each ECO
-# configuration's bench on them
-run_step eco1_sources make eco1_sources
-run_step eco1_function signoff_verdict build/ci/eco1_function.log signoff/autonoe_pre_eco1.toml \
-    --only lock,design,bench --out build/ci/eco1_function -j "$threads"
-run_step compact_eco1_function signoff_verdict build/ci/compact_eco1_function.log signoff/autonoe_pre_compact_eco1.toml \
-    --only lock,design,bench --out build/ci/compact_eco1_function -j "$threads"
-run_step fast_eco1_function signoff_verdict build/ci/fast_eco1_function.log signoff/autonoe_pre_fast_eco1.toml \
-    --only lock,design,bench --out build/ci/fast_eco1_function -j "$threads"
-
 [ -z "$failures" ] || echo "ci: failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-include = ["signoff/autonoe_pre.limits.toml", "signoff/common.toml"]
+include = ["signoff/autonoe_pre.limits.toml", "signoff/common.toml", "signoff/faults.toml"]
 design = "design.json"
 
 # Modes, with the configuration's core period in ps

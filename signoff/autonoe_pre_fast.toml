@@ -1,4 +1,4 @@
-include = ["signoff/autonoe_pre_fast.limits.toml", "signoff/common.toml"]
+include = ["signoff/autonoe_pre_fast.limits.toml", "signoff/common.toml", "signoff/faults.toml"]
 design = "designs/autonoe_pre_fast.json"
 
 # Modes, with the configuration's core period in ps

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-# ECO 1 faults in the patched RTL
+# ECO 1 faults in the RTL
 
 import argparse
 import pathlib
 import sys
 
-RTL = pathlib.Path("build/eco1/rtl")
+RTL = pathlib.Path("rtl")
 REGISTERS = "registers.sv"
 TOP = "autonoe_pre.sv"
 
@@ -127,7 +127,7 @@ MUTATIONS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Plant one ECO 1 fault in the patched RTL.")
+    parser = argparse.ArgumentParser(description="Plant one ECO 1 fault in the RTL.")
     parser.add_argument("name", choices=sorted(MUTATIONS))
     args = parser.parse_args()
 

@@ -10,20 +10,19 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: ECO 1 adds an overflow interrupt to release 1.5's routed layouts
-of all three configurations, and each ECO layout signs off on its own
-configuration. Release 1.6 (commit aec6823, release 1.5's layouts with ECO
-1) signs off all six configurations, base and ECO, from a clean checkout
-under the release bars.**
+**Status: release 1.7 is in progress. ECO 1, the overflow interrupt, is now
+part of the RTL, testbench and model of all three configurations, and its
+faults are in each configuration's fault list. Release 1.6 (commit aec6823,
+release 1.5's layouts with ECO 1 as a post-route change) signs off all six
+configurations, base and ECO, from a clean checkout under the release bars,
+and stays buildable from that commit. The figures below are release 1.5's
+and release 1.6's; the layouts of the new RTL are not yet built.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
 power grid. Release 1.5 (commit c67863c) signs off all three with the
-figures in the table below. ECO 1 is a functional change made on its final
-layouts, with release 1.5's RTL, testbench, model, constraints and flow
-left as they are, so that make still rebuilds release 1.5 byte for byte
-(section ECO 1 below).
+figures in the table below.
 
 The figures in the table come from the sign-off runs of commit 1af3fb6,
 whose design, testbench and flow files release 1.5 carries, and
@@ -141,26 +140,15 @@ the result registers' copy of the pass accumulators.
 ECO 1 adds `STATUS.OVERFLOW_EVENT` (bit 8, set by each swap after which
 `STATUS.OVERFLOW` is nonzero, write 1 to clear), `CONTROL.IRQ_OVERFLOW`
 (bit 3, its interrupt enable) and `PARAMETERS.REVISION` (bits 19:16, now 1)
-to release 1.5, as a change on its routed layouts. The specification
-(section ECO 1) gives the function, the layout change and its targets, and
-[runs/eco1.rst](runs/eco1.rst) records the runs. The RTL, testbench and
-model changes are patches in `eco/`, which make applies to copies in
-`build/eco1/`. `eco/eco1.tcl` takes each configuration's release 1.5 final
-database, copies in the input logic of the six changed registers from a
-synthesis of the patched RTL, places the new cells beside the logic they
-join with every old cell locked, stitches the two new scan flops into the
-nearest chain hops on their own clock leaves, routes the changed nets
-incrementally, repairs the new paths with new cells only, fills and writes
-the layout and views. Each ECO layout is judged by its own configuration
-(`signoff/autonoe_pre_eco1.toml`, `signoff/autonoe_pre_compact_eco1.toml`,
-`signoff/autonoe_pre_fast_eco1.toml`) with the base's locked limits and a
-frozen table against release 1.5's final layout, and each ended with
-`SIGNOFF PASS` (31 checks passed) in `make eco1_signoff
-SIGNOFF_FLAGS=--record` on the files of commit 22307cb with the ECO views
-committed since. The same runs on the files of commit 2724427, whose bench
-has two more cases and two more faults, passed again from an empty build,
-with every recorded figure the same as in the first sign-off
-([runs/eco1.rst](runs/eco1.rst), section Bench cases after the sign-off).
+to release 1.5. It was made as a change on release 1.5's routed layouts,
+with its RTL, testbench and model changes as patches applied to copies, and
+released as release 1.6. [runs/eco1.rst](runs/eco1.rst) records the runs,
+and the specification (section Changes after RTL freeze) lists the change.
+From release 1.7 the function is part of `rtl/`, `tb/` and `model/`, and the
+ECO's patches, script, make rules and configurations are no longer in the
+working tree. A checkout of commit aec6823 rebuilds release 1.6 with its own
+`make eco1_signoff` and `make eco1_handoff`. The figures below are those of
+release 1.6's ECO sign-off runs on the files of commit 2724427.
 
 ![Cells added (red) and removed (blue) by ECO 1 in release 1.0's layout](runs/autonoe_pre_eco1_changes.png)
 
@@ -266,8 +254,7 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks for release 1.0 and the speed grade, the lock, design and bench
-checks of the three ECO 1 configurations on the patched copies, every testbench run at eight
+checks for release 1.0 and the speed grade, every testbench run at eight
 core periods on both RTL selections, the formal proof of the saturating
 adder, and for each configuration the flow through placement with its
 floorplan and scan check and bad-input cases, the equivalence proof of the
@@ -275,8 +262,9 @@ placed netlist against the RTL, and the sign-off command's early check on
 the placed layout. It ends with one line, `N passed, N failed`.
 
 `make signoff` rebuilds every stage from the RTL to the GDS and the hand-off
-views, runs the project's own checks, and runs the whole sign-off. Every
-target takes `VARIANT=compact` for the compact outline, which builds into
+views, runs the project's own checks, and runs the whole sign-off, for the
+three configurations one after the other (`make signoff_one` does one).
+Every other target takes `VARIANT=compact` for the compact outline, which builds into
 `build/autonoe_pre_compact/`, is judged by `signoff/autonoe_pre_compact.toml`
 and keeps its views in `views/compact/`, and `VARIANT=fast` for the speed
 grade, which builds into `build/autonoe_pre_fast/`, is judged by
@@ -300,13 +288,8 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | `make routed_picture` | the routed layout pictures above |
 | `make hold_census` | the routed layout's hold ends on extracted wires, and the cells by kind and stage with the hold buffers by the ends they serve, in `build/autonoe_pre/hold/census.rpt` |
 | `make bench_periods` | every testbench run at core periods from 0.800 to 0.941 ns, with a table of verdicts in `build/autonoe_pre/bench_periods/` |
-| `make signoff` | every stage, the views, the own checks and the whole sign-off; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make eco1` | ECO 1 on release 1.5's final layout: patched copies, synthesis of the patched RTL, the ECO script, GDS, and the slack of the new paths in `build/autonoe_pre_eco1/final/new_paths.rpt` |
-| `make eco1_views`, `make eco1_publish_views`, `make eco1_handoff` | the ECO layout's views, their committed copies in `views/eco1/`, and its hand-off folder with a manifest |
-| `make eco1_checks` | equivalence of the ECO netlist with the patched RTL, scan shift, four-state reset and SLVT checks of the ECO layout |
-| `make eco1_bench_periods` | every patched testbench run at the eight core periods |
-| `make eco1_signoff` | the ECO layout's own checks and whole sign-off; `make signoff` runs it after the base configuration's |
-| `make eco1_picture` | the picture of the cells that ECO 1 added and removed |
+| `make signoff` | every stage, the views, the own checks and the whole sign-off of all three configurations; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff_one` | the same for the configuration that `VARIANT` selects |
 
 Results go to `build/`, which may be a link to a cache folder. The GDS and
 the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
@@ -314,10 +297,7 @@ the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
 scan netlist, SDC for each mode, and the scan chain list), and those of the
 compact outline and the speed grade under `build/autonoe_pre_compact/` and
 `build/autonoe_pre_fast/`. The small text views are also committed in
-`views/`, `views/compact/` and `views/fast/`. ECO 1 builds into
-`build/autonoe_pre_eco1/` (with `_compact_eco1` and `_fast_eco1`) and
-commits its views in `views/eco1/`, `views/compact/eco1/` and
-`views/fast/eco1/`.
+`views/`, `views/compact/` and `views/fast/`.
 
 ## What is needed
 
@@ -336,8 +316,7 @@ commits its views in `views/eco1/`, `views/compact/eco1/` and
 |---|---|
 | `doc/` | specification with floorplan and clocking, interface (ports and registers), design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `designs/` | the speed grade's design description (release 1.0's is `design.json`) and the ECO 1 descriptions, which name the patched copies |
-| `eco/` | ECO 1: the RTL, testbench and model patches, the ECO script and its make rules |
+| `designs/` | the speed grade's design description (release 1.0's is `design.json`) |
 | `tb/` | top-level testbench and the SRAM models |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/` | generated test cases, the formal proof and the deliberate faults that the sign-off plants |
@@ -346,5 +325,5 @@ commits its views in `views/eco1/`, `views/compact/eco1/` and
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, the three ECO 1 configurations with their shared settings and faults, and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains; ECO 1's in `eco1/` under each configuration's folder |
+| `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains |
 | `tools/` | everything that names a particular tool |
