@@ -29,6 +29,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Keep the instances that the flow reconnects in metal, unused cells included
+if {$::env(SYNTH_DONT_TOUCH) ne ""} {
+    set_dont_touch $::env(SYNTH_DONT_TOUCH)
+}
+
 # Build
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
