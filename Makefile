@@ -28,17 +28,23 @@ PDN_DB := $(PDN_DIR)/$(DESIGN).odb
 PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
 PLACE_NETLIST := $(PLACE_DIR)/$(DESIGN).v
+SPARES_DIR := $(BUILD)/spares
+SPARES_DB := $(SPARES_DIR)/$(DESIGN).odb
+SPARES_DEF := $(SPARES_DIR)/$(DESIGN).def
+SPARES_NETLIST := $(SPARES_DIR)/$(DESIGN).v
+SPARES_TABLE := $(SPARES_DIR)/spares.csv
 PICTURE := runs/$(NAME)_placed.png
 
 export DESIGN DESIGN_JSON CORE_PERIOD RTL_DEFINES THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS \
-	DONT_USE SYNTH_DONT_USE SYNTH_KEEP_MODULES RTL_FILES SYNTH_DIR \
+	DONT_USE SYNTH_DONT_USE SYNTH_KEEP_MODULES SYNTH_DONT_TOUCH RTL_FILES SYNTH_DIR \
 	CORE_UTILIZATION DIE_AREA DIE_SIZE CORE_SIZE DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE KEEPOUT_SIZE MACRO_HALO MACRO_ARRANGEMENT \
 	BANK_ARRANGEMENT BANK_ROW_CHANNEL ESCAPE_CHANNEL SOUTH_PIN_SPAN TAP_DISTANCE \
-	PDN_M8_PITCH PDN_M9_PITCH PDN_SRAM_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+	PDN_M8_PITCH PDN_M9_PITCH PDN_SRAM_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+	SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_DISTANCE SPARE_SPREAD SPARE_GRID SPARE_BIN SPARE_MAX_DENSITY SPARE_MACRO_CLEARANCE
 
 stamp = python3 scripts/stamp.py $@ $(1) --text '$(2)'
 
-.PHONY: all synth floorplan scan pdn place check early equiv picture formal ci versions clean FORCE
+.PHONY: all synth floorplan scan pdn place spares check early equiv picture formal ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -47,12 +53,13 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
-place: $(PLACE_DB)
+place: $(SPARES_DB)
+spares: $(SPARES_DB)
 picture: $(PICTURE)
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(CORE_PERIOD) $(RTL_DEFINES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES) $(THREADS))
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(CORE_PERIOD) $(RTL_DEFINES) $(SLOW_LIBS) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES) $(SYNTH_DONT_TOUCH) $(THREADS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: $(DESIGN)"
@@ -97,23 +104,34 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DB)
 
+# Spare cell clusters and the revision ties, on the placed design
+$(SPARES_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	@$(call stamp,$< flow/spares.tcl,$(SPARE_CELLS) $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW) $(SPARE_DISTANCE) $(SPARE_SPREAD) $(SPARE_GRID) $(SPARE_BIN) $(SPARE_MAX_DENSITY) $(SPARE_MACRO_CLEARANCE))
+
+$(SPARES_DB): $(SPARES_DIR)/inputs.sha
+	@echo "spare cells: $(DESIGN)"
+	@IN=$(PLACE_DB) OUT=$(SPARES_DIR) $(call layout_command,flow/spares.tcl,$(SPARES_DIR)/spares.log)
+	@cat $(SPARES_DIR)/spares.rpt
+
+$(SPARES_DEF) $(SPARES_NETLIST) $(SPARES_TABLE): $(SPARES_DB)
+
 # Floorplan and scan targets
-check: $(PLACE_DB)
-	@python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(PLACE_DEF) \
+check: $(SPARES_DB)
+	@python3 scripts/check_floorplan.py --scan $(SCAN_DIR)/$(DESIGN).def --placed $(SPARES_DEF) \
 		$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # Constraints and taps before routing
-early: $(PLACE_DB)
-	signoff run signoff/$(NAME).toml --early $(PLACE_DEF) --out $(EARLY_DIR) -j $(THREADS)
+early: $(SPARES_DB)
+	signoff run signoff/$(NAME).toml --early $(SPARES_DEF) --out $(EARLY_DIR) -j $(THREADS)
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/equiv.pass
 
-$(EQUIV_DIR)/equiv.pass: $(PLACE_DB)
-	@echo "equivalence: $(PLACE_NETLIST)"
+$(EQUIV_DIR)/equiv.pass: $(SPARES_DB)
+	@echo "equivalence: $(SPARES_NETLIST)"
 	@rm -f $@
-	@$(call equiv_command,$(PLACE_NETLIST),$(EQUIV_DIR))
+	@$(call equiv_command,$(SPARES_NETLIST),$(EQUIV_DIR))
 	@touch $@
 
 # Scan chains, clock tree, routing, final layout and views
@@ -148,6 +166,16 @@ $(CTS_DEF): $(CTS_DB)
 $(PICTURE): $(CTS_DEF) scripts/unit_picture.py
 	@$(PYTHON_EXE) scripts/unit_picture.py --def $(CTS_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 		--note 'Cells after clock tree synthesis, clock cells enlarged' -o $@
+
+# Picture of the final layout with the spare clusters and revision ties in
+# white
+SPARES_PICTURE := runs/$(NAME)_spares.png
+.PHONY: spares_picture
+spares_picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): $(FINAL_DEF) scripts/unit_picture.py
+	@$(PYTHON_EXE) scripts/unit_picture.py --def $(FINAL_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--note 'Cells of the routed layout, spare clusters and revision ties in white' -o $@
 
 # Whole sign-off of one configuration (VARIANT): every stage, the hand-off
 # views, the project's own checks and the sign-off command, which goes on

@@ -3,6 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_ties.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_128x64.sv",
     "rtl/saturating_adder.sv",

@@ -7,7 +7,7 @@ each fault below was shown with its failing case. Rows 1 to 10 come from that
 review. Rows 11 to 15 come from a second review, and their fixes are part of
 the run control, reset and hold rules in the Autonoe-PRE interface. Later
 rows come from the reviews of the compact outline, the speed grade, the
-power recovery, the area recovery and ECO 1.
+power recovery, the area recovery, ECO 1 and release 1.7.
 The specification, the interface and the integration notes contain every
 fix.
 
@@ -792,3 +792,109 @@ the result.
      - Minor
      - Rewritten.
      - None needed
+
+Review of release 1.7
+---------------------
+
+One reviewer got the requirements and the specification's new and changed
+sections for release 1.7 only (the overflow event in the function and
+register text, resets, scan and clock gating, spare cells, and the change
+list), and worked through them the cases of a spare flop's timing in both
+modes and corners, chain lengths and order, equivalence with cells that
+drive nothing, the revision ties through synthesis and the flow, the
+keep-out, the compact outline's density, the spare flops' power, the frozen
+check of a later metal-only change, and each reset alone. Rows 72 to 80 give
+the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 72
+     - The rule bounded a register's distance to a cluster's centre, while
+       the path it was derived from runs to a cell up to 4 um from the
+       centre, back to a second register, and along a routed wire longer
+       than the Manhattan distance. At 29 um the two legs cost 62 ps
+       against 58 ps.
+     - Serious
+     - The derivation now takes both legs to the farthest cell of the
+       cluster and a tenth for detours, which gives 24 um from a register
+       to every cell of a cluster. The stage counts reach to 20 um and
+       stops if legalization moves a cell more than 4 um. The check
+       measures to every cell.
+     - Floorplan and scan check in CI (worst 22.0, 22.7 and 22.3 um);
+       bad-input case ``spare_cluster_removed``
+   * - 73
+     - Synthesis or a tie-fanout repair could fold the revision constants
+       into the read logic or drop the unused tie cells, and nothing would
+       notice.
+     - Serious
+     - Synthesis keeps the wrapper's cells (dont_touch on the instance),
+       the flow runs no tie-fanout repair, the spare stage locks them and
+       sets dont_touch on the cells and their nets, the spare cell table
+       lists them, and the check holds each bit to one loaded cell and one
+       open partner.
+     - Floorplan and scan check; bad-input case ``revision_tie_swapped``
+   * - 74
+     - Release 1.7 takes ECO 1 into the RTL, so the checkout no longer
+       rebuilds ECO 1 on release 1.5 with its frozen comparison.
+     - Serious
+     - None. Release 1.7 is a new base with its own freeze, and release
+       1.6 (release 1.5's layouts with ECO 1) stays buildable from commit
+       aec6823, as the change list and the README say.
+     - Release 1.6's clean-checkout sign-off (release record 1.6)
+   * - 75
+     - The power goal of 0.2 mW for the spare flops left too little for
+       realistic clock-pin energy at 1.25 GHz, and the derivation took the
+       clock trees as a few mW.
+     - Minor
+     - The goal is 0.3 mW at TT, derived from the Liberty's clock-pin
+       energy (about 1.5 fJ a cycle with pin and leaf wire) for about 90
+       flops at 1.25 GHz.
+     - Sign-off ``power``, reported in the spare cell record
+   * - 76
+     - A synchronizer's first stage followed by a spare flop in mid-chain
+       would drive the scan path.
+     - Minor
+     - None needed in the flow: the stitch stage takes both stages of a
+       synchronizer as one unit, so a first stage always drives its own
+       second stage. The section now says so.
+     - Floorplan and scan check on the stitched layout; sign-off
+       ``crossings``
+   * - 77
+     - A cluster of two NAND and two NOR could not hold a register bit with
+       its set, clear, read and interrupt terms, and the plan claimed a
+       two-bit change in one cluster.
+     - Minor
+     - Three each of NAND, NOR and inverters (18 cells a cluster). The
+       section now says that a change the size of the overflow event takes
+       two neighbouring clusters.
+     - Floorplan and scan check (cells of each cluster)
+   * - 78
+     - The greedy cover had no exit when a register lay beyond every
+       candidate site.
+     - Minor
+     - The stage stops with the registers that no site reaches. The
+       compact outline hit it and now uses a 2 um grid (spare cell
+       record, trials 3 to 7).
+     - Spare stage
+   * - 79
+     - The frozen check of a later metal-only change was not defined, so a
+       change that added a repair buffer could pass as metal-only.
+     - Minor
+     - The section defines it: every instance kept with its cell, place and
+       orientation, none added, spare buffers for repair, the clock sinks
+       as a set, M1 to M7 outside the keep-out's blockage.
+     - None until a metal-only change is made
+   * - 80
+     - An access waiting at a core reset could be executed and still end
+       with ``apb_pslverr``, which the text ruled out.
+     - Minor
+     - The text now says that it may end with the error whether or not it
+       was executed, and that either way it has no lasting effect.
+     - Bench ``core_resets``

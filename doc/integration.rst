@@ -57,6 +57,11 @@ folder, ``build/handoff/autonoe_pre/``. Each view serves the steps below.
      - ``views``
      - Each chain's clock, scan ports, length, inversion and flops in shift
        order, for pattern generation and the tester
+   * - Spare cells
+     - ``spares/spares.csv``
+     - ``views``
+     - Each spare cell and revision tie with its place, cluster and tie net,
+       for a later metal-only change
    * - Documents
      - ``doc/``
      - none
@@ -253,8 +258,46 @@ connection.
 Every scan flop has only an inverted output, so a chain inverts the data once
 for every flop it passes. A pattern comes out of a chain inverted if the chain
 holds an odd number of flops. The chain order and lengths are in the scan
-netlist and in ``scan/chains.json``. Chains 0 to 14 hold 569 or 570 flops and
-chain 15 holds 80, 8,625 in all. The two instances give the chip 32 chains.
+netlist and in ``scan/chains.json``. In release 1.0's outline chains 0 to 14
+hold 575 or 576 flops and chain 15 holds 80, 8,715 in all, the 88 spare flops
+included (see Spare cells). The speed grade's hold 583 or 584, 8,835 in all,
+and the compact outline's follow its own spare count. The two instances give
+the chip 32 chains.
+
+Spare cells
+-----------
+
+Every layout carries clusters of spare cells, so that a later change can be
+made in the metal layers alone (Autonoe-PRE specification, section Spare
+cells). A cluster holds two scan flops, three each of NAND2, NOR2 and
+inverters, one AOI21, OAI21 and XOR2, a weak and a strong buffer, and its own
+tie-high and tie-low cells. Every register lies within 24 um of every cell of
+at least one cluster.
+
+The hand-off views carry the spare cell table (``spares/spares.csv``), with
+each spare's instance name, kind, cell, place in um, cluster and the tie net
+that holds its inputs, and then the eight revision tie cells. Spare gates'
+outputs are open. Spare flops sit on the free core clock as sinks of the
+clock tree, take 0 from their tie in functional mode, and lie in the scan
+chains like every other flop, so a pattern generator sees them as ordinary
+scan cells whose D input is constant. They draw clock power and leakage,
+which the power figures include.
+
+A metal-only change reconnects spares and moves nothing. It keeps every
+instance, the clock tree's sinks and the layers below M1, and it routes on
+M1 to M7 outside the keep-out's M1 to M3 blockage. To use a spare flop, cut
+its D from the tie net and route the new logic to it; its clock and scan
+connections stay.
+
+Revision bits
+-------------
+
+``PARAMETERS.REVISION`` (bits 19:16) reads 1. Each bit comes from a pair of
+tie cells, ``u_registers.u_revision.gen_bit[i].u_high`` and ``.u_low``, beside
+the register file's read data flops, and the read logic is connected to the
+cell that gives the bit's value. A metal-only change sets another revision by
+moving a bit's load pins to the other cell of its pair, whose net the spare
+cell table names. Firmware that must tell layouts apart reads this field.
 
 Interrupt
 ---------

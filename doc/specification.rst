@@ -558,9 +558,9 @@ after the reset can still get the error, since 45.2 ns of flag, up to 20 ns
 through the two-flop synchronizer and 10 ns for the access's registered inputs
 add up to 75.2 ns, less than 80 ns.
 
-An access that is waiting when the core reset starts therefore ends with
-``apb_pslverr`` unless it was executed before the reset, and either way it
-has no effect that lasts beyond the reset, so ``STATUS.OVERFLOW_EVENT`` and
+An access that is waiting when the core reset starts therefore may end with
+``apb_pslverr`` whether or not it was executed before the reset, and either
+way it has no effect that lasts beyond the reset, so ``STATUS.OVERFLOW_EVENT`` and
 ``CONTROL.IRQ_OVERFLOW`` read 0 after it like every other flag and enable. An
 access that starts in the first eight ``apb_pclk`` cycles after the reset ends
 may end with ``apb_pslverr`` and is then not executed. One that completes
@@ -825,6 +825,226 @@ measured from its own M9 supply pins, as the specification's limits state.
 The drops of the block and of the DSP's grid add at the cells, so the
 Autonoe-PRE integration notes hold the DSP's grid, up to the block's M9 pins,
 to 3% less the block's static drop as the sign-off IR check measures it.
+
+Spare cells
+-----------
+
+Every layout carries clusters of unused cells, so that the next change to
+the function or the timing can be made in the metal layers alone. A change
+of that kind reconnects spare cells that already sit in the rows, on the
+power grid and, for the flops, on the clock tree. The plan below is made for
+the kinds of change that a block like this one takes after tape-out, not for
+any one change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Kind of change
+     - Cells it takes
+   * - A new register bit with its read path and an interrupt or enable
+       term (the pattern of the overflow event)
+     - One scan flop, two gates for its set and clear terms (AOI or OAI,
+       NAND), one gate into the read multiplexer (NAND or AOI), and one
+       NOR and an inverter for the interrupt term
+   * - A changed control or status term
+     - Two or three of NAND, NOR, inverter and XOR (an equality or a
+       changed polarity)
+   * - A hold or drive repair on a new path
+     - One or two buffers, a weak one for delay and a strong one for a
+       longer wire
+
+One cluster holds what one register bit with its terms, one changed term and
+one repair need together, and a second flop. NAND and NOR serve each other's
+place with the inverters. A change the size of the overflow event (two
+register bits, three read terms and an interrupt term, 10 to 12 gates) takes
+two neighbouring clusters, and the strong buffer drives the longer wire to
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 42
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``, the design's scan flop
+     - 2
+     - low (D), ``scan_en`` (SE, SI until stitched)
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - high
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - low
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 3
+     - low
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - buf2, buf4
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 each
+     - low
+   * - tie_high, tie_low
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's own tie nets
+
+A cluster has 18 cells and 2.10 um\ :sup:`2` of area. The gates are RVT,
+like most of the logic that such a change joins, and the flops are the LVT
+scan flops of every register. Each gate's inputs sit on its cluster's tie
+cells and its output is open, so a spare gate switches never. The tie-high
+net takes the NAND and AOI inputs and the tie-low net the rest, 9 and 18
+pins, which keeps both nets short.
+
+Distance to a cluster
+~~~~~~~~~~~~~~~~~~~~~
+
+A new path runs from a register out to a spare gate and back to a register
+that the same cluster reaches. Each leg is at most the distance from a
+register to the farthest cell of the cluster, and the router may lengthen it
+by a tenth. The path may spend a tenth of the speed grade's register stage on
+its two legs, 577 / 10 = 58 ps at SS, and leave the rest to the spare gates
+and to the logic it joins. At SS the scan flop's QN slows by 5.1 ps for each
+fF of load and a spare NAND2x1 by 6.4 ps, and a signal wire has 0.173 fF and
+32.3 ohm a micron. Two routed legs of L um then cost
+
+- 0.173 L x 5.1 ps out of the flop and 0.173 L x 6.4 ps out of the spare
+  gate, 1.99 L ps,
+- 2 x 0.5 x 32.3 ohm x 0.173 fF x L\ :sup:`2`, 0.0056 L\ :sup:`2` ps of wire
+  resistance,
+
+which stays within 58 ps up to L = 27 um. With the tenth for detours, every
+register must lie within 24 um (Manhattan, centre to centre) of every cell of
+at least one cluster. The slew at the far end stays far below the cells'
+320 ps limit. A register whose nearest cluster is farther away, or a path to
+a register that another cluster reaches, takes the cluster's strong buffer
+for its longer leg.
+
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage runs after placement and finds its sites by query. Candidate
+sites lie on a 4 um grid over the core, on a row, 3 um or more from every
+macro (beyond the 1.08 um halo and the pin escape of the channels), and in a
+10 um bin whose cells fill at most 80% of its row area, so that a crowded bin
+in the array gets no cluster where it has no room. The keep-out has no rows
+and takes none. The stage then chooses sites greedily, each time the one
+that reaches the most registers not yet reached, until every register is
+reached, and stops with the list of registers that no site reaches if any
+are left. It counts reach to 20 um, 4 um short of the 24 um, and lays each
+cluster out as a block of three rows at its site. It then legalizes the
+spare cells alone, with every other cell locked, into the nearest free sites,
+and stops if that moves any cell more than 4 um from its site.
+
+The compact outline's staggered tap banks leave a pocket of bank writer
+registers that no site of the 4 um grid reaches, and at its 62% starting
+utilization legalization moved a cluster 5.2 um. Its candidate sites
+therefore lie on a 2 um grid, in bins at most 70% full. At 60% a thousand
+registers lie beyond every site. The spare cell record gives these trials.
+
+The greedy cover follows the registers, so the clusters follow the data
+flow: a line along the capture band and the decision column, a grid over the
+array's pipeline and reduction rows, and a band through the accumulators,
+the bank writer, the bias unit and the register file. The macros' own area,
+the channels between the tap banks and the keep-out hold none.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each spare flop's clock pin is on the ``clk`` port's own net before the clock
+tree is built, so the tree builder makes it a sink of the free clock, like
+the registers that no clock gate serves. A metal-only change that uses it
+therefore touches no clock net. Its SE and SI pins start on the nearest
+``scan_en`` net, and the stitch stage puts it in the chain of its place, in
+the group of ungated flops, so chains of the core clock grow by about four
+flops each (see Scan and clock gating). A spare flop shifts like every other
+and captures 0 from its tie in functional mode. The stitch stage takes a
+synchronizer's two stages as one unit, so a spare flop never follows a first
+stage, whose output drives its second stage alone.
+
+No spare flop sits on ``apb_pclk``. The bridge's 80 flops carry only the APB
+protocol and the crossing, and every register, status bit and interrupt term
+lies in the register file on ``clk``, where the clusters are.
+
+Protection in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage writes every spare cell locked in place, and the gates and
+tie cells and both tie nets dont_touch. The flops get dont_touch right after
+the clock tree is built, since the tree builder takes no dont_touch sink.
+Every later legalization keeps locked cells in place, repair neither sizes
+nor removes nor reuses a dont_touch cell, and the post-route ECO stage
+unlocks only the cells that it locked itself. The stage also writes the
+spare cell table (instance, kind, cell, place, cluster and tie net, then
+the revision ties with the net that each drives), which the hand-off views
+carry.
+
+A later metal-only change keeps every instance of the base, fill and spares
+included, with its cell, place and orientation, and adds none. It uses a
+spare buffer for any hold or drive repair. The clock tree keeps its sinks,
+since the spare flops already are sinks. The change touches the cell pins on
+M1 through V1 and routes on M2 to M7, and the base layers below M1 stay as
+they are. No new wire may cross the keep-out on M1 to M3. Its frozen check
+compares instances by name, cell and place, and the clock sinks as a set.
+
+Revision ties
+~~~~~~~~~~~~~
+
+``PARAMETERS.REVISION`` comes from the wrapper ``revision_ties``, which holds a
+tie-high and a tie-low cell for each of the four bits and connects the one
+that the revision selects (1: bit 0 high, bits 1 to 3 low). The other cell
+of each pair drives an open net. A metal-only change can then set any
+revision by moving the load pins of a bit from one cell of its pair to the
+other. Synthesis keeps the wrapper's cells as they are (dont_touch on the
+instance), and the spare stage moves all eight beside the register file's
+read data flops of bits 16 to 19 and locks them there. The equivalence proofs
+take each tie cell's constant as the RTL's constant.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Spare cell area
+     - at most 2% of the standard-cell area
+     - About 45 clusters of 2.10 um\ :sup:`2` are about 95 um\ :sup:`2`,
+       1.2% of about 8,000 um\ :sup:`2`
+   * - Power of the spare flops
+     - at most 0.3 mW at TT
+     - About 90 flops on the free clock. A scan flop's clock pin takes
+       about 0.6 to 0.9 fJ a cycle inside the cell and 0.24 fJ for its
+       0.49 fF, and its leaf wire about 0.5 fJ, about 1.5 fJ in all, so
+       0.14 mW at 1.0625 GHz and 0.17 mW at 1.25 GHz, with room for the
+       tree buffers that they add
+   * - Density and overflow
+     - zero overflow at global route, as before
+     - The clusters avoid crowded bins and add about 1.2% of cell area
+   * - Placed cells
+     - reported with and without the spares
+     - The spares, about 800 cells, are no part of the function, so the
+       count set against about 50,000 placed cells leaves them out
 
 Compact outline
 ---------------

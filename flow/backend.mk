@@ -94,16 +94,16 @@ global_route: $(GLOBAL_ROUTE_DB)
 detail_route: $(ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_GDS)
-views: $(ABSTRACT) $(LIBERTY_VIEWS) $(VIEWS_DIR)/chains.json
+views: $(ABSTRACT) $(LIBERTY_VIEWS) $(VIEWS_DIR)/chains.json $(VIEWS_DIR)/spares.csv
 backend: finish views backend_checks
 
 # Scan chains by location on the placed design
-$(STITCH_DIR)/inputs.sha: $(PLACE_DB) FORCE
+$(STITCH_DIR)/inputs.sha: $(SPARES_DB) FORCE
 	@$(call stamp,$< $(FUNC_SDC) $(SDC_FILES) flow/stitch.tcl,$(CORE_PERIOD) $(SLOW_LIBS) $(DONT_USE))
 
 $(STITCH_DB): $(STITCH_DIR)/inputs.sha
 	@echo "scan chains: $(DESIGN)"
-	@IN=$(PLACE_DB) OUT=$(STITCH_DIR) $(call backend_layout_command,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
+	@IN=$(SPARES_DB) OUT=$(STITCH_DIR) $(call backend_layout_command,flow/stitch.tcl,$(STITCH_DIR)/stitch.log)
 
 $(CHAINS): $(STITCH_DB)
 
@@ -184,6 +184,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(ABSTRACT)
 		$(call backend_layout_command,flow/views.tcl,$(VIEWS_DIR)/$*.log)
 
 $(VIEWS_DIR)/chains.json: $(CHAINS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Spare cell table for a later metal-only change; the spares stay locked
+# from the spare stage on, so its places are those of the final layout
+$(VIEWS_DIR)/spares.csv: $(SPARES_TABLE)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

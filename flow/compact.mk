@@ -2,6 +2,8 @@
 
 # Outline from the die-area ceiling, with release 1.0's keep-out
 DIE_AREA := 21583
+DIE_SIZE :=
+CORE_SIZE :=
 KEEPOUT_SIZE := 34.628
 
 # Macros
@@ -15,3 +17,10 @@ PLACE_DENSITY := 0.70
 
 # Run records: escape channel and array windows of the congestion map, um
 CONGESTION_WINDOWS := channel:34.3,37,42.4,83 array:60,1,127,119
+
+# Spare cells: a finer grid of candidate sites, since the staggered tap banks
+# leave pockets of registers that the 4 um grid misses by its clearance, and
+# sites only in bins up to 70% full, since at 80% legalization spread a
+# cluster 5.2 um from its site
+SPARE_GRID := 2
+SPARE_MAX_DENSITY := 0.7

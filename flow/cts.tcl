@@ -57,6 +57,16 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
+# Keep repair off the spare flops, now that they are sinks of the tree
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_[0-9]+_flop_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops held dont_touch"
+
 # Hang each SRAM's gate on the register tree. The gate takes the input net of
 # a buffer SRAM_GATE_LEVELS levels above the register leaf nearest to the
 # macro's clock pin, so that the macro is clocked ahead of its registers.

@@ -93,21 +93,23 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize only the new and resized cells; the others stay where they are
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     } else {
         lappend changed $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+
+# Unlock only what was locked here; the spare cells stay locked
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

@@ -50,14 +50,17 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
 # the clock gates come from the RTL's wrapper.
 SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
 SYNTH_KEEP_MODULES := capture sequencer correlator bias_unit bank_writer registers apb_bridge
+# The revision tie cells, both of each pair, for a later metal-only change
+SYNTH_DONT_TOUCH := u_registers/u_revision
 
 # Floorplan: the core from the starting utilization, or the outline from a
 # die area when one is set
 CORE_UTILIZATION := 0.46
 DIE_AREA :=
-# A frozen outline and core, um, in place of both
-DIE_SIZE :=
-CORE_SIZE :=
+# A frozen outline and core, um, in place of both: release 1.0's, which the
+# starting utilization gave at RTL freeze
+DIE_SIZE := 207.765 138.510
+CORE_SIZE := 205.362 136.350
 DIE_ASPECT := 1.5
 CORE_MARGIN := 1.08
 # Keep-out side as a share of the outline height, or in um when set
@@ -85,6 +88,24 @@ PLACE_DENSITY := 0.62
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MIN_CLOCK_LAYER := M4
+
+# Spare cells: the cells of one cluster as kind:cell:count:tie, the tie
+# that holds their inputs; the greatest Manhattan distance from any register
+# to every cell of a cluster, and the greatest distance of a cluster's cells
+# from its site after legalization, um; the pitch of the candidate sites,
+# the bins and their greatest cell density, and the clearance from the
+# macros, um
+SPARE_CELLS := flop:SDFHx1_ASAP7_75t_L:2:low nand2:NAND2x1_ASAP7_75t_R:3:high nor2:NOR2x1_ASAP7_75t_R:3:low \
+	inv:INVx2_ASAP7_75t_R:3:low aoi21:AOI21x1_ASAP7_75t_R:1:high oai21:OAI21x1_ASAP7_75t_R:1:low \
+	xor2:XOR2x1_ASAP7_75t_R:1:low buf2:BUFx2_ASAP7_75t_R:1:low buf4:BUFx4_ASAP7_75t_R:1:low
+SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_R
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+SPARE_DISTANCE := 24
+SPARE_SPREAD := 4
+SPARE_GRID := 4
+SPARE_BIN := 10
+SPARE_MAX_DENSITY := 0.8
+SPARE_MACRO_CLEARANCE := 3
 
 # Settings of the variant replace those above
 ifneq ($(VARIANT),)

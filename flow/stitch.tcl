@@ -263,7 +263,13 @@ dict for {chain names} $chains {
             $si disconnect
         }
         $si connect $net
-        set net [[$inst findITerm QN] getNet]
+
+        # A spare flop's output is open until it joins its chain
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            $qn connect [odb::dbNet_create $block "[$inst getName]_chain"]
+        }
+        set net [$qn getNet]
     }
 
     set out_net [$out_port getNet]

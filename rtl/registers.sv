@@ -49,6 +49,15 @@ module registers #(
   localparam logic [9:0] STATUS_WORD     = 10'h002;
   localparam logic [9:0] PARAMETERS_WORD = 10'h003;
 
+  // Design revision, from tie cells that a metal change can reconnect
+  logic [3:0] revision;
+
+  revision_ties #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Hold the core-in-reset flag for over four apb_pclk periods after the
   // reset: 48 cycles at 941 ps, and 57 at the speed grade's 800 ps, which
   // keeps the 45 ns of release 1.0
@@ -199,7 +208,7 @@ module registers #(
     end else if (is_status) begin
       register_value = {swap_count, 7'd0, overflow_event, overflow[frozen_set], holding, busy, stream_error_flag, frozen_full};
     end else if (is_parameters) begin
-      register_value = {12'd0, REVISION, 8'(PASSES), 4'd0, 4'(P)};
+      register_value = {12'd0, revision, 8'(PASSES), 4'd0, 4'(P)};
     end
   end
 

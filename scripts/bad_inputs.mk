@@ -6,7 +6,7 @@ BAD_INPUT_CASES ?=
 
 bad_inputs_options = --out $(BAD_INPUTS_DIR) --top $(DESIGN) --design $(DESIGN_JSON) \
 	$(foreach file,$(SETTINGS_FILES),--settings $(file)) --outline $(OUTLINE) \
-	--scan-def $(SCAN_DIR)/$(DESIGN).def --placed-def $(PLACE_DEF) --placed-netlist $(PLACE_NETLIST) \
+	--scan-def $(SCAN_DIR)/$(DESIGN).def --placed-def $(SPARES_DEF) --placed-netlist $(SPARES_NETLIST) \
 	--stitched-def $(STITCH_DIR)/$(DESIGN).def --chains $(CHAINS) --final-netlist $(FINAL_NETLIST) \
 	--route-log $(GLOBAL_ROUTE_DIR)/global_route.log \
 	$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \

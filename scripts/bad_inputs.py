@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-from check_floorplan import OUTLINES
+from check_floorplan import OUTLINES, REVISION
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -22,6 +22,8 @@ RESET_MODULE = "registers"
 RESET_REGISTER = "run"
 SLVT_MARGIN_PERCENT = 1.0
 OVERFLOW = 3
+REVISION_BIT = 1
+TIE_PINS = {"high": "H", "low": "L"}
 
 CASES = []
 
@@ -247,6 +249,91 @@ def scan_in_off_enable(args, folder):
     placed = write(folder, "placed.def", move_connection(text, flop, "SI", net))
     return (f"SI of {flop} moved from {held} to its D net {net}", floorplan_command(args, placed),
             [r"FAULT chains not stitched yet; \d+ of \d+ SI pins held by scan_en"])
+
+
+# Spare cell cases
+
+# Remove the items of one DEF section that match a pattern, keeping its count
+def drop_items(text, section, pattern):
+    match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}", text, re.M | re.S)
+    if not match:
+        raise NoInput(f"no {section} section")
+    body, count = re.subn(pattern, "", match.group(2), flags=re.M)
+    return text[:match.start()] + f"{section} {int(match.group(1)) - count} ;\n" + body + text[match.end(2):], count
+
+
+@case(early=True)
+def spare_cluster_removed(args, folder):
+    text = read(args.placed_def)
+    die = die_area(text)
+    places = {}
+    for number, x, y in re.findall(r"^\s*- spare_(\d+)_\w+ \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        places.setdefault(number, []).append((int(x), int(y)))
+    if len(places) < 2:
+        raise NoInput(f"{len(places)} placed spare clusters in {args.placed_def}")
+
+    # Take the cluster nearest the middle of the die, but not the last one,
+    # whose loss would leave the numbering without a gap
+    def offset(number):
+        x = sum(p[0] for p in places[number]) / len(places[number])
+        y = sum(p[1] for p in places[number]) / len(places[number])
+        return abs(x - (die[0] + die[2]) / 2) + abs(y - (die[1] + die[3]) / 2)
+
+    last = max(places, key=int)
+    number = min((n for n in places if n != last), key=offset)
+    prefix = re.escape(f"spare_{number}_")
+    text, cells = drop_items(text, "COMPONENTS", rf"^\s*- {prefix}\w+ [^;]*;\n")
+    text, nets = drop_items(text, "NETS", rf"^\s*- {prefix}\w+ [^;]*;\n")
+    start, end = nets_span(text)
+    text = text[:start] + re.sub(rf" *\( {prefix}\w+ \w+ \)", "", text[start:end]) + text[end:]
+    placed = write(folder, "placed.def", text)
+    return (f"cluster spare_{number}, {offset(number) / die_units(text):.1f} um from the middle of the die, removed: "
+            f"{cells} cells and {nets} nets", floorplan_command(args, placed),
+            [rf"FAULT \d+ spare clusters numbered 00 to \d+: missing {number}\b"])
+
+
+@case(early=True)
+def spare_tie_moved(args, folder):
+    text = read(args.placed_def)
+
+    # Move the first gate input of cluster 01 onto cluster 00's tie net of the
+    # same level, which keeps its logic value
+    for tie in ("high", "low"):
+        item = net_item(text, f"spare_01_{tie}").group(0)
+        pins = [(inst, pin) for inst, pin in re.findall(r"\( (spare_01_\w+) (\w+) \)", item)
+                if not re.match(r"spare_01_(tie|flop)_", inst)]
+        if pins:
+            break
+    else:
+        raise NoInput("no gate input on the tie nets of cluster 01")
+    inst, pin = pins[0]
+    placed = write(folder, "placed.def", move_connection(text, inst, pin, f"spare_00_{tie}"))
+    return (f"{inst}/{pin} moved from spare_01_{tie} to spare_00_{tie}", floorplan_command(args, placed),
+            [rf"FAULT every spare input on its cluster's own tie net and tie cell: .*\b{inst}/{pin}\b"])
+
+
+@case(early=True)
+def revision_tie_swapped(args, folder):
+    text = read(args.placed_def)
+    side = "high" if REVISION >> REVISION_BIT & 1 else "low"
+    other = "low" if side == "high" else "high"
+    selected = f"u_registers.u_revision.gen_bit[{REVISION_BIT}].u_{side}"
+    spare = f"u_registers.u_revision.gen_bit[{REVISION_BIT}].u_{other}"
+    net = net_of(text, selected, TIE_PINS[side])
+    target = net_of(text, spare, TIE_PINS[other])
+
+    # Move every load of the selected tie onto the other cell of the pair
+    item = net_item(text, net).group(0).split(" +")[0]
+    loads = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item)
+             if inst.replace("\\", "") != selected]
+    if not loads:
+        raise NoInput(f"{selected} drives no loads")
+    for inst, pin in loads:
+        text = move_connection(text, inst, pin, target)
+    placed = write(folder, "placed.def", text)
+    return (f"{' '.join(f'{inst}/{pin}' for inst, pin in loads)} moved from {selected} to {spare}",
+            floorplan_command(args, placed),
+            [rf"FAULT revision {REVISION} read from .*: bit {REVISION_BIT} reads u_{other}$"])
 
 
 # Chain cases

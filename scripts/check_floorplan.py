@@ -69,6 +69,18 @@ APB_CHAIN = 15
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_L$")
 PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARE_SETTINGS = ("SPARE_CELLS", "SPARE_TIE_HIGH", "SPARE_TIE_LOW", "SPARE_DISTANCE", "SPARE_SPREAD", "MACRO_HALO")
+SPARE_SHARE_PERCENT = 2.0
+SPARE_FLOP_PINS = ("CLK", "SE", "SI")
+
+# Revision ties and the read data flops of PARAMETERS.REVISION
+REVISION = 1
+REVISION_BITS = 4
+REVISION_TIE = re.compile(r"^u_registers\.u_revision\.gen_bit\[(\d+)\]\.u_(high|low)$")
+REVISION_CELLS = {"high": "TIEHIx1_ASAP7_75t_R", "low": "TIELOx1_ASAP7_75t_R"}
+REVISION_FLOP = re.compile(r"^u_registers\.response_data\[(1[6-9])\]")
+REVISION_REACH_UM = 10.0
 
 
 class Def:
@@ -134,6 +146,7 @@ def read_lefs(paths):
     shapes = {}
     sites = {}
     outputs = {}
+    inputs = {}
     directions = {}
     for path in paths:
         with open(path) as handle:
@@ -153,29 +166,56 @@ def read_lefs(paths):
             centres = []
             shapes[name] = []
             outputs[name] = set()
+            inputs[name] = set()
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
                     continue
                 if re.search(r"DIRECTION OUTPUT", pin.group(2)):
                     outputs[name].add(pin.group(1))
+                elif re.search(r"DIRECTION INPUT", pin.group(2)):
+                    inputs[name].add(pin.group(1))
                 for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT [^;]*;)+)", pin.group(2)):
                     for rect in re.findall(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", rects):
                         x0, y0, x1, y1 = (float(v) for v in rect)
                         centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
                         shapes[name].append((pin.group(1), layer, (x0, y0, x1, y1)))
             pins[name] = centres
-    return sizes, pins, shapes, directions, sites, outputs
+    return sizes, pins, shapes, directions, sites, outputs, inputs
 
 
 def read_settings(paths):
     settings = {}
     for path in paths:
         with open(path) as handle:
-            for line in handle:
-                match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line.strip())
-                if match:
-                    settings[match.group(1)] = match.group(2).strip()
+            text = re.sub(r"\\\n", " ", handle.read())
+        for line in text.splitlines():
+            match = re.match(r"^(\w+)\s*:?=\s*(.*)$", line.strip())
+            if match:
+                settings[match.group(1)] = " ".join(match.group(2).split())
     return settings
+
+
+# Cells of one spare cluster by name suffix, as (cell, tie, kind), and the
+# spare limits in um
+def spare_plan(settings):
+    missing = [name for name in SPARE_SETTINGS if not settings.get(name)]
+    if missing:
+        raise ValueError(f"no {' '.join(missing)} in the settings")
+    cells = {"tie_high": (settings["SPARE_TIE_HIGH"], None, "tie"), "tie_low": (settings["SPARE_TIE_LOW"], None, "tie")}
+    for entry in settings["SPARE_CELLS"].split():
+        match = re.fullmatch(r"(\w+):(\w+):(\d+):(high|low)", entry)
+        if not match:
+            raise ValueError(f"SPARE_CELLS entry {entry} is not kind:cell:count:tie")
+        kind, master, count, tie = match.groups()
+        for index in range(int(count)):
+            cells[f"{kind}_{index}"] = (master, tie, kind)
+    limits = {}
+    for name in ("SPARE_DISTANCE", "SPARE_SPREAD", "MACRO_HALO"):
+        try:
+            limits[name] = float(settings[name])
+        except ValueError:
+            raise ValueError(f"{name} {settings[name]} is not a number")
+    return cells, limits
 
 
 def overlap(a, b):
@@ -238,7 +278,7 @@ def main():
     targets = OUTLINES[args.outline]
     orientations = targets["orientations"]
     check = Checker()
-    sizes, macro_pins, pin_shapes, directions, sites, outputs = read_lefs(args.lef)
+    sizes, macro_pins, pin_shapes, directions, sites, outputs, inputs = read_lefs(args.lef)
     settings = read_settings(args.settings)
     print(f"check_floorplan: reading {args.scan}")
     start = Def(args.scan, sites)
@@ -433,6 +473,9 @@ def main():
 
     # Scan chains, once stitched; until then SI follows scan_en
     stitched = {}
+    followers = {}
+    ends = set()
+    on_chain = set()
     held = 0
     for name in flops:
         origin, inverted = source(pin_net.get((name, "SI")))
@@ -443,12 +486,10 @@ def main():
     if not stitched:
         check.expect(held == len(flops), f"chains not stitched yet; {held} of {len(flops)} SI pins held by scan_en")
     else:
-        followers = {}
         for name, origin in stitched.items():
             followers.setdefault(origin, []).append(name)
         branching = [str(origin) for origin, names in followers.items() if len(names) > 1]
         check.expect(not branching, f"no chain branches{': at ' + ' '.join(branching[:3]) if branching else ''}")
-        on_chain = set()
         for chain in range(CHAINS):
             node = ("PIN", f"scan_in[{chain}]")
             length = 0
@@ -462,10 +503,229 @@ def main():
                 length += 1
             end = [net for net, pins in placed.nets.items() if ("PIN", f"scan_out[{chain}]") in pins]
             reaches = bool(end) and source(end[0])[0] == node
+            if reaches:
+                ends.add(node)
             wanted = {"apb_pclk"} if chain == APB_CHAIN else {"clk"}
             check.expect(length > 0 and reaches and clocks == wanted, f"chain {chain}: {length} flops on {' '.join(sorted(clocks))}, ends at scan_out[{chain}]")
         check.expect(len(on_chain) == len(flops), f"{len(on_chain)} of {len(flops)} flops on a chain")
 
+    # Spare cell plan
+    try:
+        plan, limits = spare_plan(settings)
+    except ValueError as error:
+        check.expect(False, f"spare cell settings read: {error}")
+        finish(check)
+
+    def centre(name):
+        master, place = placed.components[name]
+        if place is None or master not in sizes:
+            return None
+        box = outline(int(place[1]), int(place[2]), place[3], round(sizes[master][0] * dbu), round(sizes[master][1] * dbu))
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def loads(name, pin):
+        net = pin_net.get((name, pin))
+        return [item for item in placed.nets.get(net, []) if item != (name, pin)]
+
+    def listed(items):
+        return f": {' '.join(items[:5])}{' ...' if len(items) > 5 else ''}" if items else ""
+
+    # Group the spare cells by cluster
+    clusters = {}
+    strays = []
+    for name in placed.components:
+        match = SPARE.match(name)
+        if match and match.group(2) in plan and match.group(1) == f"{int(match.group(1)):02d}":
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = name
+        elif name.startswith("spare_"):
+            strays.append(name)
+    spares = [name for cells in clusters.values() for name in cells.values()]
+    spare_names = set(spares)
+    last = max(clusters, default=-1)
+    gaps = [f"{number:02d}" for number in range(last + 1) if number not in clusters]
+    numbering = f"{len(clusters)} spare clusters numbered 00 to {last:02d}" if clusters else "spare clusters found, none named spare_00_*"
+    check.expect(clusters and not gaps, f"{numbering}{': missing ' + ' '.join(gaps[:5]) if gaps else ''}")
+    wrong = []
+    for number, cells in sorted(clusters.items()):
+        for suffix, (master, _, _) in plan.items():
+            name = f"spare_{number:02d}_{suffix}"
+            if suffix not in cells:
+                wrong.append(f"{name}:missing")
+            elif masters[name] != master:
+                wrong.append(f"{name}:{masters[name]}")
+    check.expect(clusters and not wrong, f"every spare cluster holds its {len(plan)} cells, with the masters the settings give{listed(wrong)}")
+    check.expect(not strays, f"no other instance named spare_*{listed(strays)}")
+
+    # Place of every spare cell, clear of the keep-out and the macro halos
+    unplaced = [name for name in spares if centre(name) is None]
+    unplaced_names = set(unplaced)
+    fixed = sum(1 for name in spares if placed.components[name][1] and placed.components[name][1][0] == "FIXED")
+    check.expect(spares and not unplaced, f"{len(spares) - len(unplaced)} of {len(spares)} spare cells placed, {fixed} fixed{listed(unplaced)}")
+    halo = round(limits["MACRO_HALO"] * dbu)
+    grown = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+    blocked = []
+    for name in spares:
+        master, place = placed.components[name]
+        if name in unplaced_names:
+            continue
+        box = outline(int(place[1]), int(place[2]), place[3], round(sizes[master][0] * dbu), round(sizes[master][1] * dbu))
+        if overlap(box, keepout) > 0 or any(overlap(box, other) > 0 for other in grown):
+            blocked.append(name)
+    check.expect(not blocked, f"no spare cell in the keep-out or within {limits['MACRO_HALO']} um of a macro{listed(blocked)}")
+
+    # Distance of every register to every cell of its nearest cluster, and
+    # spread of each cluster about its centre
+    centres = {}
+    extremes = {}
+    spread, spread_name = 0.0, "-"
+    for number, cells in clusters.items():
+        points = {name: centre(name) for name in cells.values()}
+        points = {name: point for name, point in points.items() if point}
+        if not points:
+            continue
+        mean = (sum(p[0] for p in points.values()) / len(points), sum(p[1] for p in points.values()) / len(points))
+        centres[number] = mean
+        sums = [p[0] + p[1] for p in points.values()]
+        differences = [p[0] - p[1] for p in points.values()]
+        extremes[number] = (min(sums), max(sums), min(differences), max(differences))
+        for name, point in points.items():
+            distance = (abs(point[0] - mean[0]) + abs(point[1] - mean[1])) / dbu
+            if distance > spread:
+                spread, spread_name = distance, name
+    check.expect(centres and spread <= limits["SPARE_SPREAD"],
+                 f"spare cells within {limits['SPARE_SPREAD']:g} um of their cluster's centre, worst {spread:.2f} um at {spread_name}")
+    registers = [name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")]
+    reach, reach_name, beyond = 0.0, "-", 0
+    for name in registers:
+        point = centre(name)
+        if point is None:
+            distance = float("inf")
+        else:
+            # Distance to the farthest cell of the cluster, from the extremes
+            # of x + y and x - y over its cells
+            total, difference = point[0] + point[1], point[0] - point[1]
+            distance = min((max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
+                            for low_sum, high_sum, low_difference, high_difference in extremes.values()), default=float("inf")) / dbu
+        if distance > limits["SPARE_DISTANCE"]:
+            beyond += 1
+        if distance > reach:
+            reach, reach_name = distance, name
+    check.expect(registers and not beyond,
+                 f"{len(registers) - beyond} of {len(registers)} scan flops within {limits['SPARE_DISTANCE']:g} um of every cell of a spare cluster, worst {reach:.2f} um at {reach_name}")
+
+    # Spare inputs on their own cluster's tie, outputs open
+    misfed = []
+    loaded = []
+    unlinked = []
+
+    # Follow a spare flop's output through the chain nets, where only SI
+    # pins, scan_out ports and the ports' buffers may load it
+    def scan_path(name, pin, depth=0):
+        for inst, load in loads(name, pin):
+            if inst == "PIN":
+                ok = load.startswith("scan_out")
+            elif load == "SI":
+                ok = True
+            else:
+                master = masters.get(inst, "")
+                ok = depth < 4 and load == "A" and re.match(r"^(BUFx|HB)", master) is not None \
+                    and all(scan_path(inst, out, depth + 1) for out in outputs.get(master, ()))
+            if not ok:
+                return False
+        return True
+
+    for number, cells in clusters.items():
+        for suffix, name in cells.items():
+            master, tie, kind = plan[suffix]
+            if tie is None:
+                continue
+            net = f"spare_{number:02d}_{tie}"
+            driver = drivers.get(net, (None, None))[0]
+            for pin in sorted(inputs.get(master, ())):
+                if kind == "flop" and pin in SPARE_FLOP_PINS:
+                    continue
+                if pin_net.get((name, pin)) != net or driver != f"spare_{number:02d}_tie_{tie}":
+                    misfed.append(f"{name}/{pin}")
+            for pin in sorted(outputs.get(master, ())):
+                if kind == "flop" and pin == "QN" and stitched:
+                    if not ((name, pin) in followers or (name, pin) in ends) or not scan_path(name, pin):
+                        unlinked.append(f"{name}/{pin}")
+                elif loads(name, pin):
+                    loaded.append(f"{name}/{pin}")
+    check.expect(clusters and not misfed, f"every spare input on its cluster's own tie net and tie cell{listed(misfed)}")
+    if stitched:
+        check.expect(not loaded and not unlinked, f"spare outputs open, spare flop QN only on its chain{listed(loaded + unlinked)}")
+    else:
+        check.expect(not loaded, f"spare outputs open{listed(loaded)}")
+
+    # Spare flops on the port's clock net and the scan enable tree
+    spare_flops = [name for number, cells in clusters.items() for suffix, name in cells.items() if plan[suffix][2] == "flop"]
+    clock_net = placed.pins["clk"][3] if "clk" in placed.pins else None
+    enable = (("PIN", "scan_en"), False)
+    off_clock = [name for name in spare_flops if clock_net is None or pin_net.get((name, "CLK")) != clock_net]
+    check.expect(not off_clock, f"{len(spare_flops)} spare flops with CLK on the net of port clk{listed(off_clock)}")
+    held_pins = ("SE",) if stitched else ("SE", "SI")
+    off_enable = [f"{name}/{pin}" for name in spare_flops for pin in held_pins if source(pin_net.get((name, pin))) != enable]
+    check.expect(not off_enable, f"spare flops with {' and '.join(held_pins)} on the scan_en tree{listed(off_enable)}")
+    if stitched:
+        off_chain = [name for name in spare_flops if name not in on_chain]
+        check.expect(not off_chain, f"{len(spare_flops) - len(off_chain)} of {len(spare_flops)} spare flops on a chain{listed(off_chain)}")
+
+    # Revision ties: cells, the selected tie of each bit, place
+    ties = {}
+    for name, master in masters.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            ties[(int(match.group(1)), match.group(2))] = name
+    wanted = [(bit, side) for bit in range(REVISION_BITS) for side in ("high", "low")]
+    wrong = [f"gen_bit[{bit}].u_{side}:{masters[ties[(bit, side)]] if (bit, side) in ties else 'missing'}"
+             for bit, side in wanted if (bit, side) not in ties or masters[ties[(bit, side)]] != REVISION_CELLS[side]]
+    wrong += [ties[key] for key in ties if key not in wanted]
+    check.expect(not wrong, f"{len(ties)} revision ties, a {REVISION_CELLS['high']} and a {REVISION_CELLS['low']} for each of {REVISION_BITS} bits{listed(wrong)}")
+    selected = []
+    misread = []
+    for bit in range(REVISION_BITS):
+        side = "high" if REVISION >> bit & 1 else "low"
+        selected.append(f"bit {bit} u_{side}")
+        driving = [other for other in ("high", "low") if (bit, other) in ties
+                   and any(loads(ties[(bit, other)], pin) for pin in outputs.get(masters[ties[(bit, other)]], ()))]
+        if driving != [side]:
+            misread.append(f"bit {bit} reads {' and '.join('u_' + other for other in driving) or 'nothing'}")
+    check.expect(not misread, f"revision {REVISION} read from {', '.join(selected)}, the other tie of each pair unloaded{': ' + ', '.join(misread) if misread else ''}")
+    readers = [centre(name) for name in masters if REVISION_FLOP.match(name)]
+    if len(readers) != 4 or None in readers:
+        check.expect(False, f"revision ties beside the response_data[16..19] flops: {len(readers)} flops found, 4 placed wanted")
+    else:
+        middle = (sum(p[0] for p in readers) / 4, sum(p[1] for p in readers) / 4)
+        far, far_name = 0.0, "-"
+        for name in ties.values():
+            point = centre(name)
+            distance = float("inf") if point is None else (abs(point[0] - middle[0]) + abs(point[1] - middle[1])) / dbu
+            if distance > far:
+                far, far_name = distance, name
+        check.expect(ties and far <= REVISION_REACH_UM,
+                     f"revision ties within {REVISION_REACH_UM:g} um of the response_data[16..19] flops, worst {far:.2f} um at {far_name}")
+
+    # Spare summary
+    spare_area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spares if masters[name] in sizes)
+    other_area = 0.0
+    unsized = []
+    for name, master in masters.items():
+        if master.startswith("fakeram") or TAP.match(master) or name in spare_names:
+            continue
+        if master not in sizes:
+            unsized.append(master)
+            continue
+        other_area += sizes[master][0] * sizes[master][1]
+    share = 100 * spare_area / other_area if other_area else float("inf")
+    check.expect(not unsized and share <= SPARE_SHARE_PERCENT,
+                 f"spares: {len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f} % of the "
+                 f"{other_area:.1f} um2 of other standard cells (at most {SPARE_SHARE_PERCENT:g} %){listed(sorted(set(unsized)))}")
+
+    finish(check)
+
+
+def finish(check):
     if check.faults:
         print(f"check_floorplan: FAILED, {len(check.faults)} faults")
         sys.exit(1)

@@ -5,7 +5,7 @@ COMMITTED_VIEWS_DIR := views$(if $(VARIANT),/$(VARIANT))
 VIEW_MODES := func shift
 SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-COMMITTED_VIEWS := $(ABSTRACT) $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEWS_DIR)/chains.json
+COMMITTED_VIEWS := $(ABSTRACT) $(LIBERTY_VIEWS) $(SDC_VIEWS) $(VIEWS_DIR)/chains.json $(VIEWS_DIR)/spares.csv
 HANDOFF_DOCS := doc/specification.rst doc/interface.rst doc/integration.rst doc/design_review.rst
 
 .PHONY: publish_views handoff
@@ -27,5 +27,6 @@ handoff: finish views
 		$(foreach spef,$(SPEF_VIEWS),--add spef views $(spef)) \
 		$(foreach sdc,$(SDC_VIEWS),--add sdc views $(sdc)) \
 		--add scan views $(VIEWS_DIR)/chains.json \
+		--add spares views $(VIEWS_DIR)/spares.csv \
 		$(foreach doc,$(HANDOFF_DOCS),--add doc - $(doc)) \
 		--add model - model/$(DESIGN).py

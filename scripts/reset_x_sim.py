@@ -68,10 +68,12 @@ def main():
 
     # Models of the kit cells in the RTL
     gates = {cell for text in sources.values() for cell in cell_models.kit_cells(text)}
-    unknown = [cell for cell in gates if not cell.startswith("ICG")]
+    ties = {cell for cell in gates if cell.startswith("TIE")}
+    unknown = [cell for cell in gates if not cell.startswith("ICG") and cell not in ties]
     if unknown:
         fail(f"no model for the kit cells {' '.join(sorted(unknown))}")
-    gate_models = cell_models.write_clock_gate_models(args.lib, gates, os.path.join(args.out, "clock_gates.v"))
+    gate_models = cell_models.write_clock_gate_models(args.lib, gates - ties, os.path.join(args.out, "clock_gates.v"))
+    tie_models = cell_models.write_tie_models(args.lib, ties, os.path.join(args.out, "tie_cells.v"))
 
     # Testbench: every input low, both resets asserted together, then
     # released; the outputs are checked at every falling clock edge once the
@@ -123,7 +125,7 @@ def main():
     with open(filelist, "w") as handle:
         for define in design.get("defines") or []:
             handle.write(f"+define+{define}\n")
-        for path in [gate_models, *args.model, *files, bench]:
+        for path in [gate_models, tie_models, *args.model, *files, bench]:
             handle.write(os.path.abspath(path) + "\n")
 
     command = shlex.split(args.run.format(filelist=filelist, top="reset_x_tb"))

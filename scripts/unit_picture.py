@@ -19,10 +19,11 @@ CLASSES = [
     ("u_registers", "registers", 0xFF6FB5),
     ("u_apb_bridge", "APB bridge", 0x4D6BFF),
     ("clock", "clock tree", 0xFF2020),
+    ("spare", "spare cells", 0xFFFFFF),
 ]
 # Units west to east, then the clock tree and the rest
 LEGEND_ORDER = ["u_capture", "u_sequencer", "u_correlator", "u_bias_unit", "u_bank_writer",
-                "u_registers", "u_apb_bridge", "clock", "other"]
+                "u_registers", "u_apb_bridge", "clock", "spare", "other"]
 MACRO_FILL = 0x34495E
 WHITE = 0xFFFFFF
 BACKGROUND = "#000000"
@@ -110,6 +111,8 @@ def main():
         box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
         if master in blocks:
             macros.append((name, box))
+        elif name.startswith("spare_") or name.startswith("u_registers.u_revision."):
+            members["spare"].append(box)
         elif name in clock_cells:
             members["clock"].append(box)
         elif unit_of(name) in unit_names:

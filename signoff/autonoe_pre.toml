@@ -45,3 +45,7 @@ built = "build/autonoe_pre/views/autonoe_pre_shift.sdc"
 [[rebuilt]]
 committed = "views/chains.json"
 built = "build/autonoe_pre/views/chains.json"
+
+[[rebuilt]]
+committed = "views/spares.csv"
+built = "build/autonoe_pre/views/spares.csv"

@@ -45,3 +45,7 @@ built = "build/autonoe_pre_compact/views/autonoe_pre_shift.sdc"
 [[rebuilt]]
 committed = "views/compact/chains.json"
 built = "build/autonoe_pre_compact/views/chains.json"
+
+[[rebuilt]]
+committed = "views/compact/spares.csv"
+built = "build/autonoe_pre_compact/views/spares.csv"

@@ -45,3 +45,7 @@ built = "build/autonoe_pre_fast/views/autonoe_pre_shift.sdc"
 [[rebuilt]]
 committed = "views/fast/chains.json"
 built = "build/autonoe_pre_fast/views/chains.json"
+
+[[rebuilt]]
+committed = "views/fast/spares.csv"
+built = "build/autonoe_pre_fast/views/spares.csv"
