@@ -80,17 +80,19 @@ def main():
 
     # Models of the kit cells in the RTL
     gates = {cell for text in sources.values() for cell in cell_models.kit_cells(text)}
-    unknown = [cell for cell in gates if not cell.startswith("ICG")]
+    ties = {cell for cell in gates if cell.startswith("TIE")}
+    unknown = [cell for cell in gates if not cell.startswith("ICG") and cell not in ties]
     if unknown:
         fail(f"no model for the kit cells {' '.join(sorted(unknown))}")
-    models = cell_models.write_clock_gate_models(args.lib, gates, os.path.join(args.out, "clock_gates.v"))
+    models = cell_models.write_clock_gate_models(args.lib, gates - ties, os.path.join(args.out, "clock_gates.v"))
+    tie_models = cell_models.write_tie_models(args.lib, ties, os.path.join(args.out, "tie_cells.v"))
 
     # File list with the selection's defines
     filelist = os.path.join(args.out, "bench.f")
     with open(filelist, "w") as handle:
         for define in design.get("defines", []):
             handle.write(f"+define+{define}\n")
-        for path in [models] + design["files"] + bench["files"]:
+        for path in [models, tie_models] + design["files"] + bench["files"]:
             handle.write(path + "\n")
 
     # Every run at every period, the period added last as sign-off adds it
