@@ -333,3 +333,13 @@ the typical-only SRAM views are estimates.
      - none reported (incremental route)
      - 0 router, 0 deck
      - 8,201.5, 8,183.6 and 8,549.7 (final)
+   * - `Spare cells <spare_cells.rst>`_, release 1.7 working build with
+       ECO 1 in the RTL, all three configurations
+     - GDS; SIGNOFF PASS of release 1.0's outline and the compact outline,
+       FAIL of the speed grade on hold at FF (files of commit a61b615)
+     - +33.8, +29.1 and +21.2 (extracted)
+     - 0
+     - +8.7, +8.4 and -1.4 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,446.4, 8,404.0 and 8,840.3 (final)

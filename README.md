@@ -10,95 +10,119 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.7 is in progress. ECO 1, the overflow interrupt, is now
-part of the RTL, testbench and model of all three configurations, and its
-faults are in each configuration's fault list. Release 1.6 (commit aec6823,
-release 1.5's layouts with ECO 1 as a post-route change) signs off all six
-configurations, base and ECO, from a clean checkout under the release bars,
-and stays buildable from that commit. The figures below are release 1.5's
-and release 1.6's; the layouts of the new RTL are not yet built.**
+**Status: release 1.7 is built in the working build, and two of its three
+configurations sign off; it is
+not yet released. ECO 1, the overflow interrupt, is part of the RTL,
+testbench and model, every layout carries 38 to 45 clusters of spare cells
+for a later metal-only change, and `PARAMETERS.REVISION` comes from tie
+cells that such a change can reconnect. Release 1.0's outline and the compact
+outline each ended with `SIGNOFF PASS` (30 checks passed) in whole sign-off
+runs with `--record` on the files of commit a61b615. The speed grade is not
+signed off: 29 checks passed and hold at FF misses by 1.4 ps on five
+equalizer input ends, which `signoff/pending` lists. The clean-checkout `--release` runs of release 1.7 have
+not been run. Release 1.6 (commit aec6823, release 1.5's layouts with ECO 1
+as a post-route change) stays buildable from that commit.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
 release 1.0's outline, with two more stages in the bias unit and a denser
-power grid. Release 1.5 (commit c67863c) signs off all three with the
-figures in the table below.
+power grid.
 
-The figures in the table come from the sign-off runs of commit 1af3fb6,
-whose design, testbench and flow files release 1.5 carries, and
-`runs/signoff.csv`. Slack, power and drop rest on the typical-only SRAM
-views and the stated SRAM power, so they are estimates.
+Slack, power and drop rest on the typical-only SRAM views and the stated
+SRAM power, so they are estimates.
 
 ## Targets and measured results
 
-The table gives the figures of release 1.5 from the whole sign-off of each
-configuration with the files of commit 1af3fb6, and release 1.4's in
-parentheses (sign-off runs of commit d1b354f).
+The table gives the figures of release 1.7 from the whole sign-off of each
+configuration with the files of commit a61b615, and release 1.6's in
+parentheses (the ECO 1 sign-off runs of the files of commit 2724427).
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +34.1 ps, extracted (+32.1) | +38.9 ps (+32.1) | +17.4 ps at 800 ps (+16.6) | sign-off slack |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.4 ps (+8.3) | +9.3 ps (+8.7) | +7.9 ps (+8.8) | sign-off slack |
-| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items | 36 of 36 slack items | 36 of 36 slack items | sign-off slack |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +33.8 ps, extracted (+34.1) | +29.1 ps, extracted (+38.9) | +21.2 ps, extracted (+17.4) at 800 ps | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.7 ps at FF, +27.2 ps at SS (+8.9 at FF) | +8.4 ps at FF, +29.0 ps at SS (+9.3 at FF) | -1.4 ps at FF, +2.9 ps at SS (+8.5 at FF) | sign-off slack |
+| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items; shift setup +183.5 ps at SS | 36 of 36 slack items; shift setup +208.7 ps at SS | 34 of 36 slack items, hold at FF missed in both modes; shift setup +169.2 ps at SS | sign-off slack |
 | Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | 704 cycles | sign-off goals |
-| Placed cells | about 50,000 | 50,754 after the clock tree and routing (54,908) | 50,574 (53,612) | 52,703 (57,004) | sign-off size |
-| Hold buffers | at most half of release 1.4's | 2,364 (6,442) | 2,268 (5,479) | 2,183 (6,245) | hold census |
-| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), 46.00% | 179.820 x 119.880 um (21,556.8 um2), 61.59% | 207.765 x 138.510 um, 47.22% with its own netlist | floorplan check, sign-off goals |
-| Keep-out | northeast; a quarter of the height in release 1.0, the same 34.628 um in the compact outline | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same as release 1.0 | floorplan check |
-| Global-route overflow | 0 | 0 at layer adjustment 0 (14.9% used); with derates of 0.05 and 0.10 on M3 to M7 also 0, from 0.15 up 4 to 23 tracks over | 0 at layer adjustment 0 (21.4% used) | 0 at layer adjustment 0 (16.8% used) | overflow check |
+| Placed cells | about 50,000 | 53,099 with 792 spares, 52,307 without (50,876) | 53,070 with 684 spares, 52,386 without (50,686) | 55,327 with 810 spares, 54,517 without (52,819) | sign-off size, spare stage |
+| Standard-cell area | reported | 8,446.4 um2, spares 92.4 um2 (8,201.5) | 8,404.0 um2, spares 79.8 um2 (8,183.6) | 8,840.3 um2, spares 94.5 um2 (8,549.7) | sign-off size, spare stage |
+| Spare cells | at most 2% of the cell area; every register within 24 um of every cell of a cluster | 44 clusters, 1.11% | 38 clusters, 0.96% | 45 clusters, 1.08% | floorplan and scan check |
+| Spare flops' power | at most 0.3 mW at TT | 0.117 mW | 0.101 mW | 0.141 mW | sign-off power, per instance |
+| Hold buffers | at most half of release 1.4's (3,221, 2,739, 3,122) | 3,911 (2,364 in release 1.5), missed | 3,969 (2,268 in release 1.5), missed | 2,781 (2,183 in release 1.5), met | hold census |
+| Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), frozen | 179.820 x 119.880 um (21,556.8 um2) | 207.765 x 138.510 um | floorplan check, sign-off goals |
+| Keep-out | northeast; a quarter of the height, 34.628 um | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same | floorplan check |
+| Global-route overflow | 0 | 0 | 0 | 0 | overflow check |
 | Signals M1 to M7, grid M8 and M9 | met | met | met | met | sign-off routing, floorplan check |
-| SLVT share | <= 35% | 9.3% of final cells (9.5%) | 10.3% (9.0%) | 10.6% (9.9%) | SLVT check |
-| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS (1.25%, 1.10%) | 1.25% VDD, 1.09% VSS (1.25%, 1.09%) | 0.43% VDD, 0.39% VSS (0.42%, 0.39%) | sign-off ir |
-| DRC and LVS | no class beyond a stock block's | none in 59 of 294 sampled windows; LVS pass | none in 44 of 216 sampled windows; LVS pass | none in 59 of 294 sampled windows; LVS pass | sign-off drc, lvs |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.18% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | the same | 12 runs, 99.20% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants | sign-off function checks |
-| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off proves all but 21 of 26,893 compare points, which rest on 20,000 random cycles | the same, 28 points on random cycles in sign-off | final netlist proved equal to its RTL (own check); sign-off proves all but 23 of 27,247 points | own equiv_final, sign-off equiv, rtl |
-| Scan | 16 chains, every flop | 16 chains, 8,625 flops, shifted through every chain | the same | 16 chains, 8,743 flops, shifted through every chain | scan shift check |
-| Power | reported | 52.02 mW at TT on the workload (52.29 mW) | 52.16 mW (52.29 mW) | 61.52 mW (61.77 mW) | sign-off power |
-| Hand-off views | committed, equal to the build | 7 of 7 in `views/` | 7 of 7 in `views/compact/` | 7 of 7 in `views/fast/` | sign-off rebuilt |
-| Post-route ECO | runs, repairs below its margins | nothing under 0 ps setup and 2 ps hold | the same | the same | ECO stage |
+| SLVT share | <= 35% | 10.4% of final cells (9.3%) | 9.6% of final cells (10.3%) | 11.4% of final cells (10.6%) | SLVT check |
+| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS (1.25%, 1.10%) | 1.25% VDD, 1.09% VSS (1.25%, 1.09%) | 0.41% VDD, 0.45% VSS (0.43%, 0.39%) | sign-off ir |
+| Port-register skew | within the sign-off limit | 20.1 ps (19.8) | 15.2 ps (21.9) | 23.2 ps (19.6) | sign-off clocks |
+| DRC and LVS | no class beyond a stock block's | none in the sampled windows; LVS pass | none in the sampled windows; LVS pass | none in the sampled windows; LVS pass | sign-off drc, lvs |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | 12 runs, 99.21% lines, 99.00% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | sign-off function checks |
+| Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | own equiv_final, sign-off equiv, rtl |
+| Scan | 16 chains, every flop | 16 chains, 8,715 flops with the spares, shifted through every chain | 16 chains, 8,703 flops with the spares, shifted through every chain | 16 chains, 8,835 flops with the spares, shifted through every chain | scan shift check |
+| Power | reported | 52.88 mW at TT on the workload (52.02) | 52.65 mW at TT on the workload (52.17) | 62.60 mW at TT on the workload (61.53) | sign-off power |
+| Hand-off views | committed, equal to the build | 8 of 8 in `views/` | 8 of 8 in `views/compact/` | 8 of 8 in `views/fast/` | sign-off rebuilt |
 
-The sign-off RTL comparison leaves 21 compare points of the bias unit's
-multiplier (28 in the compact layout, 23 in the speed
-grade) to random simulation. The project's own proof of the final
-netlist against the RTL (`make equiv_final`, part of `make signoff`) covers
-them.
-
-![Routed layout of the compact outline](runs/autonoe_pre_compact_routed.png)
-
-The compact outline keeps the RTL, constraints, testbench and every target
-but the outline. Its floorplan is derived in the specification (section
-Compact outline) and recorded in
-[runs/compact_outline.rst](runs/compact_outline.rst), where two tap bank
-arrangements were built to global route and the better one kept.
-
-![Routed layout of the speed grade](runs/autonoe_pre_fast_routed.png)
-
-The speed grade keeps release 1.0's function, outline, port budgets and
-every other target, with the core clock at 800 ps, the SRAMs' power scaled
-with it and the drop held to the block's 1.83% share. Its design description
-(`designs/autonoe_pre_fast.json`) adds the define `AUTONOE_FAST`, which
-selects its pipeline. Release 1.0's RTL at 800 ps failed only in the bias
-unit's multiply and operand stages before repair, so only the bias unit took
-stages, and on release 1.0's grid it dropped 2.36%, so the speed grade halves
-the pitches of the M5, M8 and M9 straps. The specification (section Speed
-grade) derives its budgets and changes, and
-[runs/fast_first_runs.rst](runs/fast_first_runs.rst) and
-[runs/fast_signoff.rst](runs/fast_signoff.rst) record the runs.
+The sign-off RTL comparison leaves a few compare points of the bias unit's
+multiplier to random simulation in each configuration. The project's own
+proof of the final netlist against the RTL (`make equiv_final`, part of
+`make signoff`) covers them.
 
 Closed: specification, model, RTL (frozen for release 1.0 and the compact
 outline, the speed grade's selection added, the clock gates of the power
-recovery added to both), testbench (its stop case timed against the capture
-since release 1.2), constraints, the flow from synthesis to GDS with the
-post-route ECO stage for all three configurations, the hand-off views and
-folders, the project's own checks and their bad-input cases, the whole
-sign-off of all three configurations, the power and area recoveries, and
-releases 1.0 to 1.5, and ECO 1 on release 1.5's three layouts with its own
-sign-off. The patched bench also runs the two cases of ECO 1 that it first
-left out, a stop in the last pass of an overflowing accumulation and a
-`STATUS` write cut by an APB reset (run record ECO 1: overflow interrupt,
-section Bench cases after the sign-off). Nothing is open in
-`signoff/pending`. Open against the area recovery's goal: the placed
-cells and standard-cell area of release 1.0 and the compact outline (below).
+recovery added to both, ECO 1 and the revision ties added for release 1.7),
+testbench (the locked bench with ECO 1's cases, the stop and the cut case
+included), constraints, the flow from synthesis to GDS with the spare stage
+and the post-route ECO stage for all three configurations, the hand-off
+views and folders with the spare cell table, the project's own checks and
+their bad-input cases, the whole sign-off of release 1.0's outline and the
+compact outline of release 1.7 in the working build, the power and area
+recoveries, releases 1.0 to 1.6.
+
+Open:
+
+- The speed grade's hold at FF: -1.4 ps on five ends from `eq_sample_data`
+  into the capture unit's input registers, in both modes (`signoff/pending`).
+  The flow's own post-route timing saw them at +7.9 ps or more, so its ECO
+  stage repaired nothing. The fix is a hold repair of those ends on the
+  routed layout, or the spare flops on leaves (next item).
+- Release 1.7 itself: the clean-checkout `make signoff SIGNOFF_FLAGS=--release`
+  runs, the hand-off manifests checked against the committed views, and the
+  release record have not been run.
+- Hold buffers: the spare flops hang on the clock port's net before the
+  tree is built, which raised the hold buffers of release 1.0 and the
+  compact outline above the area recovery's goal (see the table). A trial
+  that hangs them on ungated leaves after the tree brought the count at
+  global route back below the count without spares; it was not routed or
+  signed off ([runs/spare_cells.rst](runs/spare_cells.rst), section Hold
+  buffers).
+- Not measured: glitch power; the bias unit's store-hold branch stays
+  uncovered (98.99% branches); Liberty views model the functional mode only;
+  DRC runs on sampled windows.
+
+## Release 1.7: spare cells and revision ties
+
+![Release 1.0's routed layout by unit, spare clusters and revision ties in white](runs/autonoe_pre_spares.png)
+
+Release 1.7 is the next base. ECO 1's function is part of `rtl/`, `tb/` and
+`model/`, and its twelve faults stand in every configuration's fault list.
+Each layout carries clusters of 18 spare cells (two scan flops, three each of
+NAND2, NOR2 and inverters, an AOI21, an OAI21, an XOR2, two buffers and
+the cluster's tie cells), placed by `flow/spares.tcl` after placement so
+that every register lies within 24 um of every cell of a cluster, with
+inputs tied, outputs open, the flops on the free core clock and in the scan
+chains, and every spare locked and held dont_touch. `PARAMETERS.REVISION`
+comes from a tie-high and tie-low cell for each bit beside the register
+file's read data flops, so a metal-only change can set any revision. The
+specification (section Spare cells) derives the plan, the integration notes
+give the spare cell table and the revision bits, and
+[runs/spare_cells.rst](runs/spare_cells.rst) records the trials at the spare
+stage and global route.
+
+The spares cost about 1% of the cell area and 0.1 mW each. Setup and hold
+slack, drop, SLVT share and port-register skew stay close to release 1.6's.
+The placed cells, area and power rise more than the spares themselves,
+because the spare flops on the clock root raised the hold buffers (see
+Open above).
 
 ## Area recovery in release 1.5
 
@@ -273,7 +297,8 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell report by unit |
-| `make place` | floorplan, scan flops, power grid, placement |
+| `make place` | floorplan, scan flops, power grid, placement, spare cells and revision ties |
+| `make spares` | the spare stage alone, with its cell table and cost report in `build/autonoe_pre/spares/` |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make finish` | scan chains, clock tree, routing, post-route ECO, fill, GDS |
 | `make eco` | the post-route ECO stage alone, with each mode's timing before and after in `build/autonoe_pre/eco/modes.rpt` |
@@ -286,6 +311,7 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 | `make picture` | the placement picture in runs/, cells coloured by unit |
 | `make congestion_picture` | the global route's congestion map in runs/ |
 | `make routed_picture` | the routed layout pictures above |
+| `make spares_picture` | the routed layout by unit with the spare clusters and revision ties in white |
 | `make hold_census` | the routed layout's hold ends on extracted wires, and the cells by kind and stage with the hold buffers by the ends they serve, in `build/autonoe_pre/hold/census.rpt` |
 | `make bench_periods` | every testbench run at core periods from 0.800 to 0.941 ns, with a table of verdicts in `build/autonoe_pre/bench_periods/` |
 | `make signoff` | every stage, the views, the own checks and the whole sign-off of all three configurations; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
@@ -294,7 +320,7 @@ grade, which builds into `build/autonoe_pre_fast/`, is judged by
 Results go to `build/`, which may be a link to a cache folder. The GDS and
 the final DEF are in `build/autonoe_pre/final/`, and the hand-off views in
 `build/autonoe_pre/views/` (abstract LEF, Liberty and SPEF for each corner,
-scan netlist, SDC for each mode, and the scan chain list), and those of the
+scan netlist, SDC for each mode, the scan chain list and the spare cell table), and those of the
 compact outline and the speed grade under `build/autonoe_pre_compact/` and
 `build/autonoe_pre_fast/`. The small text views are also committed in
 `views/`, `views/compact/` and `views/fast/`.
