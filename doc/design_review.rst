@@ -155,7 +155,8 @@ checks or the formal proof.
      - Serious
      - The bridge raises no request while it sees the synchronized flag and
        ends such an access with ``apb_pslverr`` itself. The window is
-       specified as up to eight ``apb_pclk`` cycles after the reset ends.
+       specified as 48 ``clk`` cycles (57 in the speed grade) and three
+       ``apb_pclk`` cycles after the reset ends.
      - ``short_resets``, ``core_reset``
    * - 15
      - The bias unit moves on to the next buffer pair's sums at cycle 704,

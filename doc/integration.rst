@@ -332,7 +332,8 @@ Estimate.
 
 A write to ``CONFIG`` while the block is busy, and one that sets ``RUN``
 during a stop, end with ``apb_pslverr`` and change nothing. Each access
-takes about five ``apb_pclk`` cycles.
+takes five ``apb_pclk`` cycles, and a tap read that waits for a write-back
+six (see the Autonoe-PRE interface, section APB timing).
 
 ``PARAMETERS`` bits 19:16 give the design revision, 1. Set
 ``CONTROL.IRQ_OVERFLOW`` (bit 3) with the other enables to hear of a

@@ -193,7 +193,10 @@ burst.
 
 ``eq_request`` falls in the second cycle after a grant and rises again only
 after both streams of that burst are complete, so beats of two bursts never
-interleave. A grant that arrives while ``eq_request`` is low (at the pins) is
+interleave. When the other buffer pair is free, it rises five cycles after
+the ``clk`` edge that samples the burst's last beat. Otherwise it rises one
+cycle after the passes of the older buffered burst end, 705 cycles after its
+first pass starts. A grant that arrives while ``eq_request`` is low (at the pins) is
 ignored. A grant that arrives while a burst is being captured is ignored too,
 including a second grant in the cycle right after a grant, when
 ``eq_request`` is still high at the pins. A beat outside a granted burst, or
@@ -269,9 +272,15 @@ Throughput
 ~~~~~~~~~~
 
 The block is built with six taps a pass (``PARAMETERS``), so a burst runs 11
-passes of 64 cycles, 704 cycles. Its last bank write comes 17 cycles after the
+passes of 64 cycles, 704 cycles. With the array idle, a burst's first pass
+starts six cycles after the edge that samples its last beat. Otherwise it
+starts right after the previous burst's passes, and in hold mode not before
+the hold check lets it. The burst's last bank write comes 17 cycles after the
 passes, 11 x 64 + 17 = 721 cycles after the first cycle of its first pass,
-and capture of the next burst overlaps it.
+and capture of the next burst overlaps it. The swap (``FROZEN_FULL`` set,
+``SWAP_COUNT`` incremented) comes 727 cycles after the first pass of the
+accumulation's last burst starts, so 733 cycles after its last beat from
+idle.
 In sustained traffic, with the equalizer granting at once and sending without
 pauses, the block accepts one burst every 704 cycles, and the mean number of
 cycles between grants must not exceed 1,040.
@@ -432,9 +441,11 @@ APB timing
 ----------
 
 The block is an APB slave with wait states. ``apb_pready`` comes from a
-register. A read returns the value at the time the core executed it. Accesses
-take about five ``apb_pclk`` cycles, since each one crosses into the core
-clock and back. Only one access is outstanding at a time, as APB requires.
+register. A read returns the value at the time the core executed it. At the
+functional clocks, ``apb_pready`` is sampled high five ``apb_pclk`` cycles
+after the edge that samples the setup phase, since each access crosses into
+the core clock and back. A tap read that waits for a write-back takes six
+(about 4% to 8% of tap reads under sustained traffic). Only one access is outstanding at a time, as APB requires.
 
 Interrupt
 ---------
@@ -465,7 +476,10 @@ Resets
 
 Both resets are synchronous to their own clock and registered at the pin, so
 a reset takes effect one cycle after its pin falls and lasts one cycle longer
-than its pin stays low. Either may be asserted alone at any time.
+than its pin stays low. Either may be asserted alone at any time. The rules
+of this section hold while ``clk`` runs at four to twenty times the frequency
+of ``apb_pclk``. Outside that range, the outcome of an APB access near a reset
+of either domain alone is not defined.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +489,8 @@ the configuration returns to its reset value and every buffered burst and the
 partial accumulation are lost. The content of the tap banks is kept but not
 defined as an estimate, and ``STATUS.OVERFLOW``, ``STATUS.OVERFLOW_EVENT``
 and ``CONTROL.IRQ_OVERFLOW`` read 0. While the core is in reset,
-``eq_request`` is low and stream beats and grants are ignored.
+``eq_request`` is low and stream beats and grants are ignored, including
+those in the first cycle with ``rst_n`` high again.
 ``eq_request`` then stays low for a further 512 cycles, the longest time the
 equalizer may take to finish a burst granted before the reset, whatever you
 write to ``CONTROL.RUN`` meanwhile. Beats that arrive in that time are dropped
@@ -492,9 +507,10 @@ APB accesses during and after a core reset:
   access has no effect that lasts beyond the reset.
 * An access that starts while the core is in reset ends with
   ``apb_pslverr`` and is not executed.
-* An access that starts within the first eight ``apb_pclk`` cycles after the
-  core reset ends may still end with ``apb_pslverr``, and is then not
-  executed. One that completes without the error was executed.
+* An access that starts within 48 ``clk`` cycles (57 in the speed grade) and
+  three ``apb_pclk`` cycles after the core reset ends may still end with
+  ``apb_pslverr``, and is then not executed. One that completes without the
+  error was executed.
 * An access that starts later is executed normally.
 
 APB reset (``apb_presetn``)

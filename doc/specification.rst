@@ -553,17 +553,18 @@ reset ends. That is 48 x 0.941 = 45.2 ns, more than four ``apb_pclk`` periods,
 so the bridge always samples it, however short the reset, and its aborted
 request is low again before the core listens. While the bridge sees the
 synchronized flag it raises no request and ends the waiting access with
-``apb_pslverr`` itself. An access that starts up to eight ``apb_pclk`` cycles
-after the reset can still get the error, since 45.2 ns of flag, up to 20 ns
-through the two-flop synchronizer and 10 ns for the access's registered inputs
-add up to 75.2 ns, less than 80 ns.
+``apb_pslverr`` itself. An access that starts within 48 ``clk`` cycles and
+three ``apb_pclk`` cycles after the reset can still get the error, because
+the flag is followed by up to two ``apb_pclk`` cycles through the two-flop
+synchronizer and one for the access's registered inputs. At the functional
+clocks that is 45.2 + 20 + 10 = 75.2 ns, within eight ``apb_pclk`` cycles.
 
 An access that is waiting when the core reset starts therefore may end with
 ``apb_pslverr`` whether or not it was executed before the reset, and either
 way it has no effect that lasts beyond the reset, so ``STATUS.OVERFLOW_EVENT`` and
 ``CONTROL.IRQ_OVERFLOW`` read 0 after it like every other flag and enable. An
-access that starts in the first eight ``apb_pclk`` cycles after the reset ends
-may end with ``apb_pslverr`` and is then not executed. One that completes
+access that starts within that window after the reset ends may end with
+``apb_pslverr`` and is then not executed. One that completes
 without the error was executed.
 
 An APB reset alone resets the bridge and the interrupt synchronizer. The core
@@ -576,9 +577,12 @@ level register again within three ``apb_pclk`` cycles after it ends, so a
 flag that is set and enabled raises ``irq`` again. An access in the first
 ``apb_pclk`` cycle after the APB reset ends is executed normally and reads
 the flags and enables as they are. The four-phase handshake lets either side
-be reset alone without a false acknowledge.
+be reset alone without a false acknowledge while ``clk`` runs at four to
+twenty times the frequency of ``apb_pclk``, the range in which the interface
+defines the outcome of an access near a reset.
 
-The handshake works at any ratio of the two clock frequencies. When a setup
+Without a reset, the handshake works at any ratio of the two clock
+frequencies. When a setup
 phase arrives while the bridge still sees the acknowledge of the previous
 access, it waits for the acknowledge to fall before it raises the request.
 The acknowledge falls about 3.5 ``clk`` cycles after the request, and the
@@ -1640,9 +1644,9 @@ of each domain. The flag that marks a core reset is the one figure derived
 from the period that the design had to change. Held for 48 cycles it would last only 38.4 ns at 800 ps,
 less than the four ``apb_pclk`` periods that the Resets section gives as its
 reason. The speed grade holds it for 57 cycles, 45.6 ns, no shorter than
-release 1.0's 45.2 ns. An access that starts up to eight ``apb_pclk`` cycles
-after the reset can still get the error, since 45.6 + 20 + 10 = 75.6 ns is
-less than 80 ns, so the interface's window stands.
+release 1.0's 45.2 ns. An access that starts within 57 ``clk`` cycles and
+three ``apb_pclk`` cycles after the reset can still get the error, 45.6 + 20
++ 10 = 75.6 ns at the functional clocks, as the interface states.
 
 The other figures that the specification derives from the period change as
 listed below, and none of them changes a rule.
