@@ -960,8 +960,10 @@ and stops if that moves any cell more than 4 um from its site.
 The compact outline's staggered tap banks leave a pocket of bank writer
 registers that no site of the 4 um grid reaches, and at its 62% starting
 utilization legalization moved a cluster 5.2 um. Its candidate sites
-therefore lie on a 2 um grid, in bins at most 70% full. At 60% a thousand
-registers lie beyond every site. The spare cell record gives these trials.
+therefore lie on a 2 um grid, in 5 um bins at most 70% full. At 60% a
+thousand registers lie beyond every site, and 10 um bins at 70% left a
+packed corner in a bin where legalization moved a cell 4.8 um. The spare
+cell record gives these trials.
 
 The greedy cover follows the registers, so the clusters follow the data
 flow: a line along the capture band and the decision column, a grid over the
@@ -1332,6 +1334,13 @@ arrival, at every corner, and the sign-off clocks check judges that.
    :widths: 34 10 14 16 26
 
    * - Ports
+The procedure picks as reference the register nearest the mean arrival when
+the constraints are read, so every stage after the clock tree reads them
+only after it has estimated or extracted its wires, as sign-off reads them
+after its parasitics. Read on unextracted wires, the reference of the speed
+grade's routed layout lay 13 ps from the mean at FF, and the flow saw the
+equalizer inputs' hold at +7.9 ps where sign-off found -1.4 ps.
+
      - Mode
      - Clock
      - Budget

@@ -162,8 +162,9 @@ foreach entry $sram_gates {
 }
 detailed_placement
 
-# Read the constraints again, so that port budgets count from the mean clock
-# arrival of the built tree
+# Read the constraints again on placement estimates, so that port budgets
+# count from the mean clock arrival of the built tree
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -172,7 +173,6 @@ set_propagated_clock [all_clocks]
 # placement estimates the SRAM gates' wires to their macros are priced as
 # signal wires (47 against 20 ps routed at FF), and repair here padded
 # every macro input for a clock that came about 23 ps earlier once routed.
-estimate_parasitics -placement
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
 source flow/reports.tcl
 report_hold_ends $out_dir/hold_before_repair $::env(HOLD_MARGIN) 100

@@ -25,6 +25,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Route only a design that nearly meets timing on its global routes, since
 # the detailed route takes most of the flow's time
 estimate_parasitics -global_routing
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "detail_route: slack at global route %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]

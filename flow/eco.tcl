@@ -12,10 +12,6 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -25,6 +21,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Extract the routed wires before the constraints are read. The port budgets
+# take their reference register from the clock arrivals at that moment, and
+# on unextracted wires it lay 13 ps from the mean at FF.
+extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -58,8 +62,7 @@ set handle [open $out_dir/eco.rpt w]
 puts $handle "ECO of $design on extracted wires, flow constraints with both modes' paths, margins $setup_margin ps setup and $hold_margin ps hold\n"
 close $handle
 
-# Extract the routed wires and judge them
-extract_parasitics -for_timing -ext_model_file $rules
+# Judge the routed wires
 set faults [judge before]
 if {$faults == 0} {
     puts "eco: nothing under the margins, the routed database passes unchanged"

@@ -38,6 +38,11 @@ global_route -allow_congestion -verbose -early_end 1 \
 # Repair timing on the routed wires, then route again from the repaired
 # placement, so that the final report and guides belong to it
 estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets' reference register
+# is chosen on the routed wire estimates, as sign-off chooses it on its own
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5 > $out_dir/before_repair.rpt
 report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 50 -digits 1 > $out_dir/setup_ends_before_repair.rpt

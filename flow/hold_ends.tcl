@@ -11,15 +11,12 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Extract routed wires; estimate placed ones
+# Extract routed wires; estimate placed ones. Either comes before the
+# constraints, whose port budgets take the clock arrivals of that moment.
 if {$::env(PARASITICS) eq "extracted"} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
@@ -28,6 +25,9 @@ if {$::env(PARASITICS) eq "extracted"} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 source flow/reports.tcl
 report_hold_ends $out_dir/$::env(LABEL) $::env(HOLD_MARGIN) 100
