@@ -463,8 +463,13 @@ it is set ends with ``apb_pslverr`` and changes nothing, so the delay and count
 never change during an accumulation. Clearing ``RUN`` lowers ``eq_request``. A
 burst that was already granted is captured to its end, and then every buffered
 burst and the partial accumulation are discarded. Passes already started
-finish and write only the active set. The frozen set, ``STATUS.FROZEN_FULL``,
-``STATUS.OVERFLOW_EVENT`` and ``STATUS.SWAP_COUNT`` are kept. A swap that is
+finish and write only the active set. The frozen set, its overflow flags,
+``STATUS.FROZEN_FULL``, ``STATUS.OVERFLOW_EVENT`` and ``STATUS.SWAP_COUNT``
+are kept. The first pass of the next accumulation starts at cycle 704 of the
+last burst, about 23 cycles before the swap, and is tagged with the set that
+is frozen until then. A stop in those cycles drops the swap, so the bank
+writer writes nothing into the frozen set and leaves that set's overflow
+flags as they are. A swap that is
 held when ``RUN`` clears is dropped. Its finished set is discarded with the
 rest, and the next run starts in the same active set.
 
@@ -1329,11 +1334,6 @@ holds only for port registers that are clocked near the mean. Every register
 on a port path must be clocked within 30 ps or 5% of the period of the mean
 arrival, at every corner, and the sign-off clocks check judges that.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 14 16 26
-
-   * - Ports
 The procedure picks as reference the register nearest the mean arrival when
 the constraints are read, so every stage after the clock tree reads them
 only after it has estimated or extracted its wires, as sign-off reads them
@@ -1341,6 +1341,11 @@ after its parasitics. Read on unextracted wires, the reference of the speed
 grade's routed layout lay 13 ps from the mean at FF, and the flow saw the
 equalizer inputs' hold at +7.9 ps where sign-off found -1.4 ps.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 16 26
+
+   * - Ports
      - Mode
      - Clock
      - Budget
@@ -2134,7 +2139,8 @@ Changes after RTL freeze
 
 Since RTL freeze the speed grade's pipeline and the power recovery's clock
 gates have changed the RTL without changing its function, and their own
-sections give them. The function has changed once, as listed below.
+sections give them. The function has changed once, and one fault has been
+mended, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2152,6 +2158,14 @@ sections give them. The function has changed once, as listed below.
        (commit aec6823). From release 1.7 it is part of the RTL, and its
        twelve faults stand in every configuration's fault list. Release 1.6,
        with the ECO layouts, stays buildable from commit aec6823.
+   * - Frozen set kept at every stop
+     - None. The bank writer now keeps to the rule of Run control that a
+       stop keeps the frozen set and its overflow flags.
+     - Before the mend, a stop between the first pass of the next
+       accumulation and the previous swap wrote taps -16 to -11 of every
+       bank into the frozen set and cleared its overflow flags. The mend is
+       in the RTL, all three configurations are laid out from it, and the
+       testbench's overflow run covers the case at both core periods.
 
 Release 1.5 reported a saturated estimate only in ``STATUS.OVERFLOW``, which
 firmware sees only if it reads ``STATUS`` after every swap. The event flag
@@ -2356,7 +2370,11 @@ delays, so the check allows no window.
        cuts a ``STATUS`` write of 0x0000_0101 with an APB reset alone after
        the bridge has raised its request and before the response, and
        resets each domain alone with an access in the first cycle after the
-       reset
+       reset. Last, it clears ``RUN`` in the first pass of the next
+       accumulation, timed against the same swap cycle, once with a plain
+       kept set, which it reads in full, and once with an overflowed one.
+       The kept set, its flags and ``STATUS`` must stay until the swap of a
+       later run, which fills the other set
 
 Every run checks ``PARAMETERS``, ``STATUS.OVERFLOW_EVENT`` and
 ``CONTROL.IRQ_OVERFLOW`` on each read and ``irq`` with all three terms, and

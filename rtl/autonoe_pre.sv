@@ -259,6 +259,7 @@ module autonoe_pre #(
     .drain_pair        (drain_pair),
     .bias_pair         (bias_pair),
     .bias_terms        (bias_terms),
+    .frozen_set        (frozen_set),
     .tap_set           (tap_set),
     .tap_read          (tap_read),
     .tap_read_bank     (tap_read_bank),

@@ -15,6 +15,7 @@ module bank_writer #(
   input  logic                                     drain_pair,
   output logic                                     bias_pair,
   input  logic [3:0][1:0][20:0]                    bias_terms,
+  input  logic                                     frozen_set,
   input  logic                                     tap_set,
   input  logic                                     tap_read,
   input  logic [1:0]                               tap_read_bank,
@@ -66,6 +67,13 @@ module bank_writer #(
   logic       writing;
   logic [3:0] step;
 
+  // Write nothing into the frozen set and keep its flags. A stop can drop the
+  // swap that the first pass of the next accumulation relies on, and that
+  // pass is tagged with the set that then stays frozen.
+  logic result_frozen;
+
+  assign result_frozen = result_set == frozen_set;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       writing           <= 1'b0;
@@ -95,7 +103,7 @@ module bank_writer #(
   assign read_tap   = 7'(result_tap_base) + 7'(step[3:1]);
   assign write_tap  = 7'(result_tap_base) + 7'(step[3:1]) - 7'd1;
   assign read_slot  = writing && !step[0] && step < READ_STEPS && read_tap < 7'd64 && !result_first_burst;
-  assign write_slot = writing && step[0] && step >= 4'd3 && write_tap < 7'd64;
+  assign write_slot = writing && step[0] && step >= 4'd3 && write_tap < 7'd64 && !result_frozen;
 
   // Give idle bank cycles to tap reads
   logic       tap_pending;
@@ -227,7 +235,7 @@ module bank_writer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       overflow <= '0;
-    end else if (writing && step == 4'd0 && result_first_burst && result_tap_base == 6'd0) begin
+    end else if (writing && step == 4'd0 && result_first_burst && result_tap_base == 6'd0 && !result_frozen) begin
       overflow[result_set] <= 4'd0;
     end else if (add_valid) begin
       for (int bank = 0; bank < 4; bank++) begin

@@ -125,3 +125,14 @@ reason = "APB addresses are word aligned, so bits 1:0 are ignored, and reserved 
 [[fault]]
 patch = "tests/faults/config_during_stop.patch"
 fails = "bench"
+
+# A bank writer that writes a pass into the frozen set, or clears that set's
+# overflow flags, must fail the bench's overflow run, whose stop in the first
+# pass of the next accumulation drops the swap that the pass relies on
+[[fault]]
+patch = "tests/faults/frozen_set_written.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/frozen_flags_cleared.patch"
+fails = "bench"

@@ -2515,6 +2515,184 @@ module autonoe_pre_tb;
       fail("irq high after an APB reset cut the STATUS write that cleared OVERFLOW_EVENT");
   endtask
 
+  // Clear RUN between the first pass of the next accumulation and the swap
+  // of the last one. That pass starts at cycle 704 of the last burst, 23
+  // cycles before the swap, and is tagged with the set that stays frozen
+  // when the stop drops the swap, so it must write nothing there. A write
+  // executed 1 to 23 cycles before the swap's cycle lands in that span, and
+  // the bounds below keep a cycle for a write sampled at a clk edge.
+  localparam int FIRST_PASS_LEAD = 12;
+  localparam int FIRST_PASS_LEAD_MIN = 2;
+  localparam int FIRST_PASS_LEAD_MAX = 22;
+
+  // Time a write against bursts sent back to back, as write_against_burst
+  // does for one. The distance runs from the first burst's grant.
+  task automatic write_against_bursts(int ids [], int shift, int write_cycles, logic [11:0] address,
+                                      logic [31:0] data, output int distance, output bit sure);
+    int grants = grant_ids.size() + 1;
+    longint sampled_edge;
+    @(posedge apb_pclk);
+    fork
+      begin
+        #(clk_period * (shift + 0.25));
+        queue_bursts(ids);
+      end
+      begin
+        pclk_cycles(write_cycles);
+        write_reg(address, data, 0);
+      end
+      begin
+        pclk_cycles(write_cycles);
+        do
+          @(posedge apb_pclk);
+        while (!(apb_psel && !apb_penable));
+        @(posedge apb_pclk);
+        sampled_edge = edge_after($realtime, sure);
+      end
+    join
+    wait_grants(grants, 100);
+    distance = int'(sampled_edge - grant_edges[grants - 1]);
+  endtask
+
+  // Stop bursts sent back to back in the first pass of the accumulation
+  // after the dropped one. The first burst ends the kept accumulation and
+  // its passes start right after its capture, as in the sweep, so its swap
+  // comes at the sweep's meeting. The dropped accumulation ends later bursts
+  // after it, and the passes of each burst start 704 cycles after those of
+  // the one before.
+  task automatic stop_in_first_pass(swap_timing_t timing, int ids [], int later, logic [31:0] control_bits);
+    int first = grant_ids.size();
+    int span = BURST_CYCLES * later;
+    int write_cycles = timing.write_cycles + int'($ceil((span - FIRST_PASS_LEAD) * clk_period / PCLK_PERIOD));
+    int reach = timing.reach + int'((write_cycles - timing.write_cycles) * PCLK_PERIOD / clk_period);
+    int shift = reach - (timing.meeting + span - FIRST_PASS_LEAD);
+    int distance;
+    int lead;
+    bit sure;
+    if (timing.meeting < 0) begin
+      fail("no swap cycle to place the stop against");
+      return;
+    end
+    if (shift < 0)
+      shift = 0;
+    write_against_bursts(ids, shift, write_cycles, CONTROL, control_bits, distance, sure);
+    lead = timing.meeting + span - distance;
+    $display("[%0.1f ns] stop in the next accumulation's first pass: RUN cleared by a write sampled %0d cycles after the grant, %0d before the dropped swap's cycle at %0d%s",
+             $realtime, distance, lead, timing.meeting + span, sure ? "" : " (at a clk edge)");
+    if (lead < FIRST_PASS_LEAD_MIN || lead > FIRST_PASS_LEAD_MAX)
+      fail($sformatf("the RUN-clearing write led the dropped swap's cycle by %0d cycles, outside the next accumulation's first pass (%0d to %0d)",
+                     lead, FIRST_PASS_LEAD_MIN, FIRST_PASS_LEAD_MAX));
+
+    // Every burst was granted, and the first of the next accumulation was
+    // waiting before the dropped one's last pass began
+    wait_idle(400);
+    if (grant_ids.size() != first + ids.size())
+      fail($sformatf("%0d of %0d bursts granted before the stop", grant_ids.size() - first, ids.size()));
+    else if (burst_done_edge > grant_edges[first] + timing.meeting + span - 2 * 64)
+      fail($sformatf("the next accumulation's first burst was captured %0d cycles after the kept one's grant, too late for its first pass",
+                     burst_done_edge - grant_edges[first]));
+  endtask
+
+  // Read taps -16 to -11 of every bank, the taps of a burst's first pass
+  task automatic read_first_pass(int swap);
+    for (int bank = 0; bank < 4; bank++)
+      read_frozen(swap, bank * 128, bank * 128 + 11, 1, 0);
+  endtask
+
+  // Read the same taps against an overflow record
+  task automatic read_overflow_first_pass(int accumulation);
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < 12; index++)
+        read_overflow_word(accumulation, bank * 128 + index);
+  endtask
+
+  // Drop a swap by a stop in the next accumulation's first pass, with one
+  // burst an accumulation and no hold, and read the kept set in full. A run
+  // in hold mode after the stop fills the other set, and the kept set must
+  // stay as it was until that run's swap.
+  task automatic first_pass_stop(swap_timing_t timing);
+    logic [31:0] status;
+    int delay = int'(overflow_cases[0][9:0]);
+    int kept;
+    configure(delay, 0, 0);
+    clear_status(32'h103);
+    start_run(IRQ_SWAP_BIT);
+    kept = swap_seen + 1;
+    stop_in_first_pass(timing, '{3, 8, 12}, 1, IRQ_SWAP_BIT);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept) | 32'h1,
+                "after a stop in the next accumulation's first pass");
+    pclk_cycles(4);
+    if (irq !== 1)
+      fail("irq low with FROZEN_FULL and IRQ_SWAP set after a stop in the next accumulation's first pass");
+    read_frozen_all(kept, 0);
+
+    // Restart in hold mode and read the kept set while the new swap waits
+    configure(delay, 0, 1);
+    start_run(IRQ_SWAP_BIT);
+    queue_bursts('{14});
+    wait_holding(4000, status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept) | 32'hD, "with the swap of the run after the stop held");
+    read_first_pass(kept);
+
+    // Let the swap run
+    clear_status(32'h1);
+    wait_swap(kept + 1, 4000, status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept + 1) | 32'h5, "after the swap of the run after the stop");
+    read_first_pass(kept + 1);
+    read_frozen_sample(kept + 1);
+    stop_run(IRQ_SWAP_BIT);
+    $display("[%0.1f ns] swap %0d kept through a stop in the next accumulation's first pass, swap %0d filled the other set",
+             $realtime, kept, kept + 1);
+  endtask
+
+  // Drop a swap the same way after an overflowing accumulation of two
+  // bursts. STATUS.OVERFLOW must show the kept set's flags until the swap of
+  // the run after the stop.
+  task automatic first_pass_stop_overflow(swap_timing_t timing);
+    logic [31:0] status;
+    int delay = int'(overflow_cases[0][9:0]);
+    int accumulation = record_unlike(4'h0);
+    int record = overflow_record(accumulation);
+    logic [3:0] flags = overflow_cases[record + 3][3:0];
+    int kept;
+    configure(delay, 1, 0);
+    clear_status(32'h103);
+    start_run(IRQ_OVERFLOW_BIT);
+    kept = swap_seen + 1;
+    preload_overflow(accumulation);
+    open_event_window();
+    stop_in_first_pass(timing, '{second_burst(accumulation), 6, 10, 15}, 2, IRQ_OVERFLOW_BIT);
+    read_status(status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept) | 32'(flags) << 4 | 32'h101,
+                "after a stop in the next accumulation's first pass with overflow flags kept");
+    close_event_window(status);
+    pclk_cycles(4);
+    if (irq !== 1)
+      fail("irq low with OVERFLOW_EVENT and IRQ_OVERFLOW set after a stop in the next accumulation's first pass");
+    read_overflow_first_pass(accumulation);
+    for (int w = 0; w < int'(overflow_cases[record + 4]); w++) begin
+      int index = int'(overflow_cases[record + 5 + 3 * w][9:8]) * 128 + 2 * int'(overflow_cases[record + 5 + 3 * w][5:0]);
+      read_overflow_word(accumulation, index);
+      read_overflow_word(accumulation, index + 1);
+    end
+
+    // Restart in hold mode and check the flags while the new swap waits
+    configure(delay, 1, 1);
+    start_run(IRQ_OVERFLOW_BIT);
+    queue_bursts('{7, 1});
+    wait_holding(6000, status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept) | 32'(flags) << 4 | 32'h10D,
+                "with the swap of the run after the stop held");
+    clear_status(32'h1);
+    wait_swap(kept + 1, 4000, status);
+    expect_bits(status, 32'hFFFF_01FF, swap_field(kept + 1) | 32'h105, "after the swap of the run after the stop");
+    read_first_pass(kept + 1);
+    stop_run(0);
+    $display("[%0.1f ns] swap %0d kept with STATUS.OVERFLOW 0x%h through a stop in the next accumulation's first pass",
+             $realtime, kept, flags);
+  endtask
+
   task automatic test_overflow();
     logic [31:0] status;
     logic [31:0] setting;
@@ -2746,6 +2924,12 @@ module autonoe_pre_tb;
     equalizer.enabled = 0;
     equalizer.pending.delete();
     wait_equalizer_idle(2000);
+
+    // Stop in the next accumulation's first pass, which drops the swap of
+    // the last one, with a plain kept set and then with an overflowed one
+    equalizer.enabled = 1;
+    first_pass_stop(timing);
+    first_pass_stop_overflow(timing);
   endtask
 
   // Select the test and give the verdict
