@@ -88,11 +88,10 @@ they serve only with the block's own netlist.
 
 The scan netlist is proved equal to the RTL with ``scan_en`` held at 0, by
 the equivalence run that ``make signoff`` makes on the final netlist. The
-sign-off command's own comparison proves all but a few compare points and
-leaves those to random simulation (21 of 26,893 in the bias unit's
-multiplier for release 1.0, 26 for the compact layout, and 16 of 27,247 in
-the capture unit's beat sums for the speed grade), and that equivalence run
-covers them.
+sign-off command's own comparison proves all but a few registers and leaves
+those to random simulation (25 of 8,668 in release 1.0's layout, in the bias
+unit's multiplier and the capture unit's beat sums), and that equivalence
+run covers them.
 
 The Liberty models rest on the typical-only timing of the SRAMs, which they
 use at every corner with a 10% derate, and the SPEF has no wiring inside the
@@ -133,10 +132,9 @@ each rail counts from the cells to these pins, and the block's own drop is
 measured by the sign-off run (see the README). The drop of the DSP's grid, up
 to the block's M9 pins, adds to it at the cells, so you must keep that drop
 within 3% of the supply less the block's measured static drop. The layout
-of release 1.5 drops 1.25% on ``VDD`` and 1.10% on ``VSS`` (sign-off run of
-commit 1af3fb6), as release 1.4's did, so the DSP's grid may drop at most
-1.75% up to the block's pins. Release 1.3's layout dropped 1.87% and 2.01%,
-which left 0.99%.
+of release 1.7 drops 1.25% on ``VDD`` and 1.10% on ``VSS`` (sign-off run of
+the files of commit 75aeae6), as those of releases 1.4 and 1.5 did, so the
+DSP's grid may drop at most 1.75% up to the block's pins.
 
 Halo and routing over the block
 -------------------------------
@@ -213,13 +211,13 @@ arcs on ``clk`` and ``apb_pclk``. Balance the chip's clock tree so that the
 equalizer's registers receive ``clk`` within that range. Clocked at the
 block's ``clk`` pin instead, with no delay on the stream wires, the stream
 inputs miss hold, since the Liberty models require them to hold for up to
-136 ps at SS and 93 ps at FF after the edge at the pin (``eq_sample_data``,
+128 ps at SS and 94 ps at FF after the edge at the pin (``eq_sample_data``,
 20 ps slews), far more than a register's clock-to-output. The figures below
-are taken at a 20 ps clock slew from the committed views of release 1.5,
-written from the layout of the sign-off run of commit 1af3fb6. The early end
-of the ``clk`` range is the SRAMs' clock pins, which release 1.5 clocks ahead
-of the registers that write them (release 1.4: 188 to 250 ps at SS). The
-stream registers lie inside the range.
+are taken at a 20 ps clock slew from the committed views of release 1.7,
+written from the layout of the sign-off run of the files of commit 75aeae6.
+The early end of the ``clk`` range is the SRAMs' clock pins, which the
+layout clocks ahead of the registers that write them. The stream registers
+lie inside the range.
 
 .. list-table::
    :header-rows: 1
@@ -229,17 +227,17 @@ stream registers lie inside the range.
      - ``apb_pclk`` insertion (ps)
      - ``clk`` minimum period (ps)
    * - SS
-     - 138 to 256
-     - 60 to 70
-     - 916.6
+     - 106 to 280
+     - 60 to 71
+     - 913.2
    * - TT
-     - 105 to 190
+     - 81 to 215
      - 46 to 52
-     - 654.7
+     - 647.8
    * - FF
-     - 85 to 155
+     - 68 to 179
      - 38 to 42
-     - 523.2
+     - 509.1
 
 Scan
 ----
@@ -351,43 +349,43 @@ must mask bits 8 and 19:16.
 Power
 -----
 
-The figures below come from the whole sign-off run of release 1.5's files
-(commit 1af3fb6), at TT on the sustained workload (30.5 us of traffic at the
-signed-off clock periods), beside those of release 1.4 (commit d1b354f). The
+The figures below come from the whole sign-off run of release 1.7's files
+(commit 75aeae6), at TT on the sustained workload (30.5 us of traffic at the
+signed-off clock periods), beside those of release 1.5 (commit 1af3fb6). The
 workload and the clock are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.5 (mW)
+     - Release 1.7 (mW)
      - Share
-     - Release 1.4 (mW)
+     - Release 1.5 (mW)
    * - Clock network
-     - 3.51
+     - 3.58
      - 7%
-     - 3.49
+     - 3.51
    * - Flops
+     - 11.65
+     - 22%
      - 11.11
-     - 21%
-     - 10.97
    * - Other logic
+     - 14.89
+     - 28%
      - 13.98
-     - 27%
-     - 14.40
    * - Eight SRAMs
-     - 23.42
-     - 45%
+     - 23.41
+     - 44%
      - 23.42
    * - Block
-     - 52.02
+     - 53.54
      -
-     - 52.29
+     - 52.02
 
 Every figure is an estimate. The SRAM figure adds the 15 mW that the
 specification states for the SRAMs at full load (3.0 mW for each 64x256 and
-1.5 mW for each 128x64) to what their typical Liberty gives (8.42 mW in
-releases 1.4 and 1.5, 24.1 mW in release 1.3), so it may count part of their power
+1.5 mW for each 128x64) to what their typical Liberty gives (8.41 mW in
+release 1.7, 8.42 mW in releases 1.4 and 1.5), so it may count part of their power
 twice. The activity comes from a simulation without cell delays, which
 leaves glitch power out. The Liberty models carry no power, so take the
 block's power from this table.
@@ -448,19 +446,19 @@ above, and its small text views are committed in ``views/compact/``.
      - 1.75%
      - 1.75%
    * - Power at TT on the workload
-     - 52.16 mW (52.29 mW in release 1.4)
-     - 52.02 mW (52.29 mW in release 1.4)
+     - 52.63 mW (52.16 mW in release 1.5)
+     - 53.54 mW (52.02 mW in release 1.5)
 
 The keep-out keeps its size, because the sensor and monitor keep theirs, so
 on this outline it is 28.9% of the height rather than a quarter. The halo
 rules, the routing over the block and the abstract's openings in the
 keep-out are those of release 1.0. The compact layout's power splits into
-3.47 mW of clock network, 11.19 mW of flops, 13.96 mW of other logic and
-23.55 mW of SRAMs (release 1.4: 3.47, 11.03, 14.25 and 23.55 mW), with the
+3.32 mW of clock network, 11.15 mW of flops, 14.62 mW of other logic and
+23.54 mW of SRAMs (release 1.5: 3.47, 11.19, 13.96 and 23.55 mW), with the
 same caveats as above. The figures come from the compact layout's whole
-sign-off run with release 1.5's files (commit 1af3fb6). Its ``clk`` insertion
-in the Liberty models is 139 to 256 ps at SS, 104 to 191 ps at TT and 84 to
-154 ps at FF, with a minimum period of 914.2 ps at SS. Its Liberty, SDC
+sign-off run with release 1.7's files (commit 75aeae6). Its ``clk`` insertion
+in the Liberty models is 118 to 246 ps at SS, 89 to 181 ps at TT and 71 to
+145 ps at FF, with a minimum period of 915.3 ps at SS. Its Liberty, SDC
 and scan chain views differ from release 1.0's, because the layout and the
 chains differ, so take every view from the same outline.
 
@@ -480,8 +478,9 @@ since the netlist, the layout, the grid and the chains differ.
 
 The speed grade has been signed off since release 1.3. Release 1.2 handed
 it over with its sign-off open on one testbench run. Release 1.4 adds the
-clock gates of the power recovery, as in release 1.0, and release 1.5 the
-flow of the area recovery, so its layout and views are new in both.
+clock gates of the power recovery, as in release 1.0, release 1.5 the flow
+of the area recovery, and release 1.7 the spare cells and the bank writer's
+mend, so its layout and views are new in each.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +492,11 @@ flow of the area recovery, so its layout and views are new in both.
      - 800 ps
      - 941 ps
    * - ``clk`` insertion at SS, TT, FF (Liberty, 20 ps clock slew)
-     - 145 to 259, 109 to 196, 89 to 161 ps
-     - 138 to 256, 105 to 190, 85 to 155 ps
+     - 107 to 278, 83 to 215, 70 to 181 ps
+     - 106 to 280, 81 to 215, 68 to 179 ps
    * - ``clk`` minimum period at SS (Liberty)
-     - 787.8 ps
-     - 916.6 ps
+     - 789.1 ps
+     - 913.2 ps
    * - Supply straps on M9
      - 38 ``VDD``, 38 ``VSS``, every 5.4 um
      - 19 of each, every 10.8 um
@@ -508,19 +507,19 @@ flow of the area recovery, so its layout and views are new in both.
      - 2.57%
      - 1.75%
    * - Power at TT on the workload
-     - 61.52 mW (61.77 mW in release 1.4)
-     - 52.02 mW (52.29 mW in release 1.4)
+     - 61.98 mW (61.52 mW in release 1.5)
+     - 53.54 mW (52.02 mW in release 1.5)
 
 The speed grade's grid has twice the straps on M8 and M9 and twice the M5
 straps over the SRAMs, so the block drops far less than its 1.83% share.
 The DSP's grid is expected to drop about 1.17% at 1.25 GHz, within the 2.57%
 that the block leaves. The power counts the SRAMs at 3.53 mW for each 64x256
 and 1.77 mW for each 128x64 at full load, scaled with the clock, and splits
-into 4.07 mW of clock network, 13.10 mW of flops, 17.15 mW of other logic and
-27.20 mW of SRAMs (release 1.4: 4.04, 12.96, 17.55 and 27.22 mW), with the
+into 4.00 mW of clock network, 13.18 mW of flops, 17.59 mW of other logic and
+27.20 mW of SRAMs (release 1.5: 4.07, 13.10, 17.15 and 27.20 mW), with the
 caveats of the Power section. Its Liberty describes the layout at 800 ps:
-the ``clk`` minimum period at SS is 787.8 ps, where sign-off measured
-+17.4 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
+the ``clk`` minimum period at SS is 789.1 ps, where sign-off measured
++18.4 ps of setup slack. The ``apb_pclk`` insertion is that of release 1.0
 within a picosecond.
 
 Release 1.6, the overflow interrupt as ECO 1
@@ -604,8 +603,8 @@ more cases.
      - 30 of 30 and 20 of 20; 12 of 12
      - 30 of 30 and 20 of 20; 12 of 12
 
-Release 1.5's timing, power and drop figures elsewhere on this page hold for
-release 1.6's ECO layouts within the differences above.
+Release 1.5's timing, power and drop figures, given beside release 1.7's on
+this page, hold for release 1.6's ECO layouts within the differences above.
 
 Releases
 --------
@@ -672,7 +671,7 @@ This release was signed off with the limits below.
   set of RC rules and differ only in rounding.
 * The Liberty models rest on the layout tool's extraction, which reads setup
   about 10 ps worse than sign-off's. Their ``clk`` minimum period at SS is
-  916.6 ps, where sign-off measured +34.1 ps of slack at 941 ps.
+  913.2 ps, where sign-off measured +37.0 ps of slack at 941 ps.
 * The Liberty models cover the ``func`` mode alone, with ``scan_en`` held at
   0, so ``scan_en`` and the eleven APB input bits that the block never reads
   have no arc. Time the shift mode with the netlist, SPEF and shift SDC.

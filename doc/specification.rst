@@ -2406,9 +2406,9 @@ The project's own scripts cover what the command does not.
   route.
 * An equivalence proof of the final netlist, with its clock tree, repair and
   ECO cells, against the RTL, with ``scan_en`` held at 0. The command's own
-  RTL comparison leaves a few compare points of the bias unit's multiplier
-  (26 of 26,885 in release 1.0) to random simulation, and this proof covers
-  them. CI proves the placed netlist the same way.
+  RTL comparison leaves a few registers of the bias unit's multiplier and
+  the capture unit's beat sums (25 of 8,668 in release 1.0's layout) to
+  random simulation, and this proof covers them. CI proves the placed netlist the same way.
 * Every run of the testbench at eight core periods from 0.800 to 0.941 ns,
   on the RTL selection of a design description (``make bench_periods``),
   with a table of verdicts and the stop case's outcomes.

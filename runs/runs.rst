@@ -343,3 +343,14 @@ the typical-only SRAM views are estimates.
      - 0 (adjustment 0)
      - 0 router, 0 deck
      - 8,446.4, 8,404.0 and 8,840.3 (final)
+   * - `Stop before a swap <stop_before_swap.rst>`_, all three
+       configurations laid out again from the bank writer's mend, with the
+       port budgets' reference chosen on each stage's own wires
+     - GDS; SIGNOFF PASS of all three configurations (files of commit
+       75aeae6)
+     - +37.0, +35.3 and +18.4 (extracted)
+     - 0
+     - +3.0, +6.8 and +8.6 (FF, extracted)
+     - 0 (adjustment 0)
+     - 0 router, 0 deck
+     - 8,469.8, 8,432.1 and 8,673.9 (final)

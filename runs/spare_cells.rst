@@ -59,6 +59,16 @@ Trials
    * - 7: compact, bins up to 60%
      - 1,076 registers beyond every site, stopped
      - Too few sites in the compact outline's array.
+   * - 8: compact, RTL with the frozen-set mend, bins as trial 6
+     - 38 clusters, spread 4.78 um, stopped
+     - A 10 um bin under 70% was packed in one corner, where the chosen
+       site lay.
+   * - 9: compact, 10 um bins up to 65%
+     - 282 registers beyond every site, stopped
+     - Too few sites again.
+   * - 10: compact, 5 um bins up to 70%
+     - 36 clusters, 648 cells, spread 3.48 um
+     - Kept. A 5 um bin measures the room at the scale of a cluster.
 
 The greedy cover follows the registers, and the spare pictures show the
 clusters as white marks: a line along the capture band and the decision
@@ -199,16 +209,9 @@ ends at SS show 55 ps of launch-to-capture skew, against 31 ps in release
   slow  functional data            326 ends  skew 54.5 / 55.1 / 58.0  slack -43.5 / -41.7 / -40.0
 
 The same netlist without spares took 2,080 hold buffers at global route and
-the one with spares 3,906, so the spares cause the rise. The spare flops
-hang on the ``clk`` port's net before the tree is built, and the tree
-builder spreads its free branch over all 44 clusters. That is the likely
-reason why the equalizer input registers' clock, against which the input
-budget's minimum delay of 0 is held, now comes later.
-
-A trial in a scratch copy of the flow took the spare flops off the clock
-for the tree build and then hung each on the leaf net of the nearest
-register on the free ``clk`` branch, so that the tree is the one the
-registers need and the spares are still its sinks:
+the one with spares 3,906. A trial in a scratch copy of the flow took the
+spare flops off the clock for the tree build and then hung each on the leaf
+net of the nearest register on the free ``clk`` branch:
 
 .. list-table::
    :header-rows: 1
@@ -227,17 +230,19 @@ registers need and the spares are still its sinks:
      - +12.7 ps
      - +10.2 ps
 
-A first version of that trial also took leaves of ``apb_pclk``, which
-put spare flops of ``clk`` chains on the APB clock and gave -260 ps of
-setup; the kept version takes only leaves that trace back to ``clk``. The
-leaf trial was not routed or signed off, and the clock slew and skew of the
-leaf wires out to the spare flops were not judged, so the signed-off layouts
-of this release keep the spare flops on the root.
+The later record Stop before a swap found the cause elsewhere. Every stage
+after the clock tree read the constraints before it estimated or extracted
+its wires, so the register from which the port budgets count was chosen on
+ideal wires (13.5 ps from the mean clock arrival at FF in the speed grade's
+routed layout). The spares changed which register that was, and with it the
+hold that the equalizer input registers seemed to need. With the constraints read after
+the wires, release 1.0's outline took 2,337 hold buffers at global route
+with the spare flops on the root and 2,708 with them on leaves, and the
+leaf wires, up to 72 um long, broke the clock slew and port skew limits of
+the speed grade at sign-off. The spare flops stay on the root.
 
 Not run or not checked
 ----------------------
-
-- The leaf trial above was judged at global route only.
 
 - No metal-only change has been made on these layouts, so the claim that a
   change of the planned kinds fits in the metal layers rests on the plan.

@@ -10,18 +10,20 @@ a 1.25 GHz speed grade. The DSP carries two instances, one per carrier.
 
 ![Routed layout of release 1.0](runs/autonoe_pre_routed.png)
 
-**Status: release 1.7 is built in the working build, and two of its three
-configurations sign off; it is
-not yet released. ECO 1, the overflow interrupt, is part of the RTL,
-testbench and model, every layout carries 38 to 45 clusters of spare cells
-for a later metal-only change, and `PARAMETERS.REVISION` comes from tie
-cells that such a change can reconnect. Release 1.0's outline and the compact
-outline each ended with `SIGNOFF PASS` (30 checks passed) in whole sign-off
-runs with `--record` on the files of commit a61b615. The speed grade is not
-signed off: 29 checks passed and hold at FF misses by 1.4 ps on five
-equalizer input ends, which `signoff/pending` lists. The clean-checkout `--release` runs of release 1.7 have
-not been run. Release 1.6 (commit aec6823, release 1.5's layouts with ECO 1
-as a post-route change) stays buildable from that commit.**
+**Status: release 1.7 is built in the working build, and all three
+configurations sign off; it is not yet released. Release 1.0's outline, the
+compact outline and the speed grade each ended with `SIGNOFF PASS` (30
+checks passed) in whole sign-off runs with `--record` on the files of commit
+75aeae6, whose views and records a later commit carries. Release 1.7 mends a
+fault of the bank writer, which wrote part of the next accumulation's first
+pass into the frozen set when a stop came in the 23 cycles before a swap, and
+its layouts are made again from that RTL. ECO 1, the overflow interrupt, is
+part of the RTL, testbench and model, every layout carries 36 to 45
+clusters of spare cells for a later metal-only change, and
+`PARAMETERS.REVISION` comes from tie cells that such a change can reconnect.
+The clean-checkout `--release` runs of release 1.7 have not been run.
+Release 1.6 (commit aec6823, release 1.5's layouts with ECO 1 as a
+post-route change) stays buildable from that commit.**
 Release 1.0 (`autonoe_pre`, 28,777.5 um2) and the compact derivative
 (`autonoe_pre_compact`, 21,556.8 um2) are the same netlist at 1.0625 GHz.
 The speed grade (`autonoe_pre_fast`) runs the core clock at 1.25 GHz in
@@ -34,70 +36,76 @@ SRAM power, so they are estimates.
 ## Targets and measured results
 
 The table gives the figures of release 1.7 from the whole sign-off of each
-configuration with the files of commit a61b615, and release 1.6's in
+configuration with the files of commit 75aeae6, and release 1.6's in
 parentheses (the ECO 1 sign-off runs of the files of commit 2724427).
 
 | Target | Required | Release 1.0 | Compact | Speed grade | Where |
 |---|---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +33.8 ps, extracted (+34.1) | +29.1 ps, extracted (+38.9) | +21.2 ps, extracted (+17.4) at 800 ps | sign-off slack |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +8.7 ps at FF, +27.2 ps at SS (+8.9 at FF) | +8.4 ps at FF, +29.0 ps at SS (+9.3 at FF) | -1.4 ps at FF, +2.9 ps at SS (+8.5 at FF) | sign-off slack |
-| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items; shift setup +183.5 ps at SS | 36 of 36 slack items; shift setup +208.7 ps at SS | 34 of 36 slack items, hold at FF missed in both modes; shift setup +169.2 ps at SS | sign-off slack |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | setup slack >= 0 at 941 ps; 800 ps in the speed grade | +37.0 ps, extracted (+34.1) | +35.3 ps, extracted (+38.9) | +18.4 ps, extracted (+17.4) at 800 ps | sign-off slack |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +3.0 ps at FF, +24.2 ps at SS (+8.9 at FF) | +6.8 ps at FF, +27.1 ps at SS (+9.3 at FF) | +8.6 ps at FF, +28.8 ps at SS (+8.5 at FF) | sign-off slack |
+| Both modes (func, shift 200 MHz) | met | 36 of 36 slack items; shift setup +153.9 ps at SS | 36 of 36 slack items; shift setup +240.9 ps at SS | 36 of 36 slack items; shift setup +113.2 ps at SS | sign-off slack |
 | Sustained burst period | <= 1,040 cycles | 704 cycles | 704 cycles | 704 cycles | sign-off goals |
-| Placed cells | about 50,000 | 53,099 with 792 spares, 52,307 without (50,876) | 53,070 with 684 spares, 52,386 without (50,686) | 55,327 with 810 spares, 54,517 without (52,819) | sign-off size, spare stage |
-| Standard-cell area | reported | 8,446.4 um2, spares 92.4 um2 (8,201.5) | 8,404.0 um2, spares 79.8 um2 (8,183.6) | 8,840.3 um2, spares 94.5 um2 (8,549.7) | sign-off size, spare stage |
-| Spare cells | at most 2% of the cell area; every register within 24 um of every cell of a cluster | 44 clusters, 1.11% | 38 clusters, 0.96% | 45 clusters, 1.08% | floorplan and scan check |
-| Spare flops' power | at most 0.3 mW at TT | 0.117 mW | 0.101 mW | 0.141 mW | sign-off power, per instance |
-| Hold buffers | at most half of release 1.4's (3,221, 2,739, 3,122) | 3,911 (2,364 in release 1.5), missed | 3,969 (2,268 in release 1.5), missed | 2,781 (2,183 in release 1.5), met | hold census |
+| Placed cells | about 50,000 | 52,273 with 792 spares, 51,481 without (50,876) | 52,671 with 648 spares, 52,023 without (50,686) | 53,819 with 810 spares, 53,009 without (52,819) | sign-off size, spare stage |
+| Standard-cell area | reported | 8,469.8 um2, spares 92.4 um2 (8,201.5) | 8,432.1 um2, spares 75.6 um2 (8,183.6) | 8,673.9 um2, spares 94.5 um2 (8,549.7) | sign-off size, spare stage |
+| Spare cells | at most 2% of the cell area; every register within 24 um of every cell of a cluster | 44 clusters, 1.09% | 36 clusters, 0.90% | 45 clusters, 1.09% | floorplan and scan check |
+| Spare flops' power | at most 0.3 mW at TT | 0.117 mW | 0.096 mW | 0.141 mW | sign-off power, per instance |
+| Hold buffers | at most half of release 1.4's (3,221, 2,739, 3,122) | 2,359 (2,364 in release 1.5), met | 2,696 (2,268 in release 1.5), met | 2,200 (2,183 in release 1.5), met | hold census |
 | Outline | 1.5:1; release 1.0 at 46%, frozen at 28,778 um2; compact at most 21,583 um2; speed grade in release 1.0's | 207.765 x 138.510 um (28,777.5 um2), frozen | 179.820 x 119.880 um (21,556.8 um2) | 207.765 x 138.510 um | floorplan check, sign-off goals |
 | Keep-out | northeast; a quarter of the height, 34.628 um | 34.628 um square, no rows, cells or macros, M1 to M3 blocked | the same | the same | floorplan check |
 | Global-route overflow | 0 | 0 | 0 | 0 | overflow check |
 | Signals M1 to M7, grid M8 and M9 | met | met | met | met | sign-off routing, floorplan check |
-| SLVT share | <= 35% | 10.4% of final cells (9.3%) | 9.6% of final cells (10.3%) | 11.4% of final cells (10.6%) | SLVT check |
-| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS (1.25%, 1.10%) | 1.25% VDD, 1.09% VSS (1.25%, 1.09%) | 0.41% VDD, 0.45% VSS (0.43%, 0.39%) | sign-off ir |
-| Port-register skew | within the sign-off limit | 20.1 ps (19.8) | 15.2 ps (21.9) | 23.2 ps (19.6) | sign-off clocks |
+| SLVT share | <= 35% | 13.9% of final cells (9.3%) | 10.3% of final cells (10.3%) | 10.7% of final cells (10.6%) | SLVT check |
+| Static IR drop | <= 3% per rail; 1.83% in the speed grade | 1.25% VDD, 1.10% VSS (1.25%, 1.10%) | 1.25% VDD, 1.09% VSS (1.25%, 1.09%) | 0.43% VDD, 0.39% VSS (0.43%, 0.39%) | sign-off ir |
+| Port-register skew | within the sign-off limit | 19.0 ps (19.8) | 17.5 ps (21.9) | 17.4 ps (19.6) | sign-off clocks |
 | DRC and LVS | no class beyond a stock block's | none in the sampled windows; LVS pass | none in the sampled windows; LVS pass | none in the sampled windows; LVS pass | sign-off drc, lvs |
-| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | 12 runs, 99.21% lines, 99.00% branches, 30 of 30 and 20 of 20 mutants, 13 of 13 faults | sign-off function checks |
+| Testbench, coverage, mutants | pass, 90% lines and branches | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 15 of 15 faults | 12 runs, 99.19% lines, 98.99% branches, 30 of 30 and 20 of 20 mutants, 15 of 15 faults | 12 runs, 99.21% lines, 99.00% branches, 30 of 30 and 20 of 20 mutants, 15 of 15 faults | sign-off function checks |
 | Equivalence | proved | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | final netlist proved equal to the RTL (own check); sign-off equiv and rtl pass | own equiv_final, sign-off equiv, rtl |
-| Scan | 16 chains, every flop | 16 chains, 8,715 flops with the spares, shifted through every chain | 16 chains, 8,703 flops with the spares, shifted through every chain | 16 chains, 8,835 flops with the spares, shifted through every chain | scan shift check |
-| Power | reported | 52.88 mW at TT on the workload (52.02) | 52.65 mW at TT on the workload (52.17) | 62.60 mW at TT on the workload (61.53) | sign-off power |
+| Scan | 16 chains, every flop | 16 chains, 8,715 flops with the spares, shifted through every chain | 16 chains, 8,699 flops with the spares, shifted through every chain | 16 chains, 8,835 flops with the spares, shifted through every chain | scan shift check |
+| Power | reported | 53.54 mW at TT on the workload (52.02) | 52.63 mW at TT on the workload (52.17) | 61.98 mW at TT on the workload (61.53) | sign-off power |
 | Hand-off views | committed, equal to the build | 8 of 8 in `views/` | 8 of 8 in `views/compact/` | 8 of 8 in `views/fast/` | sign-off rebuilt |
 
-The sign-off RTL comparison leaves a few compare points of the bias unit's
-multiplier to random simulation in each configuration. The project's own
-proof of the final netlist against the RTL (`make equiv_final`, part of
-`make signoff`) covers them.
+The sign-off RTL comparison leaves a few registers of the bias unit's
+multiplier and the capture unit's beat sums to random simulation in each
+configuration. The project's own proof of the final netlist against the RTL
+(`make equiv_final`, part of `make signoff`) covers them.
 
 Closed: specification, model, RTL (frozen for release 1.0 and the compact
 outline, the speed grade's selection added, the clock gates of the power
-recovery added to both, ECO 1 and the revision ties added for release 1.7),
-testbench (the locked bench with ECO 1's cases, the stop and the cut case
-included), constraints, the flow from synthesis to GDS with the spare stage
-and the post-route ECO stage for all three configurations, the hand-off
-views and folders with the spare cell table, the project's own checks and
-their bad-input cases, the whole sign-off of release 1.0's outline and the
-compact outline of release 1.7 in the working build, the power and area
+recovery added to both, ECO 1, the revision ties and the bank writer's
+frozen-set mend added for release 1.7), testbench (with ECO 1's cases and
+the stop before a swap), constraints, the flow from synthesis to GDS with
+the spare stage and the post-route ECO stage for all three configurations,
+the hand-off views and folders with the spare cell table, the project's own
+checks and their bad-input cases, the whole sign-off of all three
+configurations of release 1.7 in the working build, the power and area
 recoveries, releases 1.0 to 1.6.
 
 Open:
 
-- The speed grade's hold at FF: -1.4 ps on five ends from `eq_sample_data`
-  into the capture unit's input registers, in both modes (`signoff/pending`).
-  The flow's own post-route timing saw them at +7.9 ps or more, so its ECO
-  stage repaired nothing. The fix is a hold repair of those ends on the
-  routed layout, or the spare flops on leaves (next item).
 - Release 1.7 itself: the clean-checkout `make signoff SIGNOFF_FLAGS=--release`
   runs, the hand-off manifests checked against the committed views, and the
   release record have not been run.
-- Hold buffers: the spare flops hang on the clock port's net before the
-  tree is built, which raised the hold buffers of release 1.0 and the
-  compact outline above the area recovery's goal (see the table). A trial
-  that hangs them on ungated leaves after the tree brought the count at
-  global route back below the count without spares; it was not routed or
-  signed off ([runs/spare_cells.rst](runs/spare_cells.rst), section Hold
-  buffers).
 - Not measured: glitch power; the bias unit's store-hold branch stays
   uncovered (98.99% branches); Liberty views model the functional mode only;
-  DRC runs on sampled windows.
+  DRC runs on sampled windows; no metal-only change has been made on the
+  spare cells.
+
+## Stop before a swap
+
+A stop whose `CONTROL` write the core executed in the 23 cycles between the
+start of the next accumulation's first pass and the previous swap dropped
+the swap, while that pass still ran. The pass is tagged with the set that
+stays frozen, and the bank writer wrote its taps -16 to -11 of all four
+banks there and cleared that set's overflow flags. The bank writer now
+writes nothing into the frozen set, and the testbench's overflow run stops
+in that window at both core periods and checks the kept set in full, its
+flags and the run after the stop. All three layouts are made again from the
+mended RTL. On the way, the flow now reads the constraints after each
+stage's wire estimate or extraction, because the port budgets count from a
+reference register chosen when they are read. That removed the speed
+grade's hold miss at FF and brought the hold buffers below the area
+recovery's goal in all three configurations
+([runs/stop_before_swap.rst](runs/stop_before_swap.rst)).
 
 ## Release 1.7: spare cells and revision ties
 
@@ -118,11 +126,12 @@ give the spare cell table and the revision bits, and
 [runs/spare_cells.rst](runs/spare_cells.rst) records the trials at the spare
 stage and global route.
 
-The spares cost about 1% of the cell area and 0.1 mW each. Setup and hold
-slack, drop, SLVT share and port-register skew stay close to release 1.6's.
-The placed cells, area and power rise more than the spares themselves,
-because the spare flops on the clock root raised the hold buffers (see
-Open above).
+The spares cost about 1% of the cell area and 0.1 mW each. Setup slack,
+drop and port-register skew stay close to release 1.6's, and the hold
+buffers stay near release 1.5's. Hold slack at FF is smaller in release
+1.0's outline (+3.0 ps, on a scan input into a spare flop), and the SLVT
+share and the power are higher than the spares alone explain; the record
+[runs/stop_before_swap.rst](runs/stop_before_swap.rst) gives the figures.
 
 ## Area recovery in release 1.5
 
@@ -349,7 +358,7 @@ compact outline and the speed grade under `build/autonoe_pre_compact/` and
 | `constraints/` | SDC for the functional and shift modes, by clock and interface |
 | `flow/` | one Tcl script per layout stage, settings, make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, the three ECO 1 configurations with their shared settings and faults, and the list of open items |
+| `signoff/` | sign-off configuration and limits of release 1.0, the compact outline and the speed grade, their shared settings and faults, and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `views/` | committed hand-off views: LEF, Liberty by corner, SDC by mode, scan chains |
 | `tools/` | everything that names a particular tool |
