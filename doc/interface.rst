@@ -193,8 +193,8 @@ burst.
 
 ``eq_request`` falls in the second cycle after a grant and rises again only
 after both streams of that burst are complete, so beats of two bursts never
-interleave. When the other buffer pair is free, it rises five cycles after
-the ``clk`` edge that samples the burst's last beat. Otherwise it rises one
+interleave. When the other buffer pair is free, it rises at the fourth ``clk``
+edge after the one that samples the burst's last beat. Otherwise it rises one
 cycle after the passes of the older buffered burst end, 705 cycles after its
 first pass starts. A grant that arrives while ``eq_request`` is low (at the pins) is
 ignored. A grant that arrives while a burst is being captured is ignored too,
@@ -273,14 +273,14 @@ Throughput
 
 The block is built with six taps a pass (``PARAMETERS``), so a burst runs 11
 passes of 64 cycles, 704 cycles. With the array idle, a burst's first pass
-starts six cycles after the edge that samples its last beat. Otherwise it
+starts at the fifth edge after the one that samples its last beat. Otherwise it
 starts right after the previous burst's passes, and in hold mode not before
 the hold check lets it. The burst's last bank write comes 17 cycles after the
 passes, 11 x 64 + 17 = 721 cycles after the first cycle of its first pass,
 and capture of the next burst overlaps it. The swap (``FROZEN_FULL`` set,
 ``SWAP_COUNT`` incremented) comes 727 cycles after the first pass of the
-accumulation's last burst starts, so 733 cycles after its last beat from
-idle.
+accumulation's last burst starts, so at the 732nd edge after the one that
+samples its last beat, from idle.
 In sustained traffic, with the equalizer granting at once and sending without
 pauses, the block accepts one burst every 704 cycles, and the mean number of
 cycles between grants must not exceed 1,040.
@@ -453,8 +453,8 @@ Interrupt
 ``irq`` is high while (``STATUS.FROZEN_FULL`` and ``CONTROL.IRQ_SWAP``) or
 (``STATUS.STREAM_ERROR`` and ``CONTROL.IRQ_ERROR``) or
 (``STATUS.OVERFLOW_EVENT`` and ``CONTROL.IRQ_OVERFLOW``). It is
-synchronized into ``apb_pclk`` and follows the status one to three
-``apb_pclk`` cycles later.
+registered in the core and synchronized into ``apb_pclk``, so it follows the
+status one ``clk`` cycle and then one to three ``apb_pclk`` cycles later.
 
 Overflow event
 ~~~~~~~~~~~~~~
